@@ -68,3 +68,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 32768
+
+# outline at 52% starting utilization of the frozen netlist: 3931.20 x 982.80 um
+[[goal]]
+figure = "die_area_um2"
+min = 3859700
+max = 3867500
