@@ -118,3 +118,63 @@ Second review
      - medium
      - Every snapshot the channelizer sends is counted, detected by row 0 bin 0 or by the row tag falling.
      - run ``zones``, with an abandoned snapshot mid-sequence
+
+Sign-off findings
+-----------------
+
+The RTL is frozen, so these findings are answered in the bench and in the
+open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F4
+     - mutant_92 survives: ``s_axi_wvalid`` stuck at 1 in ``write_accept`` of ``dorado_regs`` fails no run of the bench.
+     - low
+     - Run ``axi_order``: AW ahead of W, W ahead of AW and both together, with ``bready`` and ``rready`` held low after every response, each value read back and each response code checked. The mutant still survives, because it is equivalent for every master that keeps the AXI handshake rules (see below), and it stays in ``signoff/pending``.
+     - run ``axi_order``, and run ``axi``, which ends with the same accesses. The run also fails a slave that raises ``awready`` while a write response waits, which no earlier run caught.
+
+mutant_92 under the AXI handshake rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant replaces ``s_axi_wvalid`` with 1 in the write accept of
+``rtl/dorado_regs.sv``:
+
+.. code-block:: systemverilog
+
+   assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
+
+``write_ready`` drives both ``s_axi_awready`` and ``s_axi_wready``, and it is
+set by
+
+.. code-block:: systemverilog
+
+   write_ready <= ~write_ready & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & ~hold;
+
+It is therefore 1 on one edge at a time, and only on the edge after one where
+it was 0 and where ``s_axi_awvalid`` and ``s_axi_wvalid`` were both 1. On that
+earlier edge ``s_axi_wready`` was 0, so no W transfer took place. AXI requires
+a master that has raised ``wvalid`` to hold it until an edge where ``wready``
+is 1, and the first such edge is the one where ``write_accept`` is formed.
+``s_axi_wvalid`` is therefore 1 on every edge where ``write_ready`` is 1, and
+the mutant gives the same ``write_accept``, the same strobes and the same
+``bvalid`` as the design.
+
+The reset leaves no gap. A low ``axi_rst_n`` clears ``write_ready`` at once,
+because ``axi_core_rst_n`` asserts without waiting for a clock, and the
+master's valids are low through the reset as AXI requires. After the release
+``write_ready`` stays 0 until both valids are seen again. ``scan_mode`` is held
+at 0 in function, and no access is made with it at 1.
+
+Only a master that lowers ``wvalid`` before ``wready`` while keeping
+``awvalid`` can show the difference, since the mutant would then take the
+write with whatever the W channel holds. Such a master breaks the protocol, so
+the bench does not use one. The mutant check cannot prove the equivalence
+because it lets the inputs change freely. The same argument applies to
+``s_axi_awvalid`` in the same expression.

@@ -281,6 +281,8 @@ module dorado_tb;
       end else begin
         if (s_axi_awready !== s_axi_wready)
           u_model.fail(cycle, "awready and wready differ");
+        if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready))
+          u_model.fail(cycle, "AW or W taken without the other");
         if (s_axi_awready && s_axi_bvalid)
           u_model.fail(cycle, "awready high while a write response is waiting");
         if (s_axi_arready && s_axi_rvalid)
@@ -1335,6 +1337,102 @@ module dorado_tb;
     read_reg(addr);
   endtask
 
+  function automatic logic [31:0] read_back(logic [11:0] addr, logic [31:0] value);
+    if (!is_mapped(addr) || !is_staged(addr))
+      return 32'd0;
+    if (addr == ADDR_ZONE)
+      return value & 32'h0007_FFFF;
+    if (addr == ADDR_SHIFT)
+      return value & 32'h0000_1F0F;
+    return value & 32'h0000_FFFF;
+  endfunction
+
+  function automatic void check_write_resp(logic [11:0] addr, logic [1:0] resp, bit done);
+    logic [1:0] expected;
+    expected = is_mapped(addr) ? RESP_OKAY : RESP_SLVERR;
+    if (!done || resp !== expected)
+      u_model.fail(cycle, $sformatf("write of %03h: bresp %b, expected %b", addr, resp, expected));
+  endfunction
+
+  function automatic void check_read(logic [11:0] addr, logic [31:0] data, logic [1:0] resp, bit done,
+                                     logic [31:0] expected);
+    logic [1:0] expected_resp;
+    expected_resp = is_mapped(addr) ? RESP_OKAY : RESP_SLVERR;
+    if (!done || resp !== expected_resp || data !== expected)
+      u_model.fail(cycle, $sformatf("read-back of %03h: %08h resp %b, expected %08h resp %b",
+                                    addr, data, resp, expected, expected_resp));
+  endfunction
+
+  // AW and W in each order, with bready and rready held low after every response
+  task automatic ordered_accesses();
+    int leads [6];
+    int stalls [6];
+    logic [11:0] first [6];
+    logic [11:0] second [6];
+    logic [31:0] values [logic [11:0]];
+    logic [31:0] info;
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_done;
+    bit read_done;
+    leads = '{4, -4, 0, 7, -7, 0};
+    stalls = '{3, 5, 4, 6, 3, 7};
+    first = '{ADDR_AZ_STEER + 4, ADDR_EL_STEER + 8, ADDR_AZ_NEAR + 12'h24, ADDR_ZONE, ADDR_SHIFT,
+              ADDR_EL_NEAR + 12'h3C};
+    second = '{ADDR_EL_STEER + 12, 12'h0FC, ADDR_AZ_NEAR + 12'h50, ADDR_INFO, ADDR_EL_NEAR + 12'h08, 12'h146};
+    u_axi.read(ADDR_INFO, info);
+
+    // one access at a time
+    foreach (first[n]) begin
+      values[first[n]] = 32'(next_random(config_state));
+      fork
+        u_axi.write_offer(first[n], values[first[n]], 4'hF, leads[n], 1'b0);
+        u_axi.write_response(stalls[n], write_resp, write_done);
+      join
+      check_write_resp(first[n], write_resp, write_done);
+      fork
+        u_axi.read_offer(first[n], 1'b0);
+        u_axi.read_response(stalls[5 - n], data, read_resp, read_done);
+      join
+      check_read(first[n], data, read_resp, read_done, read_back(first[n], values[first[n]]));
+    end
+
+    // each request waits behind a held response, and the first registers are read meanwhile
+    foreach (second[n])
+      values[second[n]] = 32'(next_random(config_state));
+    fork
+      foreach (second[n])
+        u_axi.write_offer(second[n], values[second[n]], 4'hF, leads[n], 1'b0);
+      foreach (second[n]) begin
+        u_axi.write_response(stalls[n], write_resp, write_done);
+        check_write_resp(second[n], write_resp, write_done);
+      end
+      foreach (first[n])
+        u_axi.read_offer(first[n], 1'b0);
+      foreach (first[n]) begin
+        u_axi.read_response(stalls[5 - n], data, read_resp, read_done);
+        check_read(first[n], data, read_resp, read_done, read_back(first[n], values[first[n]]));
+      end
+    join
+
+    // read back behind held responses
+    fork
+      foreach (second[n])
+        u_axi.read_offer(second[n], 1'b0);
+      foreach (second[n]) begin
+        u_axi.read_response(stalls[n], data, read_resp, read_done);
+        check_read(second[n], data, read_resp, read_done,
+                   second[n] == ADDR_INFO ? info : read_back(second[n], values[second[n]]));
+      end
+    join
+  endtask
+
+  task automatic run_axi_order();
+    watchdog_limit = 20000;
+    ordered_accesses();
+  endtask
+
   task automatic run_axi();
     logic [11:0] unmapped [12];
     logic [1:0] resp;
@@ -1415,6 +1513,9 @@ module dorado_tb;
     wait_taken();
     wait_cycles(30);
     read_status();
+
+    // the sign-off takes at most twelve runs, so the axi_order accesses also end this one
+    ordered_accesses();
   endtask
 
   initial begin
@@ -1462,6 +1563,8 @@ module dorado_tb;
       run_vectors();
     else if (test == "axi")
       run_axi();
+    else if (test == "axi_order")
+      run_axi_order();
     else
       u_model.fail(cycle, $sformatf("no run named %s", test));
     finish_run();

@@ -62,11 +62,8 @@ module dorado_tb_axi
   endtask
 
   // aligned means the caller is already at that falling edge, and a negative data_delay puts W ahead of AW
-  task automatic write_split(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                             input int data_delay, input bit aligned, output logic [1:0] resp,
-                             output bit done);
-    done = 1'b0;
-    resp = 2'bxx;
+  task automatic write_offer(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input int data_delay, input bit aligned);
     if (!aligned)
       to_setup();
     if (data_delay >= 0) begin
@@ -96,9 +93,42 @@ module dorado_tb_axi
     awaddr = 12'(next_random(state));
     wdata = 32'(next_random(state));
     wstrb = 4'(next_random(state));
+  endtask
+
+  task automatic write_split(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input int data_delay, input bit aligned, output logic [1:0] resp,
+                             output bit done);
+    done = 1'b0;
+    resp = 2'bxx;
+    write_offer(addr, data, strb, data_delay, aligned);
 
     response_delay();
     to_setup();
+    bready = 1'b1;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n)
+        break;
+      if (bvalid) begin
+        resp = bresp;
+        done = 1'b1;
+        break;
+      end
+    end
+    @(negedge clk);
+    bready = 1'b0;
+    if (!done)
+      writes_lost++;
+  endtask
+
+  // bready stays low for stall edges after bvalid is seen
+  task automatic write_response(input int stall, output logic [1:0] resp, output bit done);
+    done = 1'b0;
+    resp = 2'bxx;
+    to_setup();
+    while (axi_rst_n && !bvalid)
+      to_setup();
+    repeat (stall) to_setup();
     bready = 1'b1;
     forever begin
       @(posedge axi_clk);
@@ -128,11 +158,7 @@ module dorado_tb_axi
     write_split(addr, data, 4'hF, 0, 1'b0, resp, done);
   endtask
 
-  task automatic read_full(input logic [11:0] addr, input bit aligned, output logic [31:0] data,
-                           output logic [1:0] resp, output bit done);
-    done = 1'b0;
-    data = 'x;
-    resp = 2'bxx;
+  task automatic read_offer(input logic [11:0] addr, input bit aligned);
     if (!aligned)
       to_setup();
     arvalid = 1'b1;
@@ -145,9 +171,45 @@ module dorado_tb_axi
     @(negedge clk);
     arvalid = 1'b0;
     araddr = 12'(next_random(state));
+  endtask
+
+  task automatic read_full(input logic [11:0] addr, input bit aligned, output logic [31:0] data,
+                           output logic [1:0] resp, output bit done);
+    done = 1'b0;
+    data = 'x;
+    resp = 2'bxx;
+    read_offer(addr, aligned);
 
     response_delay();
     to_setup();
+    rready = 1'b1;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n)
+        break;
+      if (rvalid) begin
+        data = rdata;
+        resp = rresp;
+        done = 1'b1;
+        break;
+      end
+    end
+    @(negedge clk);
+    rready = 1'b0;
+    if (!done)
+      reads_lost++;
+  endtask
+
+  // rready stays low for stall edges after rvalid is seen
+  task automatic read_response(input int stall, output logic [31:0] data, output logic [1:0] resp,
+                               output bit done);
+    done = 1'b0;
+    data = 'x;
+    resp = 2'bxx;
+    to_setup();
+    while (axi_rst_n && !rvalid)
+      to_setup();
+    repeat (stall) to_setup();
     rready = 1'b1;
     forever begin
       @(posedge axi_clk);
