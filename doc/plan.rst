@@ -475,4 +475,11 @@ transition limits of 1.0 ns on data nets and 0.4 ns on clock nets, and the
 clock routing rule. It keeps any kit limit that is already tighter and stops
 with an error rather than loosen one. A report script walks the routed database
 and lists every clock trunk wire off Metal4 and Metal5 or below the rule's width
-or spacing. The list must be empty.
+or spacing. A trunk net is any clock net that feeds a buffer, inverter or
+multiplexer, whatever else it feeds, and a net that feeds both such cells and
+register, latch, clock gate or macro clock pins is listed as mixed. Only the
+via stack onto a pin may leave Metal4 and Metal5 or fall below the rule's width,
+and each of its landing shapes must touch a via of the net and stay within the
+layer's minimum area (0.09 um2 on Metal1, 0.144 um2 on Metal2 to Metal5). The
+router grows a lone via's enclosure to that area, so such a shape is part of
+the via stack. The list must be empty.

@@ -1,6 +1,12 @@
-# Trunk nets are the clock nets that reach no register or macro clock pin, which is the global router's own
-# test for its clock layer range. A net that drives both tree cells and registers therefore counts as a leaf.
-proc clock_trunk_nets {} {
+# A clock net that feeds a tree cell is a trunk net, even where it also reaches register clock pins. Tree cells
+# are the buffers, inverters, multiplexers and delay cells, taken as every cell that is not a register, latch,
+# clock gate or macro. A net that feeds only those sinks is a leaf. A clock gate is a sink of its input net, and
+# its output net is judged again by the same test.
+proc clock_trunk_nets {{mixed_name ""}} {
+  if {$mixed_name ne ""} {
+    upvar 1 $mixed_name mixed
+  }
+  set mixed {}
   if {![llength [get_lib_cells -quiet *]]} {
     error "clock trunk: no Liberty is loaded, so register clock pins can't be told apart"
   }
@@ -16,6 +22,8 @@ proc clock_trunk_nets {} {
     }
   }
 
+  # load kinds, cached by master
+  set kinds {}
   set seen {}
   set trunk {}
   while {[llength $queue]} {
@@ -24,30 +32,49 @@ proc clock_trunk_nets {} {
       continue
     }
     dict set seen [$net getName] 1
-    set leaf 0
-    set next {}
+    set tree 0
+    set sinks 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] || ![sta::is_clock [get_pins [$iterm getName /]]]} {
         continue
       }
-      set pin [get_pins [$iterm getName /]]
-      if {[get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock]} {
-        set leaf 1
-        continue
+      set master [[$iterm getInst] getMaster]
+      if {![dict exists $kinds [$master getName]]} {
+        set cell [get_lib_cells -quiet [$master getName]]
+        if {[$master isBlock]} {
+          set kind sink
+        } elseif {![llength $cell]} {
+          error "clock trunk: [$master getName] on clock net [$net getName] has no Liberty view"
+        } elseif {[get_property $cell is_clock_gate]} {
+          set kind gate
+        } elseif {[get_property $cell is_sequential]} {
+          set kind sink
+        } else {
+          set kind tree
+        }
+        dict set kinds [$master getName] $kind
       }
-      if {![sta::is_clock $pin]} {
+      set kind [dict get $kinds [$master getName]]
+      if {$kind eq "tree"} {
+        incr tree
+      } else {
+        incr sinks
+      }
+      if {$kind eq "sink"} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [sta::is_clock [get_pins [$output getName /]]]} {
-          lappend next [$output getNet]
+          lappend queue [$output getNet]
         }
       }
     }
-    if {!$leaf} {
+    if {$tree} {
       lappend trunk $net
+      if {$sinks} {
+        lappend mixed [list $net $tree $sinks]
+      }
     }
-    lappend queue {*}$next
   }
   return $trunk
 }

@@ -17,53 +17,67 @@ if {[ord::get_db_block] eq "NULL"} {
 }
 source build/grade/clock_ndr.tcl
 
-# Cell pins sit on Metal1, so a short wire below the trunk layers next to a via stack is pin access.
-set pin_access_um 1.0
-
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set width [dict create {*}$::clock_trunk_width]
 set spacing [dict create {*}$::clock_trunk_spacing]
-set trunk [clock_trunk_nets]
+set trunk [clock_trunk_nets mixed]
 
-proc wire_segments {net} {
-  set segments {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  if {[$net getWire] eq "NULL"} {
-    return {}
-  }
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape getLength]]
+# Reads the ordinary wire and the special wires of a net alike, as {via|wire layer x0 y0 x1 y1}, with a via
+# given by its metal boxes.
+proc net_shapes {net} {
+  set shapes {}
+  set vias {}
+  if {[$net getWire] ne "NULL"} {
+    set shape [odb::dbShape]
+    set items [odb::dbWireShapeItr]
+    $items begin [$net getWire]
+    while {[$items next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend vias [list $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
-  }
-  return $segments
-}
-
-# every net's shapes on the trunk layers, in 10 um bins
-set bin [expr {10 * $dbu}]
-set neighbours {}
-foreach net [$block getNets] {
-  set shapes {}
-  foreach segment [wire_segments $net] {
-    lappend shapes [lrange $segment 0 4]
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend vias [list $via {*}[$box getViaXY]]
+      } else {
+        lappend shapes [list wire [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    if {$layer ni $::clock_trunk_layers} {
+  foreach item $vias {
+    lassign $item via x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend shapes [list via [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# every net's wires on the trunk layers, in 10 um bins
+set bin [expr {10 * $dbu}]
+set neighbours {}
+foreach net [$block getNets] {
+  foreach shape [net_shapes $net] {
+    lassign $shape kind layer x0 y0 x1 y1
+    if {$kind eq "via" || $layer ni $::clock_trunk_layers} {
       continue
     }
     for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
@@ -74,28 +88,58 @@ foreach net [$block getNets] {
   }
 }
 
+set mixed_nets 0
+foreach item $mixed {
+  lassign $item net tree sinks
+  puts "mixed net: [$net getName], tree cells $tree, sinks $sinks"
+  incr mixed_nets
+}
+
 # trunk wires
-set faults 0
 set checked 0
-set stubs 0
+set landings 0
+set faults 0
+set unrouted 0
 foreach net $trunk {
-  foreach segment [wire_segments $net] {
-    lassign $segment layer x0 y0 x1 y1 length
+  set shapes [net_shapes $net]
+  if {![llength $shapes]} {
+    puts "not routed: [$net getName]"
+    incr unrouted
+    continue
+  }
+  foreach shape $shapes {
+    lassign $shape kind layer x0 y0 x1 y1
+    if {$kind eq "via"} {
+      continue
+    }
     incr checked
-    set where "[$net getName] $layer ([expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]) ([expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}])"
+    set where "[$net getName] $layer ([format %.3f [expr {$x0 / double($dbu)}]] [format %.3f [expr {$y0 / double($dbu)}]])\
+      ([format %.3f [expr {$x1 / double($dbu)}]] [format %.3f [expr {$y1 / double($dbu)}]])"
+    set problems {}
+
+    # a wire within the layer's minimum area that touches a via of its net on that layer is that via's landing
+    set landing 0
+    if {($x1 - $x0) * ($y1 - $y0) <= [[$tech findLayer $layer] getArea]} {
+      foreach other $shapes {
+        lassign $other other_kind other_layer ox0 oy0 ox1 oy1
+        if {$other_kind eq "via" && $other_layer eq $layer && $ox0 <= $x1 && $x0 <= $ox1 && $oy0 <= $y1 && $y0 <= $oy1} {
+          set landing 1
+          incr landings
+          break
+        }
+      }
+    }
+
     if {$layer ni $::clock_trunk_layers} {
-      if {$length <= $pin_access_um * $dbu} {
-        incr stubs
-      } else {
-        puts "off the trunk layers: $where"
+      if {!$landing} {
+        puts "off Metal4 and Metal5: $where"
         incr faults
       }
       continue
     }
     set wide [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-    if {$wide < [dict get $width $layer] - 1e-6} {
-      puts "narrower than [dict get $width $layer] um: $where is $wide um"
-      incr faults
+    if {!$landing && $wide < [dict get $width $layer] - 1e-6} {
+      lappend problems "narrower than [dict get $width $layer] um: $where is $wide um"
     }
     set space [expr {round([dict get $spacing $layer] * $dbu)}]
     set close {}
@@ -115,13 +159,17 @@ foreach net $trunk {
       }
     }
     if {[llength $close]} {
-      puts "closer than [dict get $spacing $layer] um to [join $close {, }]: $where"
+      lappend problems "closer than [dict get $spacing $layer] um to [join $close {, }]: $where"
+    }
+    if {[llength $problems]} {
+      puts [join $problems \n]
       incr faults
     }
   }
 }
 
-puts "clock trunk: [llength $trunk] nets, $checked wires, $stubs pin access stubs, $faults off the rule"
-if {![llength $trunk] || $faults} {
+puts "clock trunk: [llength $trunk] trunk nets, $checked wires checked ($landings landings), $faults off the rule,\
+  $mixed_nets mixed nets, $unrouted unrouted"
+if {![llength $trunk] || $faults || $mixed_nets || $unrouted} {
   exit 1
 }
