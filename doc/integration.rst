@@ -69,3 +69,52 @@ each. The static IR drop is the block's own figure, measured from those pins,
 and the chip adds its own grid's drop to it. At the workload's 30.7 mW the
 block drops 0.99 mV (0.08% of 1.2 V) on each rail, against its limit of 2%
 (sign-off run of commit 90025c3).
+
+Views
+-----
+
+``make views`` writes the views of the routed block into ``build/views``. The abstract and the
+three timing models are committed in ``views/``, and the sign-off compares them with each new
+build.
+
+=================================== ==========================================================
+File                                Contents
+=================================== ==========================================================
+``dorado_bf.gds``                   the merged GDS that the sign-off reads
+``dorado_bf.v``                     netlist without fill cells
+``dorado_bf.lvs.v``                 netlist with fill cells and supply connections, for LVS
+``dorado_bf.lef``                   abstract
+``dorado_bf_slow.lib`` (and typ,    timing model of the functional mode at each corner
+fast)
+``dorado_bf.slow.spef`` (and typ,   parasitics at each corner
+fast)
+``dorado_bf_func.sdc``,             constraints of each mode, written whole by the timer
+``dorado_bf_shift.sdc``
+=================================== ==========================================================
+
+The abstract's outline is the die, with its origin at 0, 0. Every signal pin lies on the edge and
+the layer where it is placed, with its antenna figures. ``VDD`` and ``VSS`` are the TopMetal1
+straps. Metal1 to Metal5 and TopMetal1 are blocked over the whole block apart from the pins, and
+TopMetal2 is free.
+
+Each timing model was written with the grade's derates of its corner in force. Its setup and hold
+checks carry them, but its clock-to-output and clock tree arcs do not. The chip must therefore
+apply its own late and early cell derates to the block instance as to any other cell, and no
+derate on checks. The clock tree arcs give the earliest and latest arrival at the registers. The
+earliest is the SRAM clock branch, which leads the registers by design.
+
+The port budgets count from the mean clock arrival at the block's registers. Through the model the
+chip sees only the clock pins, so a budget counted from the clock at the block's pin is the
+block's budget plus the mean arrival at that corner, which ``make model-check`` prints.
+
+``rst_n`` and ``axi_rst_n`` are bounded from the pin to the synchronizer clears without clock
+latency. A Liberty model cannot carry such a bound: its check arc holds the latency of the
+synchronizer's clock and shows that much more slack. The path inside the block is signed off flat,
+so the chip only has to meet the pin budget of 9.4 ns.
+
+The grade's limit of 0.4 ns on clock transitions is not in the models, whose clock pins carry the
+data limit of 1.0 ns. The chip must drive ``clk`` and ``axi_clk`` within 0.4 ns.
+
+The SDC files are written with the slow corner's derates (late 1.092 on cells). At the typical
+and fast corners the late derate on data cells is 1.05, and 1.092 stays on clock cells. The port
+delays refer to register clock pins inside the block, so the SDC is read with the block's netlist.
