@@ -444,6 +444,50 @@ the slow corner, and delay cells in the channel cover the hold time that the
 lead leaves. The ``axi_clk`` tree is balanced to the ``clk`` tree's insertion
 delay within 150 ps.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are added after the clock tree so that a late logic fix can be
+made in metal and vias alone. They stand in groups of seven cells along the
+middle of the south band, the channel and the north band, with the same number
+of groups in each band at an even pitch across the core. The number of groups
+is chosen so that the spares take 0.5% of the standard-cell area ``A`` of the
+clock tree checkpoint. A group takes 76.2 um2, so each band gets
+``0.005 A / (3 x 76.2)`` groups, rounded. The checkpoint holds 835,557 um2 of
+standard cells, which gives 18 groups a band at a pitch of 217 um.
+
+==================== ========== ========== ==========
+Cell                 per group  in block   area (um2)
+==================== ========== ========== ==========
+``sg13g2_inv_2``     1          54         391.91
+``sg13g2_buf_4``     1          54         783.82
+``sg13g2_nand2_2``   1          54         587.87
+``sg13g2_nor2_2``    1          54         587.87
+``sg13g2_mux2_1``    1          54         979.78
+``sg13g2_tielo``     1          54         391.91
+``sg13g2_tiehi``     1          54         391.91
+total                7          378        4115.06
+==================== ========== ========== ==========
+
+Every spare input is tied through the tie cells of its own group. The NAND2
+inputs are tied high and all others low, so the low tie drives seven pins and
+the high tie two, within the fanout limit of 8. Outputs are left unconnected,
+and the mix holds no flop, so the scan chains and clock trees are unchanged.
+A spare is named ``spare_<band>_<group>_<kind>`` (``spare_channel_4_mux2``),
+with groups counted from the west. The spares and their tie nets are
+``dont_touch``, and they are legalized with every other cell locked, so no cell
+of the clock tree checkpoint moves.
+
+Utilization figures leave the spares out. Utilization is the standard-cell area
+less the spare area, plus the macro area, over the core area. At the clock tree
+checkpoint that is 54.23%, against 54.34% with the spares.
+
+A metal-only ECO takes the nearest group that has the gate it needs. It clears
+``dont_touch`` on the spare and its tie net, because a ``dont_touch`` net
+accepts no new pins, moves the inputs from the tie net to the new logic and
+connects the output. Only the changed nets are then rerouted, and the base
+layers stay as they are. The tie cells can also serve as constants.
+
 Timing budgets
 --------------
 

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+from check_floorplan import read, read_def, read_lef, read_settings, setting
+
+SPARE_NAME = re.compile(r"spare_(south|channel|north)_(\d+)_(\w+)$")
+BANDS = ("south", "channel", "north")
+TIES = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
+KINDS = {"inv": "sg13g2_inv_", "buf": "sg13g2_buf_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_", "mux2": "sg13g2_mux2_"}
+SUPPLIES = {"VDD", "VSS"}
+FANOUT = 8
+# spare area against the other standard cells
+SHARE = 0.005
+SHARE_TOLERANCE = 0.001
+
+failures = []
+
+
+def check(condition, message, examples=()):
+    examples = list(examples)
+    if examples:
+        message += f" ({len(examples)}): " + ", ".join(str(example) for example in examples[:3])
+    if not condition:
+        failures.append(message)
+    print(("ok    " if condition else "FAIL  ") + message)
+    return condition
+
+
+def pin_directions(text):
+    directions = defaultdict(dict)
+    for macro in re.finditer(r"^[ \t]*MACRO[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", text, re.MULTILINE | re.DOTALL):
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(2), re.MULTILINE | re.DOTALL):
+            direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
+            directions[macro.group(1)][pin.group(1)] = direction.group(1) if direction else "INOUT"
+    return directions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="DEF of the checkpoint before the spares")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the spares")
+    parser.add_argument("--settings", required=True, help="the flow's settings")
+    args = parser.parse_args()
+
+    halo = setting(read_settings(args.settings), "macro_halo", float)
+    start = read_def(args.start)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref")
+    lef_text = read(os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"))
+    macros = {}
+    read_lef(lef_text, macros, {}, {})
+    masters = {component[0] for component in design["components"].values()}
+    for master in sorted(masters):
+        if master.startswith("RM_IHPSG13"):
+            read_lef(read(os.path.join(kit, f"sg13g2_sram/lef/{master}.lef")), macros, {}, {})
+    directions = pin_directions(lef_text)
+
+    # the start unchanged
+    components = design["components"]
+    moved = [name for name, component in start["components"].items() if components.get(name) != component]
+    check(not moved, f"cells of the start in place, {len(start['components'])} of them", moved)
+    rewired = [name for name, terms in start["nets"].items() if sorted(design["nets"].get(name, [])) != sorted(terms)]
+    check(not rewired, f"nets of the start unchanged, scan chains included, {len(start['nets'])} of them", rewired)
+
+    added = {name: component for name, component in components.items() if name not in start["components"]}
+    spares = {}
+    strangers = []
+    for name, component in added.items():
+        match = SPARE_NAME.match(name)
+        kind = match.group(3) if match else None
+        prefix = TIES.get(kind) or KINDS.get(kind)
+        if not prefix or not component[0].startswith(prefix):
+            strangers.append(f"{name} {component[0]}")
+            continue
+        spares[name] = (match.group(1), int(match.group(2)), kind, component)
+    check(not strangers, f"{len(added)} cells added, every one a spare named by band, group and kind", strangers)
+    new_nets = [name for name in design["nets"] if name not in start["nets"]]
+    check(all(name.startswith("spare_") for name in new_nets), f"{len(new_nets)} nets added, every one a spare tie net",
+          [name for name in new_nets if not name.startswith("spare_")])
+
+    # ties and outputs
+    net_of = {}
+    nets_of = defaultdict(set)
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            nets_of[inst].add(net)
+    untied = []
+    driven = []
+    for name, (band, group, kind, component) in sorted(spares.items()):
+        if kind in TIES:
+            continue
+        for pin, direction in directions[component[0]].items():
+            if pin in SUPPLIES:
+                continue
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                if net is not None:
+                    driven.append(f"{name}/{pin} on {net}")
+                continue
+            drivers = [inst for inst, term in design["nets"].get(net, []) if inst.startswith(f"spare_{band}_{group}_tie")]
+            if len(drivers) != 1:
+                untied.append(f"{name}/{pin}")
+    check(not untied, "every spare input on a tie cell of its own group", untied)
+    check(not driven, "spare outputs unconnected", driven)
+
+    crowded = []
+    for name, (band, group, kind, component) in sorted(spares.items()):
+        if kind not in TIES:
+            continue
+        loads = [(inst, pin) for net in nets_of[name] for inst, pin in design["nets"][net] if inst != name]
+        foreign = [inst for inst, pin in loads if not inst.startswith(f"spare_{band}_{group}_")]
+        if len(loads) > FANOUT or foreign:
+            crowded.append(f"{name} drives {len(loads)}, {len(foreign)} outside its group")
+    check(not crowded, f"every tie cell drives at most {FANOUT} pins of its own group", crowded)
+
+    # bands and spread
+    blocks = [component for component in components.values() if macros.get(component[0], (0, 0, ""))[2] == "BLOCK"]
+    if len(blocks) != 8:
+        print(f"check_spares: {len(blocks)} macros in {args.def_file}, the floorplan has 8", file=sys.stderr)
+        sys.exit(1)
+    bottoms = sorted({block[2][1] for block in blocks})
+    tops = sorted({block[2][1] + round(macros[block[0]][1] * dbu) for block in blocks})
+    keep = round(halo * dbu)
+    limits = {
+        "south": (design["die"][1], bottoms[0] - keep),
+        "channel": (tops[0] + keep, bottoms[1] - keep),
+        "north": (tops[1] + keep, design["die"][3]),
+    }
+    astray = []
+    groups = defaultdict(set)
+    for name, (band, group, kind, component) in spares.items():
+        groups[band].add(group)
+        bottom, top = limits[band]
+        y = component[2][1] if component[2] else None
+        height = round(macros[component[0]][1] * dbu)
+        if component[1] != "PLACED" or y is None or y < bottom or y + height > top:
+            astray.append(f"{name} at {y}")
+    check(not astray, "every spare placed inside the band its name gives", astray)
+    counts = {band: len(groups[band]) for band in BANDS}
+    check(len(set(counts.values())) == 1 and counts["north"] > 0,
+          "groups a band: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+    incomplete = []
+    for band in BANDS:
+        for group in groups[band]:
+            kinds = sorted(kind for name, (spare_band, number, kind, component) in spares.items() if spare_band == band and number == group)
+            if kinds != sorted(list(KINDS) + list(TIES)):
+                incomplete.append(f"spare_{band}_{group}")
+    check(not incomplete, "every group holds one cell of each kind and both ties", incomplete)
+
+    # area
+    cell_area = sum(macros[component[0]][0] * macros[component[0]][1] for name, component in components.items()
+                    if name not in spares and macros[component[0]][2] != "BLOCK")
+    spare_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values())
+    share = spare_area / cell_area
+    check(abs(share - SHARE) <= SHARE_TOLERANCE,
+          f"{len(spares)} spares of {spare_area:.0f} um2, {100 * share:.3f}% of {cell_area:.0f} um2 of other standard cells")
+
+    if failures:
+        print(f"check_spares: {len(failures)} checks failed", file=sys.stderr)
+        sys.exit(1)
+    print("check_spares: all checks passed")
+
+
+if __name__ == "__main__":
+    main()
