@@ -5,12 +5,15 @@ source flow/open_corners.tcl
 set_mode func
 read_sdc $sdc_file
 source build/grade/clock_ndr.tcl
+source flow/clock_tree.tcl
+source flow/clock_wires.tcl
 
 set reports $flow_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 
-# SRAM clock pins off the register tree, to be tapped early once it is built
+# floorplan as built
 set srams {}
 foreach bank {0 1 2 3 4 5 6 7} {
   set sram [$block findInst [sram_name $bank]]
@@ -18,109 +21,321 @@ foreach bank {0 1 2 3 4 5 6 7} {
     error "cts: the SRAM of bank $bank is missing"
   }
   lappend srams $sram
+}
+set top_row [lmap bank {0 1 2 3} {[lindex $srams $bank] getBBox}]
+set bottom_row [lmap bank {4 5 6 7} {[lindex $srams $bank] getBBox}]
+set south [list [$core yMin] [[lindex $bottom_row 0] yMin]]
+set channel [list [[lindex $bottom_row 0] yMax] [[lindex $top_row 0] yMin]]
+set north [list [[lindex $top_row 0] yMax] [$core yMax]]
+set whole [list [$core yMin] [$core yMax]]
+set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+set gaps {}
+foreach left [lrange $top_row 0 2] right [lrange $top_row 1 3] {
+  lappend gaps [expr {([$left xMax] + [$right xMin]) / 2}]
+}
+set south_limit [expr {([[lindex $bottom_row 0] yMin] + [[lindex $bottom_row 0] yMax]) / 2}]
+set north_limit [expr {([[lindex $top_row 0] yMin] + [[lindex $top_row 0] yMax]) / 2}]
+
+set tree_row_list [tree_rows]
+held_cells
+set tree_spine_count {clk {} axi {}}
+store_obstacles
+
+# SRAM clock pins and the scan clock mux come off the nets, to be joined to their own branches
+foreach sram $srams {
   [$sram findITerm A_CLK] disconnect
 }
+set mux [$block findInst $axi_clock_mux]
+set clk_net [[$block findBTerm clk] getNet]
+set axi_net [[$block findBTerm axi_clk] getNet]
+set mux_net [[$mux findITerm X] getNet]
+[$mux findITerm A1] disconnect
 
-# The tree builder adds no rule of its own, since the grade's trunk rule goes on once the SRAM branch and
-# the AXI delays are in.
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none
-estimate_parasitics -placement
-report_cts -out_file $reports/7_cts_tree.rpt
+# bands by height and sectors by the nearest gap
+proc band_of {y} {
+  expr {$y < $::south_limit ? "south" : ($y < $::north_limit ? "channel" : "north")}
+}
+proc sector_of {x} {
+  set best 0
+  set index 0
+  foreach column $::column_targets {
+    if {abs($x - $column) < abs($x - [lindex $::column_targets $best])} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
 
-# buffered nets of the clk tree with the late arrival at their driver
-set tree_nets {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+# clock gates cloned to the fanout limit, then leaf buffers over the sinks
+puts "cts: [clone_clock_gates $gate_master $gate_cluster_size [expr {round($gate_cluster_span * 1000)}]] clock gate clones"
+set clk_leaves [make_leaves $clk_net clk $leaf_master $cts_cluster_size]
+set axi_leaves [make_leaves $mux_net axi $leaf_master $cts_cluster_size]
+puts "cts: [llength $clk_leaves] clk leaf buffers, [llength $axi_leaves] axi_clk leaf buffers"
+
+set input_offset [expr {[lindex [pin_stack_offset [[ord::get_db] findMaster $trunk_master] A] 0] -
+  [lindex [pin_stack_offset [[ord::get_db] findMaster $trunk_master] X] 0]}]
+
+# a Metal4 column through each macro gap and beyond each end of the macro rows, and one for the axi_clk tree
+set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps \
+  [expr {([[lindex $top_row end] xMax] + [$core xMax]) / 2}]]
+set columns {}
+set index 1
+foreach target $column_targets {
+  lappend columns [free_column $target {*}$whole clk_branch_${index}_net $input_offset {*}$channel]
+  incr index
+}
+set axi_column [free_column [expr {round($axi_column_x * 1000)}] {*}$whole axi_branch_net $input_offset {*}$channel]
+puts "cts: columns at [lmap x [concat $columns $axi_column] {expr {$x / 1000.0}}] um"
+
+# ports
+lassign [port_point clk] clk_port clk_x clk_y
+lassign [port_point axi_clk] axi_port axi_x axi_y
+
+# clock mux between the two port lines, its clk input at the top
+[$mux findITerm A1] connect $clk_net
+$mux setPlacementStatus PLACED
+set mux_test [list apply {{clk_y axi_y inst} {
+  if {[$inst getOrient] ne "MX"} {return 0}
+  expr {[stack_clear [$inst findITerm A1] clk $clk_y high] && [stack_clear [$inst findITerm A0] axi_clk $axi_y low] &&
+    [stack_clear [$inst findITerm X] [[[$inst findITerm X] getNet] getName]]}
+}} $clk_y $axi_y]
+place_free $mux [expr {round($mux_x * 1000)}] [expr {($clk_y + $axi_y) / 2}] $axi_y $clk_y $mux_test
+set mux_clk [stack_keep [$mux findITerm A1] clk $clk_y high]
+set mux_axi [stack_keep [$mux findITerm A0] axi_clk $axi_y low]
+set mux_out [stack_keep [$mux findITerm X] [$mux_net getName]]
+
+# root at the clk port, with the SRAM branch and a delay chain on its line
+set root [new_cell clk_root $trunk_master]
+set trunk_0 [new_net clk_trunk_0_net]
+[$root findITerm A] connect $clk_net
+[$root findITerm X] connect $trunk_0
+set root_test [list apply {{clk_y inst} {
+  expr {[stack_clear [$inst findITerm A] clk $clk_y] && [stack_clear [$inst findITerm X] clk_trunk_0_net]}
+}} $clk_y]
+place_free $root [expr {round($root_x * 1000)}] $clk_y {*}$channel $root_test
+set root_in [stack_keep [$root findITerm A] clk $clk_y]
+set root_out [stack_keep [$root findITerm X] clk_trunk_0_net]
+set trunk_0_y [lindex $root_out 2]
+
+set clk_pins [list [list $clk_port $clk_x $clk_y] $root_in $mux_clk]
+set clk_xs [lmap pin $clk_pins {lindex $pin 1}]
+if {![line_clear $clk_y [tcl::mathfunc::min {*}$clk_xs] [tcl::mathfunc::max {*}$clk_xs] clk]} {
+  error "cts: the clk port line is blocked, $last_conflict"
+}
+line_keep $clk_y [tcl::mathfunc::min {*}$clk_xs] [tcl::mathfunc::max {*}$clk_xs] clk
+plan_net $clk_net h $clk_y $clk_pins
+set axi_pins [list [list $axi_port $axi_x $axi_y] $mux_axi]
+if {![line_clear $axi_y $axi_x [lindex $mux_axi 1] axi_clk]} {
+  error "cts: the axi_clk port line is blocked, $last_conflict"
+}
+line_keep $axi_y $axi_x [lindex $mux_axi 1] axi_clk
+plan_net $axi_net h $axi_y $axi_pins
+
+set sram_spine [new_cell sram_clock_spine $trunk_master]
+set sram_net [new_net sram_clock_spine_net]
+[$sram_spine findITerm A] connect $trunk_0
+[$sram_spine findITerm X] connect $sram_net
+set sram_xs {}
+foreach bank {0 1 2 3} {
+  set box [[[lindex $srams $bank] findITerm A_CLK] getBBox]
+  lappend sram_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set sram_x2 [expr {[tcl::mathfunc::max {*}$sram_xs] + 20000}]
+set sram_test [list apply {{trunk_0_y root_x x2 inst} {
+  lassign [pin_stack [$inst findITerm A]] ax ay
+  lassign [pin_stack [$inst findITerm X]] x y
+  expr {abs($y - $trunk_0_y) > 3000 && [stack_clear [$inst findITerm A] clk_trunk_0_net $trunk_0_y] && [stack_clear [$inst findITerm X] sram_clock_spine_net] &&
+    [line_clear $trunk_0_y $root_x $ax clk_trunk_0_net] && [line_clear $y [expr {$x - 20000}] $x2 sram_clock_spine_net]}
+}} $trunk_0_y [lindex $root_out 1] $sram_x2]
+place_free $sram_spine [expr {round(($root_x + $sram_spine_offset) * 1000)}] $channel_middle {*}$channel $sram_test
+set sram_in [stack_keep [$sram_spine findITerm A] clk_trunk_0_net $trunk_0_y]
+set sram_out [stack_keep [$sram_spine findITerm X] sram_clock_spine_net]
+set sram_y [lindex $sram_out 2]
+
+set sram_pins {}
+foreach column {0 1 2 3} x $sram_xs {
+  set tap [new_cell sram_clock_tap_$column $sram_tap_cell]
+  set tap_net [new_net sram_clock_$column]
+  [$tap findITerm A] connect $sram_net
+  [$tap findITerm X] connect $tap_net
+  foreach bank [list $column [expr {$column + 4}]] {
+    [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
+  }
+  lappend sram_pins [place_near $tap $x $channel_middle $sram_y sram_clock_spine_net]
+}
+finish_line $sram_net $sram_out $sram_pins
+
+# the delay chain sets the registers' insertion against the SRAM branch, which leaves the root ahead of it
+lassign [make_chain $root_out $trunk_0 $trunk_delay_stages clk_delay $leaf_master \
+  [expr {round(($root_x + $trunk_delay_offset) * 1000)}] [expr {round($chain_pitch * 1000)}] {*}$channel \
+  [expr {[lindex $columns 2] - round($centre_offset * 1000)}]] chain_in chain_out chain_net
+finish_line $trunk_0 $root_out [list $sram_in $chain_in]
+line_keep [lindex $chain_out 2] [lindex $chain_out 1] [expr {[lindex $columns 2] - round($centre_offset * 1000)}] [$chain_net getName]
+
+# the long line east to the centre driver, and the second line to the branches
+set trunk_1 [new_net clk_trunk_1_net]
+set trunk_1_x1 [expr {[lindex $columns 0] - 20000}]
+set trunk_1_x2 [expr {[lindex $columns end] + 40000}]
+set trunk_1_y {}
+foreach ry [rows_near $channel_middle {*}$channel] {
+  set y [expr {$ry + 1680}]
+  if {[line_clear $y $trunk_1_x1 $trunk_1_x2 clk_trunk_1_net]} {
+    set trunk_1_y $y
+    break
+  }
+}
+if {$trunk_1_y eq ""} {
+  error "cts: no channel row is free for the branch line"
+}
+line_keep $trunk_1_y $trunk_1_x1 $trunk_1_x2 clk_trunk_1_net
+
+set centre [new_cell clk_centre $trunk_master]
+[$centre findITerm A] connect $chain_net
+[$centre findITerm X] connect $trunk_1
+set centre_test [list apply {{owner chain_x chain_y trunk_1_y inst} {
+  lassign [pin_stack [$inst findITerm A]] x y
+  expr {[stack_clear [$inst findITerm A] $owner $chain_y] && [stack_clear [$inst findITerm X] clk_trunk_1_net $trunk_1_y] &&
+    [line_clear $chain_y $chain_x $x $owner]}
+}} [$chain_net getName] [lindex $chain_out 1] [lindex $chain_out 2] $trunk_1_y]
+place_free $centre [expr {[lindex $columns 2] - round($centre_offset * 1000)}] $channel_middle {*}$channel $centre_test
+set centre_in [stack_keep [$centre findITerm A] [$chain_net getName] [lindex $chain_out 2]]
+set centre_out [stack_keep [$centre findITerm X] clk_trunk_1_net $trunk_1_y]
+finish_line $chain_net $chain_out [list $centre_in]
+
+# branch buffers in the channel, output on their columns
+set trunk_1_pins [list $centre_out]
+set branch_nets {}
+set branch_outs {}
+foreach column $columns index {1 2 3 4 5} {
+  set branch [new_cell clk_branch_$index $trunk_master]
+  set branch_net [new_net clk_branch_${index}_net]
+  [$branch findITerm A] connect $trunk_1
+  [$branch findITerm X] connect $branch_net
+  set test [list apply {{trunk_1_y owner inst} {
+    expr {[stack_clear [$inst findITerm A] clk_trunk_1_net $trunk_1_y] && [stack_clear [$inst findITerm X] $owner]}
+  }} $trunk_1_y [$branch_net getName]]
+  place_on_column $branch X $column $channel_middle {*}$channel $test
+  lappend trunk_1_pins [stack_keep [$branch findITerm A] clk_trunk_1_net $trunk_1_y]
+  lappend branch_outs [stack_keep [$branch findITerm X] [$branch_net getName]]
+  lappend branch_nets $branch_net
+}
+plan_net $trunk_1 h $trunk_1_y $trunk_1_pins
+
+# spines by band and sector, fed from the branch columns
+set sector_of_leaf {}
+foreach leaf $clk_leaves {
+  dict set sector_of_leaf [lindex $leaf 2] [sector_of [lindex $leaf 0]]
+}
+
+# A branch drives at most 8 spines, so leaves at the edge of a full sector move to the next column.
+proc spine_count {leaves sectors sector} {
+  set counts {}
+  foreach leaf $leaves {
+    if {[dict get $sectors [lindex $leaf 2]] == $sector} {
+      dict incr counts [band_of [lindex $leaf 1]]
+    }
+  }
+  set spines 0
+  dict for {band count} $counts {
+    incr spines [expr {($count + $::cts_cluster_size - 1) / $::cts_cluster_size}]
+  }
+  return $spines
+}
+for {set round 0} {$round < 400} {incr round} {
+  set full {}
+  for {set sector 0} {$sector < [llength $columns]} {incr sector} {
+    if {[spine_count $clk_leaves $sector_of_leaf $sector] > $cts_cluster_size} {
+      set full $sector
+      break
+    }
+  }
+  if {$full eq ""} {
+    break
+  }
+  set best {}
+  foreach leaf $clk_leaves {
+    lassign $leaf x y inst
+    if {[dict get $sector_of_leaf $inst] != $full} {
       continue
     }
-    set output [[$inst findITerm X] getNet]
-    set driver [get_pins [$inst getName]/X]
-    lappend tree_nets [list $output [get_property $driver arrival_max_rise] {*}[$inst getLocation]]
-    lappend queue $output
+    foreach next [list [expr {$full - 1}] [expr {$full + 1}]] {
+      if {$next < 0 || $next >= [llength $columns]} {
+        continue
+      }
+      set trial [dict replace $sector_of_leaf $inst $next]
+      if {[spine_count $clk_leaves $trial $next] > $cts_cluster_size} {
+        continue
+      }
+      set distance [expr {abs($x - [lindex $columns $next])}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $inst $next]
+      }
+    }
   }
+  if {![llength $best]} {
+    error "cts: the clk branches can't take [llength $clk_leaves] leaf buffers"
+  }
+  dict set sector_of_leaf [lindex $best 1] [lindex $best 2]
 }
-
-# The SRAM clock pins hang on a branch of their own. A spine buffer in the centre gap of the channel drives one
-# buffer in front of each column of two banks. Of the five tree nets nearest the spine that arrive early
-# enough, with 0.25 ns left for these two buffers, the one that brings the leads closest to their aim at the
-# slow corner is kept.
-set spine_x [expr {([[[lindex $srams 1] getBBox] xMax] + [[[lindex $srams 2] getBBox] xMin]) / 2}]
-set channel_y [expr {([[[lindex $srams 4] getBBox] yMax] + [[[lindex $srams 0] getBBox] yMin]) / 2}]
-set spine [odb::dbInst_create $block [[ord::get_db] findMaster $sram_spine_cell] sram_clock_spine]
-$spine setLocation $spine_x $channel_y
-$spine setPlacementStatus PLACED
-set spine_net [odb::dbNet_create $block sram_clock_spine_net]
-$spine_net setSigType CLOCK
-[$spine findITerm X] connect $spine_net
-
-set tap_master [[ord::get_db] findMaster $sram_tap_cell]
-foreach column {0 1 2 3} {
-  set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$column]
-  set pins [lmap bank [list $column [expr {$column + 4}]] {[lindex $srams $bank] findITerm A_CLK}]
-  $tap setLocation [[[lindex $pins 0] getBBox] xMin] $channel_y
-  $tap setPlacementStatus PLACED
-  [$tap findITerm A] connect $spine_net
-  set tap_net [odb::dbNet_create $block sram_clock_$column]
-  $tap_net setSigType CLOCK
-  [$tap findITerm X] connect $tap_net
+set regions {}
+foreach leaf $clk_leaves {
+  lassign $leaf x y inst
+  dict lappend regions [band_of $y],[dict get $sector_of_leaf $inst] $leaf
+}
+set branch_pins [lmap out $branch_outs {list $out}]
+foreach key [lsort [dict keys $regions]] {
+  lassign [split $key ,] band sector
+  set groups [split_groups [dict get $regions $key] $cts_cluster_size]
+  set inputs [make_spines $groups clk [lindex $columns $sector] {*}[set $band] [lindex $branch_nets $sector] $trunk_master]
+  lset branch_pins $sector [concat [lindex $branch_pins $sector] $inputs]
+}
+foreach branch_net $branch_nets column $columns pins $branch_pins {
   foreach pin $pins {
-    $pin connect $tap_net
+    if {[lindex $pin 1] != $column} {
+      error "cts: [[lindex $pin 0] getName /] is off the column of [$branch_net getName]"
+    }
   }
-  $tap setDoNotTouch 1
+  if {[llength $pins] > $cts_cluster_size + 1} {
+    error "cts: [$branch_net getName] drives [expr {[llength $pins] - 1}] spines"
+  }
+  plan_net $branch_net v $column $pins
 }
 
-set bank_registers [lmap bank {0 1 2 3 4 5 6 7} {register_clock_pins clk [bank_pattern $bank]}]
-set sram_pins [lmap sram $srams {get_pins [[$sram findITerm A_CLK] getName /]}]
+# axi_clk: the mux, a chain of buffers that brings the tree level with clk, and a column at the west end
+lassign [make_chain $mux_out $mux_net $axi_chain_stages axi_clock_delay $leaf_master \
+  [expr {[lindex $mux_out 1] + round($chain_pitch * 1000)}] [expr {round($chain_pitch * 1000)}] {*}$channel \
+  [expr {$axi_column + $input_offset}]] chain_in previous previous_net
+finish_line $mux_net $mux_out [list $chain_in]
+set axi_root [new_cell axi_clock_root $trunk_master]
+set axi_branch [new_net axi_branch_net]
+[$axi_root findITerm A] connect $previous_net
+[$axi_root findITerm X] connect $axi_branch
+set test [list apply {{line owner x0 inst} {
+  lassign [pin_stack [$inst findITerm A]] x y
+  expr {[stack_clear [$inst findITerm A] $owner $line] && [stack_clear [$inst findITerm X] axi_branch_net] &&
+    [line_clear $line $x0 $x $owner]}
+}} [lindex $previous 2] [$previous_net getName] [lindex $previous 1]]
+place_on_column $axi_root X $axi_column $channel_middle {*}$channel $test
+set input [stack_keep [$axi_root findITerm A] [$previous_net getName] [lindex $previous 2]]
+finish_line $previous_net $previous [list $input]
+set axi_pins [list [stack_keep [$axi_root findITerm X] axi_branch_net]]
+set groups [split_groups $axi_leaves $cts_cluster_size]
+lappend axi_pins {*}[make_spines $groups axi $axi_column {*}$whole $axi_branch $trunk_master]
+plan_net $axi_branch v $axi_column $axi_pins
 
-proc lead_miss {scene} {
-  global bank_registers sram_pins sram_clock_lead
-  set miss 0.0
-  foreach registers $bank_registers pin $sram_pins {
-    set miss [expr {$miss + abs([mean_arrival $registers $scene] - [arrival $pin $scene] - $sram_clock_lead)}]
-  }
-  expr {$miss / [llength $sram_pins]}
-}
+puts "cts: [dict size $tree_plans] trunk nets, [llength $tree_cells] tree cells"
 
-set latest [expr {[tcl::mathfunc::min {*}[lmap registers $bank_registers {mean_arrival $registers slow}]] - $sram_clock_lead - 0.25}]
-set ranked {}
-foreach item $tree_nets {
-  lassign $item net late x y
-  if {$late < $latest} {
-    lappend ranked [list [expr {abs($x - $spine_x) + abs($y - $channel_y)}] $net]
-  }
-}
-set best {}
-foreach item [lrange [lsort -integer -index 0 $ranked] 0 4] {
-  set net [lindex $item 1]
-  [$spine findITerm A] connect $net
-  estimate_parasitics -placement
-  set miss [lead_miss slow]
-  puts "cts: SRAM spine on [$net getName] misses the lead by [format %.3f $miss] ns on average"
-  if {![llength $best] || $miss < [lindex $best 0]} {
-    set best [list $miss $net]
-  }
-  [$spine findITerm A] disconnect
-}
-if {![llength $best]} {
-  error "cts: no tree net arrives early enough for the SRAM clock lead"
-}
-[$spine findITerm A] connect [lindex $best 1]
-$spine setDoNotTouch 1
-puts "cts: SRAM spine fed from [[lindex $best 1] getName]"
+# the rest of the cells round the tree
+detailed_placement
+check_placement -verbose
+global_connect
+hold_trunk_wires
 estimate_parasitics -placement
-
-balance_axi_clock -placement
-
-# trunk rule, then timing against the built tree in both modes
-assign_clock_trunk_rule
 read_modes
 estimate_parasitics -placement
-report_scenes $reports/7_cts_tree_built.rpt
+report_clocks $reports/7_cts_tree_built.rpt
+report_scenes $reports/7_cts_tree_summary.rpt
 
 repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -219,8 +219,16 @@ set scan_pins [concat scan_en scan_mode [bus scan_in 7] [bus scan_out 7]]
 spread_pins $scan_pins west $my [expr {$bottom_row - $macro_halo}] $pin_layer_west
 
 set channel_middle [expr {$bottom_row + $sram_height + $channel / 2}]
-spread_pins {axi_rst_n axi_clk} west [expr {$channel_middle - 30}] [expr {$channel_middle - 5}] $pin_layer_west
-spread_pins {clk} west [expr {$channel_middle - 2}] [expr {$channel_middle + 2}] $pin_layer_west
+spread_pins {axi_rst_n} west [expr {$channel_middle - 30}] [expr {$channel_middle - 15}] $pin_layer_west
+
+# The clock pins sit on the middle of a row, clear of the supply vias at the rails, with the row of the scan
+# clock mux between them.
+set clock_row [expr {$my + floor(($channel_middle - $my) / $row_height) * $row_height}]
+set clock_width [expr {double([[[ord::get_db_tech] findLayer $pin_layer_clock] getWidth]) / $dbu}]
+foreach {name row} [list clk $clock_row axi_clk [expr {$clock_row - 2 * $row_height}]] {
+  place_pin -pin_name $name -layer $pin_layer_clock -location [list [expr {$pin_length / 2}] [expr {$row + 4 * $track_y_pitch}]] \
+    -pin_size [list $pin_length $clock_width] -force_to_die_boundary
+}
 spread_pins {rst_n} west [expr {$channel_middle + 5}] [expr {$channel_middle + 15}] $pin_layer_west
 
 set axi_pins {}

@@ -17,7 +17,6 @@ global_route -congestion_report_file $reports/8_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $reports/8_groute_routed.rpt
 global_route -start_incremental
-balance_axi_clock -global_routing
 repair_limits
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_hold $hold_margin $reports/8_groute_scan_en_free.rpt

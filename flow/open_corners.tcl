@@ -136,34 +136,6 @@ proc report_clocks {file} {
   close $out
 }
 
-# Functional mode clocks the AXI tree from axi_clk through the mux, which skips the clk root buffer and its
-# wire. Buffers in front of the mux's axi_clk input make up for it, until axi_clk is no longer early at the
-# slow corner. The routed clk tree came out 0.09 ns later against axi_clk than on global routes, which
-# leaves room inside the allowed gap.
-proc balance_axi_clock {parasitics} {
-  global axi_delay_cell
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_axi_clk_mux*]
-  set mux_input [get_pins [get_full_name $clock_mux]/A0]
-  set location [lmap coordinate [[$block findInst [get_full_name $clock_mux]] getLocation] {expr {$coordinate / double($dbu)}}]
-  set clk_registers [register_clock_pins clk *]
-  set axi_registers [register_clock_pins axi_clk *]
-  set count 0
-  while {[mean_arrival $clk_registers slow] > [mean_arrival $axi_registers slow]} {
-    if {$count == 12} {
-      error "axi balance: 12 buffers in front of the clock mux still leave axi_clk early"
-    }
-    set delay [insert_buffer -buffer_cell $axi_delay_cell -load_pins $mux_input -buffer_name axi_clk_delay \
-      -net_name axi_clk_delayed -location $location]
-    [$block findInst [get_full_name $delay]] setDoNotTouch 1
-    incr count
-    estimate_parasitics $parasitics
-  }
-  puts "axi balance: $count buffers added in front of the clock mux"
-  return $count
-}
-
 # buffers and nets of the buffer tree behind a port
 proc buffer_tree {port} {
   set tree [list [[[ord::get_db_block] findBTerm $port] getNet]]

@@ -12,7 +12,7 @@ finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 $(STAMPS)/7_cts.sum: $(FLOW_DIR)/6_dplace.odb FORCE
-	$(call stamp_layout,flow/cts.tcl $(ROUTE_INPUTS) $(GRADE_DIR)/clock_ndr.tcl grade/clock_trunk.tcl $(FLOW_DIR)/6_dplace.odb)
+	$(call stamp_layout,flow/cts.tcl flow/clock_tree.tcl flow/clock_wires.tcl $(ROUTE_INPUTS) $(GRADE_DIR)/clock_ndr.tcl grade/clock_trunk.tcl $(FLOW_DIR)/6_dplace.odb)
 
 $(FLOW_DIR)/7_cts.odb: $(STAMPS)/7_cts.sum
 	$(call layout,flow/cts.tcl,$(LOGS)/7_cts.log)
@@ -26,7 +26,7 @@ $(FLOW_DIR)/8_groute.odb: $(STAMPS)/8_groute.sum
 	@cat $(FLOW_DIR)/reports/8_groute_summary.rpt
 
 $(STAMPS)/9_droute.sum: $(FLOW_DIR)/8_groute.odb FORCE
-	$(call stamp_layout,flow/droute.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/8_groute.odb)
+	$(call stamp_layout,flow/droute.tcl flow/clock_wires.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/8_groute.odb)
 
 $(FLOW_DIR)/9_droute.odb: $(STAMPS)/9_droute.sum
 	$(call layout,flow/droute.tcl,$(LOGS)/9_droute.log)

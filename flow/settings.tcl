@@ -45,6 +45,8 @@ set track_y_pitch 0.42
 # pins, as shares of the edge they sit on
 set pin_layer_north_south Metal2
 set pin_layer_west Metal3
+# the clock pins start the Metal5 trunk
+set pin_layer_clock Metal5
 set pin_length 1.0
 set chan_span {0.22 0.78}
 set det_span {0.40 0.60}
@@ -81,11 +83,28 @@ set shift_sdc_file constraints/shift.sdc
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
-set sram_clock_lead 1.0
-set sram_spine_cell sg13g2_buf_16
+set gate_master sg13g2_slgcp_1
+set trunk_master sg13g2_buf_16
+set leaf_master sg13g2_buf_8
 set sram_tap_cell sg13g2_buf_8
-set axi_delay_cell sg13g2_buf_2
+set axi_clock_mux u_axi_clk_mux.u_cell
+set sram_clock_lead 1.0
 set axi_balance 0.15
+# places, in um
+set root_x 60
+set mux_x 30
+set centre_offset 100
+set west_column_x 110
+set axi_column_x 240
+set sram_spine_offset 60
+set trunk_delay_offset 120
+set chain_pitch 15
+# stages that set the lead of the SRAM clock and the balance of axi_clk, taken from the built tree's report
+set trunk_delay_stages 4
+set axi_chain_stages 5
+# a clock gate drives a small cluster, since its one size can't give sharp edges over more
+set gate_cluster_size 6
+set gate_cluster_span 100
 
 # timing repair after the tree
 set setup_margin 0.05
