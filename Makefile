@@ -224,3 +224,7 @@ ci test:
 
 FORCE:
 include flow/route.mk
+include flow/spares.mk
+include flow/views.mk
+include flow/pictures.mk
+include grade/trunk.mk

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
-set checkpoint 7_cts.odb
+set checkpoint 7_spares.odb
 source flow/open_corners.tcl
 read_modes
 

@@ -18,8 +18,8 @@ $(FLOW_DIR)/7_cts.odb: $(STAMPS)/7_cts.sum
 	$(call layout,flow/cts.tcl,$(LOGS)/7_cts.log)
 	@cat $(FLOW_DIR)/reports/7_cts_clocks.rpt $(FLOW_DIR)/reports/7_cts_summary.rpt
 
-$(STAMPS)/8_groute.sum: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call stamp_layout,flow/groute.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/7_cts.odb)
+$(STAMPS)/8_groute.sum: $(FLOW_DIR)/7_spares.odb FORCE
+	$(call stamp_layout,flow/groute.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/7_spares.odb)
 
 $(FLOW_DIR)/8_groute.odb: $(STAMPS)/8_groute.sum
 	$(call layout,flow/groute.tcl,$(LOGS)/8_groute.log)
