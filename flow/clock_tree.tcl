@@ -6,13 +6,17 @@
 
 set tree_width 400
 set tree_half 200
-set tree_space 420
+# While held, a trunk wire is drawn 210 nm wider on each side, so that the router keeps the rule's
+# 0.42 um from it. Planned shapes of other nets therefore keep twice that.
+set tree_space 860
+set grid_space 640
 set lower_space 240
 set tree_bin 20000
 set tree_store {}
 set tree_cells {}
 set tree_plans {}
 set last_conflict none
+set line_pins {}
 
 # shapes already on the layers, by layer and bin
 
@@ -35,12 +39,12 @@ proc store_clear {layer x1 y1 x2 y2 owner} {
       }
       foreach shape [dict get $tree_store $layer,$bx,$by] {
         lassign $shape ox1 oy1 ox2 oy2 other
-        if {$other eq $owner} {
-          continue
-        }
         set dx [expr {max(0, max($ox1 - $x2, $x1 - $ox2))}]
         set dy [expr {max(0, max($oy1 - $y2, $y1 - $oy2))}]
-        if {hypot($dx, $dy) < $space} {
+        set distance [expr {hypot($dx, $dy)}]
+        set need [expr {$other in {VDD VSS macro} ? min($space, $::grid_space) : $space}]
+        # shapes of one net may overlap, but not stand close apart
+        if {$distance < $need && ($other ne $owner || $distance > 0)} {
           set ::last_conflict "$layer [list $x1 $y1 $x2 $y2] $owner against [list $shape]"
           return 0
         }
@@ -177,6 +181,9 @@ proc pin_stack {iterm {end middle}} {
       low {set y [expr {$y1 + 105}]}
       default {set y [expr {($y1 + $y2) / 2}]}
     }
+    # on the 5 nm manufacturing grid, inside the rectangle
+    set x [expr {5 * int(floor(($x + 2.5) / 5))}]
+    set y [expr {min(max(5 * int(floor(($y + 2.5) / 5)), 5 * int(ceil(($y1 + 105) / 5.0))), 5 * int(floor(($y2 - 105) / 5.0)))}]
     if {![llength $best] || $score > [lindex $best 0]} {
       set best [list $score $x $y]
     }
@@ -486,8 +493,16 @@ proc place_near {inst x y line owner {reach 40000}} {
       }
       $inst setOrient $orient
       $inst setLocation $cx $ry
-      if {[stack_clear [$inst findITerm A] $owner $line]} {
+      set px [lindex [pin_stack [$inst findITerm A]] 0]
+      set apart 1
+      foreach other [expr {[dict exists $::line_pins $owner] ? [dict get $::line_pins $owner] : {}}] {
+        if {abs($px - $other) < 820} {
+          set apart 0
+        }
+      }
+      if {$apart && [stack_clear [$inst findITerm A] $owner $line]} {
         hold_cell $inst $cx $ry
+        dict lappend ::line_pins $owner $px
         return [stack_keep [$inst findITerm A] $owner $line]
       }
     }
@@ -556,9 +571,11 @@ proc make_spines {groups prefix column low high feed driver_master} {
       expr {[stack_clear [$inst findITerm A] [$feed getName]] && [stack_clear [$inst findITerm X] [$spine_net getName]] &&
         [line_clear $y $x1 $x2 [$spine_net getName]]}
     }} $feed $spine_net $x1 $x2]
-    place_on_column $driver A $column [lindex $ys [expr {[llength $ys] / 2}]] $low $high $test
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    place_on_column $driver A $column $middle [expr {max($low, $middle - 100000)}] [expr {min($high, $middle + 100000)}] $test
     set input [stack_keep [$driver findITerm A] [$feed getName]]
     set output [stack_keep [$driver findITerm X] [$spine_net getName]]
+    dict lappend ::line_pins [$spine_net getName] [lindex $output 1]
     set line [lindex $output 2]
     line_keep $line $x1 $x2 [$spine_net getName]
     set pins [list $output]

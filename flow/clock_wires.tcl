@@ -27,8 +27,11 @@ proc clear_trunk_wires {net} {
   }
 }
 
+# Held wires are 210 nm wider on each side than the rule's 0.4 um, which keeps the router's other wires
+# at the rule's 0.42 um spacing from the wires as released.
 proc hold_trunk_wires {} {
-  global stack_vias tree_half
+  global stack_vias
+  set keepout 210
   set tech [ord::get_db_tech]
   set nets [trunk_plan_nets]
   foreach net $nets {
@@ -38,7 +41,8 @@ proc hold_trunk_wires {} {
     set shapes [trunk_shapes $kind $at $pins]
     foreach shape $shapes {
       lassign $shape layer x1 y1 x2 y2
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] \
+        [expr {$x2 + $keepout}] [expr {$y2 + $keepout}] NONE
     }
     foreach pin $pins {
       lassign $pin type name x y

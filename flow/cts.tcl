@@ -152,6 +152,7 @@ place_free $sram_spine [expr {round(($root_x + $sram_spine_offset) * 1000)}] $ch
 set sram_in [stack_keep [$sram_spine findITerm A] clk_trunk_0_net $trunk_0_y]
 set sram_out [stack_keep [$sram_spine findITerm X] sram_clock_spine_net]
 set sram_y [lindex $sram_out 2]
+dict lappend line_pins sram_clock_spine_net [lindex $sram_out 1]
 
 set sram_pins {}
 foreach column {0 1 2 3} x $sram_xs {

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
-set checkpoint 9_droute.odb
+set checkpoint 9_eco.odb
 source flow/open_corners.tcl
 read_modes
 

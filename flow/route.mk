@@ -3,11 +3,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 ROUTE_INPUTS := flow/open_corners.tcl
 
-.PHONY: cts groute droute finish gds clock-trunk
+.PHONY: cts groute droute eco finish gds clock-trunk
 
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
 droute: $(FLOW_DIR)/9_droute.odb
+eco: $(FLOW_DIR)/9_eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -32,8 +33,16 @@ $(FLOW_DIR)/9_droute.odb: $(STAMPS)/9_droute.sum
 	$(call layout,flow/droute.tcl,$(LOGS)/9_droute.log)
 	@grep -E 'Number of violations|ANT-000[12]' $(LOGS)/9_droute.log | tail -n 3
 
-$(STAMPS)/10_finish.sum: $(FLOW_DIR)/9_droute.odb FORCE
-	$(call stamp_layout,flow/finish.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/9_droute.odb)
+$(STAMPS)/9_eco.sum: $(FLOW_DIR)/9_droute.odb FORCE
+	$(call stamp_layout,flow/eco.tcl flow/clock_wires.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/9_droute.odb)
+
+$(FLOW_DIR)/9_eco.odb: $(STAMPS)/9_eco.sum
+	$(call layout,flow/eco.tcl,$(LOGS)/9_eco.log)
+	@grep '^eco:' $(LOGS)/9_eco.log
+	@cat $(FLOW_DIR)/reports/9_eco_before.rpt $(FLOW_DIR)/reports/9_eco_after.rpt
+
+$(STAMPS)/10_finish.sum: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call stamp_layout,flow/finish.tcl $(ROUTE_INPUTS) $(FLOW_DIR)/9_eco.odb)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/10_finish.sum
 	$(call layout,flow/finish.tcl,$(LOGS)/10_finish.log)

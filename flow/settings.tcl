@@ -99,12 +99,14 @@ set axi_column_x 240
 set sram_spine_offset 60
 set trunk_delay_offset 120
 set chain_pitch 15
-# stages that set the lead of the SRAM clock and the balance of axi_clk, taken from the built tree's report
-set trunk_delay_stages 4
-set axi_chain_stages 5
+# Stages that set the lead of the SRAM clock and the balance of axi_clk. They are read from the routed
+# tree's report, because the trunk's Metal5 lines add about 0.6 ns at the slow corner that the estimate
+# before routing leaves out.
+set trunk_delay_stages 2
+set axi_chain_stages 8
 # a clock gate drives a small cluster, since its one size can't give sharp edges over more
 set gate_cluster_size 6
-set gate_cluster_span 100
+set gate_cluster_span 75
 
 # timing repair after the tree
 set setup_margin 0.05
@@ -117,6 +119,11 @@ set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_threads 6
+
+# ECO on the routed database. Sign-off read hold about 0.06 ns below the flow's own extraction, so
+# hold is repaired to 0.1 ns to keep some margin there.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.10
 
 # finish
 # decap cells break rule M1.b, so the rows get plain fill only
