@@ -188,9 +188,9 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 
 # the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_OUT ?= build/signoff/dorado_bf
-OWN_CHECKS := check-gating check-floorplan scan-sim xcheck check-clocks clock-trunk
+OWN_CHECKS := check-gating check-floorplan scan-sim xcheck check-clocks clock-trunk clock-trunk-selftest check-spares model-check
 
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds views
 	@passed=0; failed=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for step in $(OWN_CHECKS); do \

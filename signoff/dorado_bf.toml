@@ -57,3 +57,20 @@ reason = "scan_mode bypasses the reset synchronizers, so in shift the reset pins
 
 [decks]
 extra_rules = false
+
+# hand-off views for the chip top, committed from make views and make views-commit
+[[rebuilt]]
+committed = "views/dorado_bf.lef"
+built = "build/views/dorado_bf.lef"
+
+[[rebuilt]]
+committed = "views/dorado_bf_slow.lib"
+built = "build/views/dorado_bf_slow.lib"
+
+[[rebuilt]]
+committed = "views/dorado_bf_typ.lib"
+built = "build/views/dorado_bf_typ.lib"
+
+[[rebuilt]]
+committed = "views/dorado_bf_fast.lib"
+built = "build/views/dorado_bf_fast.lib"
