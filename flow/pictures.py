@@ -29,7 +29,9 @@ inferred = re.compile(r"_\d+_$|rebuffer\d+$|fanout\d+$|load_slew\d+$")
 max_fanout = 32
 
 # Clock nets are those marked USE CLOCK, and any other net on a clock pin of a flop, clock gate or SRAM.
+# The trunk nets are the clock nets routed under the trunk's non-default rule.
 clock_pins = ("CLK", "GCLK", "A_CLK")
+trunk_nets = set()
 
 # die and nets from the DEF text
 clock_nets = set()
@@ -53,6 +55,8 @@ with open(def_file) as stream:
         statement = []
         name = text.split()[1]
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])
+        if "+ NONDEFAULTRULE" in text:
+            trunk_nets.add(name)
         if "+ USE CLOCK" in text or any(pin in clock_pins for cell, pin in pins):
             clock_nets.add(name)
             continue
@@ -130,7 +134,7 @@ for layer_index in source.layer_indexes():
     layer = source.get_info(layer_index).name
     if layer in wires:
         for shape in source_top.shapes(layer_index).each():
-            if shape.property(1) in clock_nets:
+            if shape.property(1) in trunk_nets:
                 wires[layer].insert(shape.polygon)
 
 # one picture, legend below the die
@@ -208,11 +212,11 @@ layers += [("other", other_colour, groups["other"], True, 1),
            ("SRAM", macro_colour, macro_region, False, 2)]
 picture("floorplan.png", layers, bank_labels)
 
-# clock nets on Metal4 and Metal5
+# clock trunk on Metal4 and Metal5
 layers = [("", macro_colour, die_region, False, 1),
           ("SRAM", "#909090", macro_region, False, 1)]
 for layer, colour in wire_colours.items():
     length = wires[layer].merged().perimeter() * dbu / 2000
-    layers.append(("clock %s, %.1f mm" % (layer, length), colour, wires[layer], True, 1))
+    layers.append(("trunk %s, %.1f mm" % (layer, length), colour, wires[layer], True, 1))
 picture("clock.png", layers, bank_labels)
-print("pictures: %d clock nets, %d cells by unit" % (len(clock_nets), len(unit_of)))
+print("pictures: %d clock nets, %d of them trunk, %d cells by unit" % (len(clock_nets), len(trunk_nets), len(unit_of)))
