@@ -134,11 +134,31 @@ open items.
      - Severity
      - Fix
      - Covered by
+   * - F1
+     - The trunk definition exempts nets that mix tree cells and sinks, and the report allows pin-access jogs of up to 1 um without a stated reason. A mixed net routed on Metal2 passes the report.
+     - high
+     - A net that feeds any buffer, inverter or multiplexer is a trunk net, a mixed net is a fault, and only a via landing within the layer's minimum area may leave Metal4 and Metal5. The long-life grade section of the specification gives the reason.
+     - ``make clock-trunk-selftest`` (one trunk wire moved to Metal3 and one narrowed, both reported), and the clean report on the release layout
+   * - F2
+     - The clock trees are the tree builder's own, not the planned channel trunk, and 1,371 trunk wires are off the rule.
+     - high
+     - The trees are built and drawn by script as the specification's floorplan section plans them, held through routing and released after it.
+     - ``make clock-trunk`` (59 trunk nets, 0 wires off the rule) and ``make check-clocks`` on the release layout
+   * - F3
+     - The README picture shows the power grid and little else.
+     - medium
+     - ``make pictures`` draws the cells coloured by unit with the macros outlined and no supply straps, and the trunk's Metal4 and Metal5 routing.
+     - ``runs/layout.png`` and ``runs/clock_trunk.png``, made by ``flow/pictures.py``
    * - F4
      - mutant_92 survives: ``s_axi_wvalid`` stuck at 1 in ``write_accept`` of ``dorado_regs`` fails no run of the bench.
      - low
      - Run ``axi_order``: AW ahead of W, W ahead of AW and both together, with ``bready`` and ``rready`` held low after every response, each value read back and each response code checked. The mutant still survives, because it is equivalent for every master that keeps the AXI handshake rules (see below), and it stays in ``signoff/pending``.
      - run ``axi_order``, and run ``axi``, which ends with the same accesses. The run also fails a slave that raises ``awready`` while a write response waits, which no earlier run caught.
+   * - F5
+     - The specification gives no planned cell count.
+     - low
+     - The specification states the measured 36,561 logic cells without buffers at LANES = 2 (commit e886b85) as the corrected estimate, beside the statement of work's 32,000.
+     - the specification, section Rate
 
 mutant_92 under the AXI handshake rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

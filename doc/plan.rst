@@ -66,6 +66,9 @@ limit is 32,768.
 
 LANES was set from the cell counts of the first synthesis at 1, 2 and 3 lanes.
 The counts and the choice are recorded in the runs record (First synthesis).
+The statement of work plans about 32,000 cells. The measured size at
+LANES = 2, 36,561 logic cells without buffers (commit e886b85), is the
+corrected estimate.
 
 The RTL is frozen at commit dbd7316, after the first whole sign-off called
 for no change to it.
@@ -435,14 +438,61 @@ Metal5 straps cross the macros' Metal4 supply pins. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the chip. Static IR drop is within 2% on each
 rail, measured from the block's TopMetal1 pins.
 
-``clk`` enters on the west edge at the channel's height. Its trunk runs east
-along the channel on Metal5, with branches on Metal4 through each macro gap to
-spines in the north and south bands. Every net from the root to the last buffer
-level is routed on Metal4 and Metal5 at twice the minimum width and spacing. The
-SRAM clock pins are tapped about 1.0 ns ahead of the registers around them at
-the slow corner, and delay cells in the channel cover the hold time that the
-lead leaves. The ``axi_clk`` tree is balanced to the ``clk`` tree's insertion
-delay within 150 ps.
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters on Metal5 on the west edge at the channel's height, and
+``axi_clk`` two rows below it, with the scan clock multiplexer in the row
+between them. Both pins sit on the middle of a row, clear of the supply vias at
+the rails. The ``clk`` tree has these levels:
+
+=================== ============== ================================================
+Level               Cell           Placement and wiring
+=================== ============== ================================================
+root                sg13g2_buf_16  at the ``clk`` pin
+delay chain         sg13g2_buf_8   2 stages in the channel beside the root
+centre driver       sg13g2_buf_16  in the channel west of the middle gap, fed by a
+                                   Metal5 line along the channel
+branch buffers      sg13g2_buf_16  5 in the channel on a second Metal5 line, each
+                                   driving a Metal4 column through one of the three
+                                   macro gaps or past an end of the macro rows
+spine drivers       sg13g2_buf_16  on the columns in the north band, the channel and
+                                   the south band, at most 8 to a column, each with
+                                   a Metal5 line along its own row
+leaf buffers        sg13g2_buf_8   at the centre of at most 8 sinks of one band
+clock gates         sg13g2_slgcp_1 cloned so that each drives at most 6 registers
+                                   within 75 um
+=================== ============== ================================================
+
+A spine driver takes the leaf buffers of its band nearest its column, up to 8.
+Where a column would need more than 8 spines, its outermost leaf buffers go to
+the next column. The ``axi_clk`` tree passes the multiplexer, a chain of 8
+buffers and a root on a column of its own at the west end, with spines and
+leaves as for ``clk``. The SRAM clock pins hang on their own branch from the
+root: a driver with a Metal5 line along the channel and one tap under each
+column of two banks. The chain behind the ``clk`` root gives the SRAM clock its
+lead of about 1.0 ns at the slow corner (about 0.5 ns at the fast corner), and
+the chain behind the multiplexer balances ``axi_clk`` to ``clk`` within 150 ps.
+Both chains were set from the routed block, because the trunk's Metal5 lines add
+about 0.6 ns at the slow corner that the estimate before routing leaves out.
+Single clock gates of the kit's one size gave edges of 157 ps at the typical
+corner when they drove 6 registers over 100 um, so their clusters are kept
+within 75 um.
+
+Every net from a root to the last buffer level is a trunk net. Each is a
+straight Metal5 line along a row or a Metal4 line up a column, with a straight
+Metal4 drop and a via stack onto each pin (``Via1_XY_s``, ``Via2_s``,
+``Via3_s``), 0.4 um wide and 0.42 um from every other wire. No trunk net drives
+a sink, and no leaf net drives a buffer. The trunk nets are drawn by script
+before any other signal is routed. This puts every wire where the rule wants it,
+and the router, which tapered its own clock wires at pins and jogged on Metal2
+and Metal3 to reach them, never touches them. The script tries each cell on
+fixed sites and moves it a site or a row at a time until all its shapes clear
+the supply grid, the macros, the pins and the trunk already drawn. Through
+global and detailed routing the trunk wires are held as special wires, 0.21 um
+wider on each side so that the router keeps the rule's spacing, and they are
+then written back as the nets' own routing under the rule, so extraction, the
+trunk report and sign-off read them like any other net.
 
 Spare cells
 ~~~~~~~~~~~
@@ -509,6 +559,12 @@ nets. The long-life grade adds 4% on cell delays at the slow corner
 (1.05 x 1.04 = 1.092 late) and on capture clock paths for hold at every corner.
 The SRAM's slow-corner access time, 6.3 to 6.7 ns, is 7.34 ns once derated,
 which is why the bank output register sits at the macro pins.
+
+After the tree, setup is repaired to a margin of 0.05 ns and hold to 0.15 ns on
+estimated wires, because routed hold came out up to 75 ps below the estimate.
+After routing the block is extracted and repaired again, setup to 0.05 ns and
+hold to 0.10 ns, since sign-off read hold about 0.06 ns below the flow's own
+extraction.
 
 Long-life grade
 ---------------
