@@ -15,6 +15,24 @@ cycle, so the two pins must arrive within 0.2 ns of each other, early or
 late. The block's constraints add that skew to the uncertainty of every path
 between the clocks. There are no asynchronous clocks.
 
+The chip's clock tree is balanced to the block's insertion delays, from the
+pin to the registers. The table gives them on the release layout
+(``make model-check`` at commit 806b451), with the grade's derates left out
+as the timing models give them. The SRAM branch is the earliest arrival of
+``clk``, and the model's early insertion of ``clk`` is that branch.
+
+========= ============================= ============================= ====================
+Corner    ``clk`` registers, mean       ``axi_clk`` registers, mean   SRAM branch
+========= ============================= ============================= ====================
+slow      1.819 ns (latest 1.888)       1.759 ns (1.476 to 1.812)     0.563 to 0.801 ns
+typical   1.127 ns (latest 1.172)       1.099 ns (0.919 to 1.131)     0.351 to 0.536 ns
+fast      0.731 ns (latest 0.763)       0.736 ns (0.617 to 0.754)     0.236 to 0.380 ns
+========= ============================= ============================= ====================
+
+``clk`` and ``axi_clk`` must reach the two pins within 0.2 ns of each other at
+every corner, and with edges of 0.4 ns or sharper, since the grade's limit on
+clock transitions holds up to the pins and the timing models leave it out.
+
 In scan mode (``scan_mode`` = 1) the block clocks its AXI slave from ``clk``
 through an internal multiplexer, so the chip may leave ``axi_clk`` at any
 value or frequency while scan shifts.
@@ -37,7 +55,9 @@ Every flop is a scan flop in one of 8 chains of 865 or 866 flops, all shifted
 on ``clk``. ``scan_mode`` must be held at 1 for the whole of a scan test and at
 0 in function. It opens every clock gate and bypasses the reset synchronizers.
 ``scan_en`` selects shift. ``scan_in`` and ``scan_out`` are ANDed with
-``scan_en`` inside the block, so they are constant in function.
+``scan_en`` inside the block, so they are constant in function. Two lockup
+latches (``scan_lockup_0_0``, ``scan_lockup_1_0``, ``sg13g2_dllrq_1``) sit
+where a chain passes between the ``axi_clk`` and ``clk`` trees.
 
 Pins and layers
 ---------------
@@ -45,8 +65,12 @@ Pins and layers
 The channelizer pins (``chan_*``) are on the north edge over the middle of the
 block, the detector pins (``det_*``) on the south edge, and the AXI, clock,
 reset and scan pins on the west edge, with ``clk`` at the height of the
-channel between the macro rows. Signals use Metal1 to Metal5 and supplies
-Metal5 and TopMetal1. TopMetal2 is left to the chip. Each input expects a
+channel between the macro rows and ``axi_clk`` two rows below it. The clock
+pins are on Metal5, the north and south pins on Metal2 and the other west pins
+on Metal3. The abstract ``views/dorado_bf.lef`` gives every pin as placed.
+Signals use Metal1 to Metal5 and supplies Metal5 and TopMetal1. The abstract
+blocks Metal1 to TopMetal1 over the whole block, and TopMetal2 is left to the
+chip. Each input expects a
 driver no weaker than ``sg13g2_buf_4`` and each output may see 15 fF.
 
 Port timing budgets, counted from the mean arrival of the clock at the
@@ -65,10 +89,19 @@ Power
 -----
 
 The supplies enter on TopMetal1 block pins, ``VDD`` and ``VSS``, 52 shapes
-each. The static IR drop is the block's own figure, measured from those pins,
-and the chip adds its own grid's drop to it. At the workload's 30.7 mW the
-block drops 0.99 mV (0.08% of 1.2 V) on each rail, against its limit of 2%
-(sign-off run of commit 90025c3).
+each, which the chip's grid must reach. The limit of 2% static IR drop per rail
+covers the block and the chip's grid together, since their drops add. The
+block's own share is measured from its TopMetal1 pins on the workload
+(whole sign-off at commit 806b451):
+
+====== ================== ================== ==================================
+Rail   Block's drop       Share of 1.2 V     Left to the chip at the block's pins
+====== ================== ================== ==================================
+VDD    1.09 mV            0.091%             1.909% (22.9 mV)
+VSS    0.974 mV           0.081%             1.919% (23.0 mV)
+====== ================== ================== ==================================
+
+The block takes 36.5 mW at the workload, about 30.4 mA from 1.2 V.
 
 Views
 -----

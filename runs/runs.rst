@@ -15,12 +15,44 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 3   3984431 detailed placement         0.000    0.000    -0.650   -        -     795,965
 4   3984431 global routing (stopped)   -        -        -        9,632    -     not recorded
 5   758dfa4 GDS, whole sign-off        0.306    0.000    0.047    0        0     847,771
+6   01ee28b tree (stopped: latch pin)  -        -        -        -        -     -
+7   01ee28b tree (stopped: status)     -        -        -        -        -     -
+8   01ee28b tree (stopped: pin line)   -        -        -        -        -     -
+9   01ee28b tree (stopped: column)     -        -        -        -        -     -
+10  01ee28b tree (stopped: leaf)       -        -        -        -        -     -
+11  01ee28b tree (stopped: axi root)   -        -        -        -        -     -
+12  01ee28b tree, gates of 8           0.565    0.000    0.124    -        -     -
+13  01ee28b tree (stopped: chain)      -        -        -        -        -     -
+14  01ee28b tree (stopped: centre)     -        -        -        -        -     -
+15  01ee28b tree (stopped: 9 spines)   -        -        -        -        -     -
+16  01ee28b tree (stopped: 9 spines)   -        -        -        -        -     -
+17  01ee28b tree                       0.694    0.000    0.124    -        -     -
+18  01ee28b GDS (stopped by hand)      -        -        -        -        -     -
+19  20759f5 GDS, 4,781 router faults   -        -        -        -        4,781 -
+20  20759f5 GDS, ECO                   0.778    0.000    0.097    0        6     -
+21  20759f5 tree (stopped: pin line)   -        -        -        -        -     -
+22  20759f5 GDS, sign-off slack        0.571    0.000    0.054    0        0     -
+23  20759f5 GDS, sign-off slack        0.686    0.000    0.046    0        0     -
+24  20759f5 GDS, sign-off slack        0.686    0.000    0.084    0        0     -
+25  806b451 GDS, whole sign-off        0.686    0.000    0.084    0        0     888,100
+26  806b451 kit's extra DRC rules      -        -        -        -        -     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
 slack on the extracted layout, worst over both modes and all corners.
 
+Rows 6 to 18 ran the new tree stage on the working tree that became commit
+01ee28b, rows 19 to 24 the flow that became 20759f5. Rows 12 and 17 give the
+flow's slack on estimated wires after the tree, and row 20 its slack after the
+ECO stage. Rows 22 to 24 give the sign-off command's slack, electrical and
+clock checks (``--only slack,electrical,clocks``): row 22 failed the clock
+transition limit at the typical corner (12 pins at 157 ps, limit 150 ps), row
+23 two data slews at the slow corner (1.085 ns, limit 1.0 ns), and row 24
+passed. The stopped runs are described in the clock trunk record. Row 26 is
+described there too.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
-(``003_route.rst``), First whole sign-off (``004_signoff.rst``).
+(``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
+trunk on the grade's rule (``005_clock_trunk.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
