@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 TOP := dorado_bf
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
