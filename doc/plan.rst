@@ -503,20 +503,21 @@ middle of the south band, the channel and the north band, with the same number
 of groups in each band at an even pitch across the core. The number of groups
 is chosen so that the spares take 0.5% of the standard-cell area ``A`` of the
 clock tree checkpoint. A group takes 76.2 um2, so each band gets
-``0.005 A / (3 x 76.2)`` groups, rounded. The checkpoint holds 835,557 um2 of
-standard cells, which gives 18 groups a band at a pitch of 217 um.
+``0.005 A / (3 x 76.2)`` groups, rounded. The release layout's checkpoint
+holds 873,169 um2 of standard cells besides the spares, which gives 19 groups a
+band at a pitch of 205.8 um.
 
 ==================== ========== ========== ==========
 Cell                 per group  in block   area (um2)
 ==================== ========== ========== ==========
-``sg13g2_inv_2``     1          54         391.91
-``sg13g2_buf_4``     1          54         783.82
-``sg13g2_nand2_2``   1          54         587.87
-``sg13g2_nor2_2``    1          54         587.87
-``sg13g2_mux2_1``    1          54         979.78
-``sg13g2_tielo``     1          54         391.91
-``sg13g2_tiehi``     1          54         391.91
-total                7          378        4115.06
+``sg13g2_inv_2``     1          57         413.68
+``sg13g2_buf_4``     1          57         827.37
+``sg13g2_nand2_2``   1          57         620.52
+``sg13g2_nor2_2``    1          57         620.52
+``sg13g2_mux2_1``    1          57         1034.21
+``sg13g2_tielo``     1          57         413.68
+``sg13g2_tiehi``     1          57         413.68
+total                7          399        4343.67
 ==================== ========== ========== ==========
 
 Every spare input is tied through the tie cells of its own group. The NAND2
@@ -530,7 +531,8 @@ of the clock tree checkpoint moves.
 
 Utilization figures leave the spares out. Utilization is the standard-cell area
 less the spare area, plus the macro area, over the core area. At the clock tree
-checkpoint that is 54.23%, against 54.34% with the spares.
+checkpoint of the release layout that is 55.23%, against 55.35% with the
+spares.
 
 A metal-only ECO takes the nearest group that has the gate it needs. It clears
 ``dont_touch`` on the spare and its tie net, because a ``dont_touch`` net
