@@ -119,4 +119,5 @@ corner to its two pins), a lower ECO hold margin where setup binds, and for
 setup the elevation multiplier's adder, which could take a faster map at
 synthesis.
 
-The kit's extra DRC rules are a run of their own (row 26).
+The kit's extra DRC rules are a run of their own (row 26, in the release
+record).

@@ -35,7 +35,9 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 23  20759f5 GDS, sign-off slack        0.686    0.000    0.046    0        0     -
 24  20759f5 GDS, sign-off slack        0.686    0.000    0.084    0        0     -
 25  806b451 GDS, whole sign-off        0.686    0.000    0.084    0        0     888,100
-26  806b451 kit's extra DRC rules      -        -        -        -        -     -
+26  806b451 kit's extra DRC rules      -        -        -        -        0     -
+27  7810d8b clean checkout, sign-off   0.686    0.000    0.084    0        0     888,100
+28  7810d8b release sign-off           0.686    0.000    0.084    0        0     888,100
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -48,11 +50,12 @@ ECO stage. Rows 22 to 24 give the sign-off command's slack, electrical and
 clock checks (``--only slack,electrical,clocks``): row 22 failed the clock
 transition limit at the typical corner (12 pins at 157 ps, limit 150 ps), row
 23 two data slews at the slow corner (1.085 ns, limit 1.0 ns), and row 24
-passed. The stopped runs are described in the clock trunk record. Row 26 is
-described there too.
+passed. The stopped runs are described in the clock trunk record. Rows 26 to
+28 are described in the release record.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
-trunk on the grade's rule (``005_clock_trunk.rst``).
+trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
+(``006_release.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
