@@ -78,7 +78,8 @@ skew at the registers, slow          0.442 ns               0.381 ns
 ``axi_clk`` against ``clk``, fast    -16 ps                 -20 ps
 SRAM clock lead, slow                0.84 to 1.06 ns        1.04 to 1.17 ns
 SRAM clock lead, fast                not recorded           0.39 to 0.50 ns
-worst clock transition, slow         under 0.4 ns           under 0.4 ns
+worst clock transition               under 0.4 ns (not      0.339 ns, input of
+                                     recorded)              ``sram_clock_tap_3``
 setup slack (sign-off)               0.306 ns               0.686 ns
 hold slack (sign-off)                0.047 ns               0.084 ns
 power at the workload                30.7 mW                36.5 mW
@@ -86,7 +87,10 @@ standard-cell area                   847,771 um2            888,100 um2
 ==================================== ====================== ======================
 
 The clock figures come from the flow's final report
-(``reports/10_final_clocks.rpt``) and ``make check-clocks``. The power rose by
+(``reports/10_final_clocks.rpt``) and ``make check-clocks``. The worst clock
+transition is the largest slew on any clock pin over both corners of the flow's
+own extraction of the final database. It lies at the far end of the SRAM
+branch's 3.2 mm Metal5 line. The power rose by
 a fifth, most of it in the clock gate clones and the longer trunk lines.
 
 Worst paths in the sign-off report:
