@@ -85,7 +85,7 @@ views-selftest: $(VIEW_FILES)
 	mkdir -p $(VIEWS_TEST)
 	sed '0,/^ *LAYER Metal3 ;$$/s//      LAYER Metal4 ;/' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_TEST)/$(TOP).lef
 	! ( $(call layout,flow/check_lef.tcl,$(VIEWS_TEST)/check_lef.log,FLOW_DIR=$(FLOW_DIR) ABSTRACT_LEF=$(VIEWS_TEST)/$(TOP).lef) ) > /dev/null
-	grep '^lef check: pin axi_clk has {Metal4' $(VIEWS_TEST)/check_lef.log
+	grep '^lef check: pin .* has {Metal4 .* against {Metal3' $(VIEWS_TEST)/check_lef.log
 	{ cat $(VIEWS_DIR)/$(TOP)_func.sdc; echo 'set_input_delay {*}[at_mean_arrival clk] 1.0 [get_ports det_ready]'; } > $(VIEWS_TEST)/$(TOP)_func.sdc
 	! ( $(call layout_strict,flow/check_sdc.tcl,$(VIEWS_TEST)/check_sdc.log,VIEWS_DIR=$(VIEWS_DIR) HANDOFF_SDC=$(VIEWS_TEST)/$(TOP)_func.sdc) ) > /dev/null
 	grep 'sdc check: .* still names at_mean_arrival' $(VIEWS_TEST)/check_sdc.log
