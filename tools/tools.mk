@@ -25,3 +25,6 @@ equivalence = tools/equiv.sh $(1) $(2) $(SYNTH_DIR)/stages "$(3)"
 # simulation in four states, compiled and run at once
 SIM_TOOL := poppy
 SIM = $(SIM_TOOL) sim --threads $(THREADS)
+
+# procs of the layout tool's own commands, which layout scripts source by this name
+LAYOUT_HOOKS := tools/layout_hooks.tcl
