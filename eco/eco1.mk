@@ -1,4 +1,5 @@
 # metal-only change 1 on the released routed database, with its views and checks
+RELEASE_FLOW_DIR ?= $(FLOW_DIR)
 ECO1_FLOW := $(ECO1_DIR)/flow
 ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_VIEWS := $(ECO1_DIR)/views
@@ -9,7 +10,7 @@ ECO1_VIEWS_COMMITTED := views/release_1.1
 ECO1_SIGNOFF_OUT ?= build/signoff/dorado_bf_eco1
 ECO1_CHECKS := eco1-check-clocks eco1-clock-trunk eco1-scan-sim eco1-xcheck eco1-model-check eco1-lef
 
-.PHONY: eco1 eco1-synth eco1-gds eco1-views eco1-views-commit eco1-signoff $(ECO1_CHECKS) eco1-lef-selftest
+.PHONY: eco1 eco1-synth eco1-gds eco1-views eco1-views-commit eco1-signoff $(ECO1_CHECKS) eco1-lef-selftest eco1-model-diff
 
 eco1: $(ECO1_FLOW)/final.odb
 eco1-synth: $(ECO1_SYNTH)/$(TOP).v
@@ -23,21 +24,21 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/synth.sum
 	$(call synthesize,$(ECO1_SYNTH),$(ECO1_RTL_FILES),constraints/func.sdc)
 
 # cells and nets of the change, found by function in the released netlist
-$(ECO1_DIR)/plan.tcl $(ECO1_DIR)/plan.json &: $(FLOW_DIR)/final.v eco/find_points.py
+$(ECO1_DIR)/plan.tcl $(ECO1_DIR)/plan.json &: $(RELEASE_FLOW_DIR)/final.v eco/find_points.py
 	mkdir -p $(ECO1_DIR)
-	python3 eco/find_points.py --netlist $(FLOW_DIR)/final.v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	python3 eco/find_points.py --netlist $(RELEASE_FLOW_DIR)/final.v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --out $(ECO1_DIR)/plan.json --out-tcl $(ECO1_DIR)/plan.tcl
 
 # the change itself, on a copy of the released database
-$(ECO1_STAMPS)/eco1.sum: $(FLOW_DIR)/final.odb $(ECO1_DIR)/plan.tcl FORCE
+$(ECO1_STAMPS)/eco1.sum: $(RELEASE_FLOW_DIR)/final.odb $(ECO1_DIR)/plan.tcl FORCE
 	@$(STAMP) $@ "$(LAYOUT_VERSION) threads $(THREADS) layers $(ECO1_LAYERS)" $(LAYOUT_INPUTS) $(ROUTE_INPUTS) \
-	  eco/eco1.tcl flow/clock_wires.tcl $(GRADE_DIR)/clock_ndr.tcl $(LAYOUT_HOOKS) $(ECO1_DIR)/plan.tcl $(FLOW_DIR)/final.odb
+	  eco/eco1.tcl flow/clock_wires.tcl $(GRADE_DIR)/clock_ndr.tcl $(LAYOUT_HOOKS) $(ECO1_DIR)/plan.tcl $(RELEASE_FLOW_DIR)/final.odb
 
 $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v &: $(ECO1_STAMPS)/eco1.sum eco/wire_layers.py
 	mkdir -p $(ECO1_FLOW)/reports
-	$(call layout,eco/eco1.tcl,$(ECO1_LOGS)/eco1.log,FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO1_FLOW) \
+	$(call layout,eco/eco1.tcl,$(ECO1_LOGS)/eco1.log,FLOW_DIR=$(RELEASE_FLOW_DIR) ECO_DIR=$(ECO1_FLOW) \
 	  ECO_PLAN=$(ECO1_DIR)/plan.tcl ECO_LAYERS=$(ECO1_LAYERS) LAYOUT_HOOKS=$(LAYOUT_HOOKS))
-	python3 eco/wire_layers.py --start $(FLOW_DIR)/final.def --final $(ECO1_FLOW)/final.def > $(ECO1_FLOW)/reports/eco1_layers.rpt
+	python3 eco/wire_layers.py --start $(RELEASE_FLOW_DIR)/final.def --final $(ECO1_FLOW)/final.def > $(ECO1_FLOW)/reports/eco1_layers.rpt
 	@grep -v '^nets' $(ECO1_FLOW)/reports/eco1_record.tsv
 	@tail -n 1 $(ECO1_FLOW)/reports/eco1_layers.rpt
 	@cat $(ECO1_FLOW)/reports/eco1_paths.rpt $(ECO1_FLOW)/reports/eco1_summary.rpt
@@ -49,8 +50,10 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds.py
 	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds --out $@
 
-# views of the changed layout, made as for the release
-ECO1_VIEW_ARGS := FLOW_DIR=$(ECO1_FLOW) VIEWS_DIR=$(ECO1_VIEWS)
+# Views of the changed layout are made as for the release. The nested make takes the changed layout as
+# its flow folder, so its files are marked old there, which keeps the release's stages from running in it.
+ECO1_VIEW_ARGS := FLOW_DIR=$(ECO1_FLOW) VIEWS_DIR=$(ECO1_VIEWS) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) \
+  $(foreach file,final.odb final.def final.v final.gds,-o $(ECO1_FLOW)/$(file))
 
 eco1-views: $(ECO1_FLOW)/final.gds
 	$(MAKE) --no-print-directory views $(ECO1_VIEW_ARGS)
@@ -101,3 +104,9 @@ eco1-signoff: $(ECO1_FLOW)/final.gds $(ECO1_SYNTH)/$(TOP).v eco1-views
 	done; \
 	echo "signoff: own checks of the change $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# timing arcs of the change's models that moved against the release's, per corner
+eco1-model-diff: eco1-views
+	$(foreach corner,$(VIEW_CORNERS),python3 eco/model_diff.py --before views/$(TOP)_$(corner).lib \
+	  --after $(ECO1_VIEWS)/$(TOP)_$(corner).lib > $(ECO1_VIEWS)/model_diff_$(corner).txt &&) true
+	@tail -q -n 1 $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/model_diff_$(corner).txt)

@@ -90,3 +90,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 13
+
+# hand-off views of release 1.1; pins and outline are frozen, so the abstract is the release's
+[[rebuilt]]
+committed = "views/dorado_bf.lef"
+built = "build/eco1/views/dorado_bf.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/dorado_bf_slow.lib"
+built = "build/eco1/views/dorado_bf_slow.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/dorado_bf_typ.lib"
+built = "build/eco1/views/dorado_bf_typ.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/dorado_bf_fast.lib"
+built = "build/eco1/views/dorado_bf_fast.lib"
