@@ -54,6 +54,18 @@ for _address in range(az_near_base(0), el_near_bin(ZONES - 1) + 4, 4):
 STAGED_RESET = {address: 0 for address in STAGED_MASKS}
 STAGED_RESET[SHIFT] = 14 | (16 << 8)
 
+# INFO: [1:0] LANES, [15:8] FIFO depth, [23:16] REVISION
+LANES = 2
+FIFO_DEPTH = 8
+
+# revision 0 is release 1.0; revision 1 (release 1.1, ECO 1) writes ENABLE only from a CTRL write with COMMIT
+# and RESTART both 0, and reads 1 in INFO.REVISION
+REVISIONS = (0, 1)
+
+
+def strobe_mask(strobe):
+    return sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+
 
 # quarter-wave table and quadrants
 
@@ -318,6 +330,7 @@ class Beat:
 class Write:
     address: int
     data: int
+    strobe: int = 0xF
 
 
 @dataclass(frozen=True)
@@ -351,7 +364,10 @@ def next_tag(row, bin_index):
 
 class DoradoModel:
 
-    def __init__(self):
+    def __init__(self, revision=0):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.staging = dict(STAGED_RESET)
         self.committed = dict(STAGED_RESET)
         self.commit_pending = True
@@ -373,23 +389,47 @@ class DoradoModel:
 
     # registers
 
-    # full-word writes only, strobes are not modelled
-    def write(self, address, data):
+    # a strobe lane that is 0 leaves its byte as it is; CTRL and STATUS act only with lane 0
+    def write(self, address, data, strobe=0xF):
         data &= 0xFFFFFFFF
         if address == CTRL:
+            if not strobe & 0x1:
+                return
             if data & 0x2:
                 self.committed = dict(self.staging)
                 self.commit_pending = True
             if data & 0x4:
                 self.restart_armed = True
-            if data & 0x1 and not self.enable:
-                self.restart_armed = True
-            self.enable = data & 0x1
+            if self.writes_enable(data):
+                if data & 0x1 and not self.enable:
+                    self.restart_armed = True
+                self.enable = data & 0x1
         elif address == STATUS:
-            if data & 0x2:
+            if strobe & 0x1 and data & 0x2:
                 self.tag_error = False
         elif address in STAGED_MASKS:
-            self.staging[address] = data & STAGED_MASKS[address]
+            mask = strobe_mask(strobe)
+            word = (self.staging[address] & ~mask) | (data & mask)
+            self.staging[address] = word & STAGED_MASKS[address]
+
+    # revision 0: every CTRL write writes ENABLE; revision 1: only one with COMMIT and RESTART both 0
+    def writes_enable(self, data):
+        return self.revision == 0 or not data & 0x6
+
+    def info(self):
+        return LANES | (FIFO_DEPTH << 8) | (self.revision << 16)
+
+    # a read of an unmapped or unaligned address answers SLVERR with 0
+    def read(self, address):
+        if address == CTRL:
+            return self.enable
+        if address == STATUS:
+            return self.status()
+        if address == INFO:
+            return self.info()
+        if address in STAGED_MASKS:
+            return self.staging[address]
+        return 0
 
     def axi_reset(self):
         self.staging = dict(STAGED_RESET)
@@ -464,7 +504,7 @@ class DoradoModel:
         if isinstance(event, Beat):
             return self.beat(event.row, event.bin, event.i, event.q)
         if isinstance(event, Write):
-            self.write(event.address, event.data)
+            self.write(event.address, event.data, event.strobe)
         elif isinstance(event, AxiReset):
             self.axi_reset()
         else:
@@ -473,8 +513,8 @@ class DoradoModel:
 
 
 # an event accepted on the same clk edge as a beat belongs after that beat
-def run(events, compute=True, model=None):
-    model = DoradoModel() if model is None else model
+def run(events, compute=True, model=None, revision=0):
+    model = DoradoModel(revision) if model is None else model
     snapshots = []
     for event in events:
         finished = model.apply(event)

@@ -33,16 +33,24 @@ def random_coefficients(rng):
     return writes
 
 
+def commit_and_enable(revision):
+    # from revision 1 a CTRL write with COMMIT set leaves ENABLE as it is, so the commit and the enable are two writes,
+    # the commit first so that intake opens with the new set in place
+    if revision == 0:
+        return [model.Write(model.CTRL, 0x3)]
+    return [model.Write(model.CTRL, 0x2), model.Write(model.CTRL, 0x1)]
+
+
 # cases
 
-def two_snapshots(rng):
+def two_snapshots(rng, revision=0):
     # shifts one step below the nominal 13 and 15 so that both saturation paths are exercised
     writes = [
         model.Write(model.ZONE, 1 << 16),
         model.Write(model.SHIFT, 12 | (14 << 8)),
     ]
     writes += random_coefficients(rng)
-    writes.append(model.Write(model.CTRL, 0x3))
+    writes += commit_and_enable(revision)
     beats = random_snapshot(rng) + random_snapshot(rng)
     return writes, beats
 
@@ -62,6 +70,9 @@ def pack_elements(values):
 
 
 def register_line(write):
+    # the file holds address and data only, so the bench writes every byte lane
+    if write.strobe != 0xF:
+        raise ValueError(f"write of {write.address:03x} with strobe {write.strobe:x} cannot be put in a vector file")
     return f"{write.address & 0xFFFFFFFF:08x}{write.data & 0xFFFFFFFF:08x}"
 
 
@@ -80,12 +91,14 @@ def write_file(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def generate(name, directory):
+# revision 0 (release 1.0) writes the committed files in tests/cases; revision 1 (release 1.1) is written into the
+# patched copy of ECO 1 and never committed
+def generate(name, directory, revision=0):
     builder, seed = CASES[name]
-    writes, beats = builder(random.Random(seed))
+    writes, beats = builder(random.Random(seed), revision)
 
     # the bench performs every register write before the first beat
-    snapshots = model.run(writes + beats)
+    snapshots = model.run(writes + beats, revision=revision)
 
     write_file(directory / f"{name}.regs.hex", [register_line(w) for w in writes])
     write_file(directory / f"{name}.beats.hex", [beat_line(b) for b in beats])
@@ -95,7 +108,7 @@ def generate(name, directory):
     zones = " ".join(str(snapshot.zone) for snapshot in snapshots)
     az_saturated = sum(snapshot.result.az_saturated for snapshot in snapshots)
     out_saturated = sum(snapshot.result.out_saturated for snapshot in snapshots)
-    print(f"{name}: {len(beats)} beats, {len(snapshots)} snapshots in zones {zones}, "
+    print(f"{name} (revision {revision}): {len(beats)} beats, {len(snapshots)} snapshots in zones {zones}, "
           f"{len(outputs)} outputs, saturated values {az_saturated} partial beam, {out_saturated} output")
     return snapshots
 
@@ -104,6 +117,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the vector cases from the reference model.")
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write (default all)")
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="output folder")
+    parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=0,
+                        help="register rules of release 1.0 (0, default) or 1.1 (1); the committed files are revision 0")
     arguments = parser.parse_args()
 
     unknown = [name for name in arguments.cases if name not in CASES]
@@ -111,7 +126,7 @@ def main():
         parser.error(f"unknown case {', '.join(unknown)}")
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.cases:
-        generate(name, arguments.out)
+        generate(name, arguments.out, arguments.revision)
 
 
 if __name__ == "__main__":

@@ -451,3 +451,118 @@ def test_two_snapshots_case(tmp_path):
         generated = (tmp_path / f"two_snapshots.{name}.hex").read_bytes()
         committed = (ROOT / "tests" / "cases" / f"two_snapshots.{name}.hex").read_bytes()
         assert generated == committed, f"tests/cases/two_snapshots.{name}.hex differs from the generator"
+
+
+# revisions: release 1.0 is revision 0, release 1.1 (ECO 1) revision 1
+
+# ENABLE after a CTRL write of bits 2:0 with wstrb[0] = 1, from an enabled and a disabled start, written out from
+# the change request: in revision 0 every CTRL write writes ENABLE, in revision 1 only one with COMMIT and RESTART 0
+ENABLE_AFTER = {
+    0: {True: [0, 1, 0, 1, 0, 1, 0, 1], False: [0, 1, 0, 1, 0, 1, 0, 1]},
+    1: {True: [0, 1, 1, 1, 1, 1, 1, 1], False: [0, 1, 0, 0, 0, 0, 0, 0]},
+}
+
+
+def test_default_revision_is_release_1_0():
+    assert model.DoradoModel().revision == 0
+    assert model.DoradoModel().read(model.INFO) == 0x00000802
+    with pytest.raises(ValueError):
+        model.DoradoModel(2)
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+@pytest.mark.parametrize("enabled", [True, False], ids=["enabled", "disabled"])
+@pytest.mark.parametrize("lane0", [1, 0], ids=["wstrb0_1", "wstrb0_0"])
+@pytest.mark.parametrize("value", range(8))
+def test_ctrl_write(revision, value, lane0, enabled):
+    engine = model.DoradoModel(revision)
+    # every counted start moves the zone on, so a restart shows as zone 0
+    events = [zone_write(0, 7), model.Write(model.CTRL, 0x2), model.Write(model.CTRL, 0x1)]
+    events += tags(full_tags()) * 2
+    assert [s.zone for s in model.run(events, compute=False, model=engine)] == [0, 1]
+    if not enabled:
+        engine.apply(model.Write(model.CTRL, 0x0))
+    engine.apply(model.Write(model.SHIFT, 0x0305))
+    assert engine.read(model.CTRL) == int(enabled)
+    assert not engine.commit_pending and not engine.restart_armed
+
+    # the bits above 2 are not read, and the other lanes of the strobe do nothing
+    engine.apply(model.Write(model.CTRL, 0xFFFFFFF8 | value, 0xE | lane0))
+    enable = ENABLE_AFTER[revision][enabled][value] if lane0 else int(enabled)
+    commit = bool(lane0 and value & 0x2)
+    restart = bool(lane0 and (value & 0x4 or (enable and not enabled)))
+    assert engine.read(model.CTRL) == enable
+    assert bool(engine.status() & 0x1) == commit
+    assert engine.restart_armed == restart
+
+    # a snapshot started after the write; closed intake is opened by ENABLE alone, which arms a restart of its own
+    if not enable:
+        with pytest.raises(model.IntakeClosed):
+            engine.apply(tags([(0, 0)])[0])
+        engine.apply(model.Write(model.CTRL, 0x1))
+        restart = True
+    snapshots = model.run(tags(full_tags()), compute=False, model=engine)
+    assert [s.zone for s in snapshots] == [0 if restart else 2]
+    assert (snapshots[0].config.az_shift, snapshots[0].config.out_shift) == ((5, 3) if commit else (14, 16))
+    assert not engine.commit_pending and not engine.restart_armed
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_commit_while_intake_runs(revision):
+    # the driver of the change request: a write of 2 commits a new set while intake runs
+    events = [model.Write(model.CTRL, 0x1)] + tags(full_tags()[:10]) + [model.Write(model.CTRL, 0x2)]
+    events += tags(full_tags()[10:])
+    assert len(model.run(events, compute=False, revision=revision)) == 1
+    if revision == 0:
+        with pytest.raises(model.IntakeClosed):
+            model.run(events + tags([(0, 0)]), compute=False, revision=revision)
+    else:
+        assert len(model.run(events + tags(full_tags()), compute=False, revision=revision)) == 2
+
+
+@pytest.mark.parametrize("revision, info", [(0, 0x00000802), (1, 0x00010802)])
+def test_info(revision, info):
+    engine = model.DoradoModel(revision)
+    assert engine.read(model.INFO) == info
+    assert (info & 0x3, (info >> 8) & 0xFF, (info >> 16) & 0xFF, info >> 24) == (2, 8, revision, 0)
+    # read-only, and not moved by the other registers
+    events = [model.Write(model.INFO, 0xFFFFFFFF), model.Write(model.CTRL, 0x7), model.Write(model.CTRL, 0x1)]
+    model.run(events + tags(full_tags()), compute=False, model=engine)
+    assert engine.read(model.INFO) == info
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_staged_strobes(revision):
+    engine = model.DoradoModel(revision)
+    engine.apply(model.Write(model.ZONE, 0xFFFFFFFF, 0x4))
+    assert engine.read(model.ZONE) == 0x00070000
+    engine.apply(model.Write(model.ZONE, 0x00001234, 0x1))
+    assert engine.read(model.ZONE) == 0x00070034
+    engine.apply(model.Write(model.SHIFT, 0x00000A07, 0x2))
+    assert engine.read(model.SHIFT) == 0x00000A0E
+    engine.apply(model.Write(model.AZ_STEER_BASE, 0xFFFFFFFF, 0x0))
+    assert engine.read(model.AZ_STEER_BASE) == 0
+    engine.apply(model.Write(model.STATUS, 0x2, 0xE))
+    assert engine.read(0x00C) == 0
+
+
+def test_two_snapshots_revision_1(tmp_path):
+    snapshots = gen_vectors.generate("two_snapshots", tmp_path, revision=1)
+    assert [s.zone for s in snapshots] == [0, 1]
+    regs = (tmp_path / "two_snapshots.regs.hex").read_text().splitlines()
+    committed = (ROOT / "tests" / "cases" / "two_snapshots.regs.hex").read_text().splitlines()
+    # the commit and the enable are two writes, and nothing else differs from revision 0
+    assert regs[-2:] == ["0000000000000002", "0000000000000001"]
+    assert regs[:-2] == committed[:-1] and committed[-1] == "0000000000000003"
+    for name in ("beats", "out"):
+        generated = (tmp_path / f"two_snapshots.{name}.hex").read_bytes()
+        assert generated == (ROOT / "tests" / "cases" / f"two_snapshots.{name}.hex").read_bytes()
+
+
+def test_revision_1_refuses_commit_and_enable_in_one_write():
+    # the revision 0 register writes leave intake closed in revision 1
+    writes, beats = gen_vectors.two_snapshots(random.Random(20501), 0)
+    with pytest.raises(model.IntakeClosed):
+        model.run(writes + beats, compute=False, revision=1)
+    with pytest.raises(ValueError):
+        gen_vectors.register_line(model.Write(model.CTRL, 0x1, 0x1))
