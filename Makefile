@@ -186,7 +186,7 @@ check-clocks: $(FLOW_DIR)/final.odb
 check-clocks-selftest: $(FLOW_DIR)/final.odb
 	! python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --balance 0.001
 
-# the whole level to GDS, the sign-off command and the project's own checks
+# the whole level to GDS, the sign-off command and the project's own checks, then metal-only change 1
 SIGNOFF_OUT ?= build/signoff/dorado_bf
 OWN_CHECKS := check-gating check-floorplan scan-sim xcheck check-clocks clock-trunk clock-trunk-selftest check-spares model-check
 
@@ -198,6 +198,7 @@ signoff: $(FLOW_DIR)/final.gds views
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "signoff: own checks $$passed passed, $$failed failed"; \
+	$(MAKE) --no-print-directory eco1-signoff || { failed=$$((failed + 1)); echo "signoff: eco1-signoff FAILED"; }; \
 	test $$failed -eq 0
 
 # reference model
@@ -228,3 +229,5 @@ include flow/spares.mk
 include flow/views.mk
 include flow/pictures.mk
 include grade/trunk.mk
+include eco/src.mk
+include eco/eco1.mk
