@@ -18,7 +18,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace ci-flow ci-equiv ci-early FORCE
-.PHONY: signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
+.PHONY: eco1-function signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -211,8 +211,14 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
+# the patched copy of change 1 on the bench
+ECO1_FUNCTION ?= lock,design,bench
+
+eco1-function: eco1-src
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only $(ECO1_FUNCTION) --out build/signoff/eco1_function
+
 # everything a landing must pass, each step counted
-CI_STEPS := model-test signoff-function ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
+CI_STEPS := model-test signoff-function eco1-function ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
 
 ci test:
 	@passed=0; failed=0; \
@@ -225,6 +231,7 @@ ci test:
 
 FORCE:
 include flow/route.mk
+include flow/fill.mk
 include flow/spares.mk
 include flow/views.mk
 include flow/pictures.mk
