@@ -198,3 +198,34 @@ write with whatever the W channel holds. Such a master breaks the protocol, so
 the bench does not use one. The mutant check cannot prove the equivalence
 because it lets the inputs change freely. The same argument applies to
 ``s_axi_awvalid`` in the same expression.
+
+Revision 1.1 findings
+---------------------
+
+Release 1.1 is made in metal alone, so these findings are answered in the
+documents, and G1 also in the next base-layer revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The spare groups hold inverters, buffers, NAND2, NOR2 and MUX2 gates but no flop, so a change that needs state, such as a new sticky bit or a pipeline stage, cannot be made in metal. A request for a sticky status bit cannot be met.
+     - medium
+     - The limit is stated now in the specification and in the integration notes, and scan flops with tied inputs join the spare mix at the next base-layer revision.
+     - the specification, section Spare cells
+   * - G2
+     - The README's AXI clock row says "met" without a figure, so the margin of the ``axi_clk`` domain cannot be read from it.
+     - low
+     - The row gives the worst ``axi_clk`` setup and hold slack of the sign-off runs of both releases. The shift mode has no ``axi_clk``, because the scan clock mux drives the AXI registers from ``clk``, and the row says so.
+     - the README, and the sign-off reports of the runs it names
+   * - G3
+     - The GDS carries no fill, and the integration notes said nothing of it. The chip's fill beside the Metal5 trunk lines and the SRAM branch moves the insertion delays that the chip balances to.
+     - low
+     - The integration notes give the fill policy (the chip fills every layer with the kit's filler, no keep-out over the trunk) and a margin of 70 ps on the insertion delays, over the 59 ps measured with fill at 0.42 um from every wire. The block alone is below the kit's minimum densities, which the notes list.
+     - the integration notes, section Metal fill, and the run record Fill margin

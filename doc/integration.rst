@@ -103,6 +103,58 @@ VSS    0.974 mV           0.081%             1.919% (23.0 mV)
 
 The block takes 36.5 mW at the workload, about 30.4 mA from 1.2 V.
 
+Spare cells
+-----------
+
+The block holds 399 spare cells in 57 groups for changes made in metal alone
+(specification, section Spare cells). Besides the tie cells they are
+inverters, buffers, NAND2, NOR2 and MUX2 gates with no flop, so such a change
+can alter combinational logic only. A change that needs a new register waits
+for a base-layer revision.
+
+Metal fill
+----------
+
+The block's GDS carries no fill and no no-fill shapes. The chip fills over the block from the merged
+GDS with the kit's filler, on Activ, GatPoly and Metal1 to TopMetal2. There is no keep-out over the
+clock trunk, so on Metal1 to Metal5 the fill may come to the filler's 0.42 um from any wire of the
+block. Without fill the block alone is below the kit's minimum densities:
+
+========== ================ =============
+Layer      Block, no fill   Kit minimum
+========== ================ =============
+Activ      31.37%           35%
+GatPoly    23.08%           15%
+Metal1     25.89%           35%
+Metal2     15.28%           35%
+Metal3     19.02%           35%
+Metal4     17.58%           35%
+Metal5     11.84%           35%
+TopMetal1  5.69%            25%
+TopMetal2  0.00%            25%
+========== ================ =============
+
+On Metal1 to Metal5 the 800 um windows also fall below the local minimum of 25%.
+
+Fill adds capacitance to the trunk lines and the SRAM branch, so the insertion delays of the Clocks
+section, which are those of the block without fill, grow once the chip is filled. With fill at 0.42 um
+from every wire, they grew as follows (run record Fill margin):
+
+=============================== ================ ================
+Figure                          Slow corner      Fast corner
+=============================== ================ ================
+``clk`` registers, mean         +59 ps           +20 ps
+``axi_clk`` registers, mean     +24 ps           +7 ps
+SRAM branch                     +21 to +30 ps    +8 to +14 ps
+``clk`` registers, spread       +18 ps           +6 ps
+=============================== ================ ================
+
+The chip must therefore allow 70 ps on the block's insertion delays at every corner, both where it
+balances its tree to them and as clock uncertainty on the paths to and from the block's ports. The
+timing models do not include it. Inside the block the fill takes at most 77 ps of setup slack and
+7 ps of hold slack, which the signed-off slack of 0.686 ns and 0.084 ns covers, and the means of the
+two trees stay within the 150 ps that the block allows between them.
+
 Views
 -----
 
@@ -151,3 +203,38 @@ data limit of 1.0 ns. The chip must drive ``clk`` and ``axi_clk`` within 0.4 ns.
 The SDC files are written with the slow corner's derates (late 1.092 on cells). At the typical
 and fast corners the late derate on data cells is 1.05, and 1.092 stays on clock cells. The port
 delays refer to register clock pins inside the block, so the SDC is read with the block's netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with metal-only change 1 (interface specification,
+section Revisions): a CTRL write with COMMIT or RESTART set no longer writes
+ENABLE, and INFO reads REVISION 1 in bits 23 to 16. The base layers, the pins,
+the outline and the clock trees are those of release 1.0. The change uses
+three spare gates and routes 13 nets again on Metal1 to Metal3. Metal4 and
+Via3 lose the release wire of one of those nets, and Via4 and every layer above
+it are unchanged.
+
+The chip replaces the GDS, the two netlists, the SPEF files and the three
+timing models (``views/release_1.1``). The abstract ``views/dorado_bf.lef``
+is byte for byte that of release 1.0, and ``make eco1-lef`` checks it. The
+functional SDC is unchanged, and the shift SDC names another reference
+register for the same port delays.
+
+Only the setup checks of three data inputs moved by more than 10 ps in the
+models, because their paths now pass the spare gates and about 350 um of new
+wire. The largest change of every other arc is 8.7 ps (``s_axi_wstrb[0]``
+hold) at the slow corner, and the clock insertion delays moved by at most
+1.4 ps.
+
+==================== ============ ============ ============
+Setup check          Slow         Typical      Fast
+==================== ============ ============ ============
+``s_axi_wdata[0]``   +0.88 ns     +0.49 ns     +0.28 ns
+``s_axi_wdata[1]``   +0.35 ns     +0.20 ns     +0.11 ns
+``s_axi_wdata[2]``   +1.05 ns     +0.60 ns     +0.37 ns
+==================== ============ ============ ============
+
+The figures are the largest change of any table entry of the arc
+(``make eco1-model-diff``). The inputs keep their port budget, and the model
+check passes on all 48 figures.

@@ -3,7 +3,9 @@ Dorado-BF interface
 
 This document specifies what is seen at the ports and registers of
 ``dorado_bf``. The function behind them, the arithmetic and the order of
-results are in the specification (Dorado-BF specification).
+results are in the specification (Dorado-BF specification). Releases 1.0
+and 1.1 differ only in the registers CTRL and INFO, as given in section
+Revisions.
 
 Ports
 -----
@@ -103,7 +105,7 @@ Offset      Name             Access Fields
 0x000       CTRL             rw     [0] ENABLE, [1] COMMIT (write 1, reads 0), [2] RESTART (write 1, reads 0)
 0x004       STATUS           ro/w1c [0] COMMIT_PENDING, [1] TAG_ERROR (write 1 to clear), [2] BUSY,
                                     [3] CORE_RESET, [6:4] ZONE
-0x008       INFO             ro     [1:0] LANES, [15:8] FIFO depth
+0x008       INFO             ro     [1:0] LANES, [15:8] FIFO depth, [23:16] REVISION
 0x010       ZONE             staged [15:0] ZONE_LENGTH, [18:16] ZONE_LAST
 0x014       SHIFT            staged [3:0] AZ_SHIFT, [12:8] OUT_SHIFT
 0x020       AZ_STEER_BASE    staged [15:0]
@@ -138,17 +140,17 @@ ZONE_LENGTH          snapshots per zone, minus 1
 ZONE_LAST            last zone in use (zones 0 to ZONE_LAST)
 AZ_SHIFT, OUT_SHIFT  right shifts before rounding (specification, section Rounding)
 steering, near-field the coefficients of the specification, section Phase
+REVISION             0 in release 1.0, 1 in release 1.1
 ==================== ===========================================================
 
-COMMIT, RESTART and ENABLE may be written together. A write of CTRL with
-COMMIT set performs the commit on the same edge that writes ENABLE.
-COMMIT_PENDING is 1 from a COMMIT's edge until the core captures the committed
-set at a snapshot start. It is also 1 after an AXI reset, which installs the
-default set as a commit, until the next snapshot start. The committed set
-carries a two-bit sequence number, and each COMMIT moves it to a value that
-differs from both its current value and the core's last capture, so a COMMIT
-on the edge of a capture still reads as pending. Writing CTRL with COMMIT set
-also writes ENABLE, so software writes 3 to commit while enabled.
+COMMIT and RESTART take effect on the edge that accepts the CTRL write,
+whatever its other bits. Whether that write also writes ENABLE depends on the
+release (section Revisions). COMMIT_PENDING is 1 from a COMMIT's edge until the
+core captures the committed set at a snapshot start. It is also 1 after an AXI
+reset, which installs the default set as a commit, until the next snapshot
+start. The committed set carries a two-bit sequence number, and each COMMIT
+moves it to a value that differs from both its current value and the core's
+last capture, so a COMMIT on the edge of a capture still reads as pending.
 
 TAG_ERROR is set in the core domain. A clear written on the same edge as a new
 error leaves it set.
@@ -161,6 +163,90 @@ complete, so every RESTART and clear accepted after an AXI reset takes effect.
 A core reset returns the core's capture sequence number to 0. While the core is
 in reset, STATUS reads its reset value: COMMIT_PENDING is 1 unless the committed
 sequence number is 0, TAG_ERROR 0, BUSY 0, CORE_RESET 1 and ZONE 0.
+
+Revisions
+~~~~~~~~~
+
+Release 1.1 is a change in metal only. It changes how a CTRL write treats
+ENABLE and adds REVISION to INFO. Every other port, register and function is
+as in release 1.0.
+
+======== ============================================ ============================================
+Register Release 1.0 (REVISION 0)                     Release 1.1 (REVISION 1)
+======== ============================================ ============================================
+CTRL     ENABLE takes bit 0 of every write with       ENABLE takes bit 0 of a write with
+         ``wstrb[0]`` = 1                             ``wstrb[0]`` = 1 and bits 1 and 2 both 0,
+                                                      and keeps its value on any other write
+INFO     [23:16] read 0                               [23:16] REVISION reads 1
+======== ============================================ ============================================
+
+COMMIT and RESTART behave alike in both releases. INFO reads ``0x00000802``
+in release 1.0 and ``0x00010802`` in release 1.1 (LANES = 2, FIFO depth 8), so
+a driver reads REVISION to tell the two apart.
+
+In release 1.0 a write of 2 commits and clears ENABLE, so a driver that
+commits while intake runs must write 3. In release 1.1 writes of 2 and 3
+commit alike and leave ENABLE as it is, and ENABLE changes only by a write of
+0 or 1. Opening intake with a new set then takes two writes, 2 and then 1, so
+that the commit comes before the first snapshot start.
+
+CTRL writes
+~~~~~~~~~~~
+
+The table gives the outcome of every CTRL write while the core is out of
+reset. Start is ENABLE before the write. ENABLE at 1 opens intake, and at 0
+closes it after the snapshot in progress (specification, section Ingest).
+Commit means that a COMMIT is taken on the write's edge. Restart names what
+arms a zone restart (specification, section Range zone): RESTART for the
+command bit, rise for ENABLE rising from 0 to 1, and both where the two meet,
+which gives one restart. A write with ``wstrb[0]`` = 0 returns ``OKAY`` and
+changes nothing, because all three bits lie in byte lane 0.
+
+===== ======== ====== ========== ====== ======= ========== ====== =======
+Write          Start  Release 1.0                Release 1.1
+-------------- ------ ------------------------- -------------------------
+Value wstrb[0] ENABLE ENABLE     Commit Restart ENABLE     Commit Restart
+===== ======== ====== ========== ====== ======= ========== ====== =======
+0     1        0      0 (closed) no     no      0 (closed) no     no
+1     1        0      1 (open)   no     rise    1 (open)   no     rise
+2     1        0      0 (closed) yes    no      0 (closed) yes    no
+3     1        0      1 (open)   yes    rise    0 (closed) yes    no
+4     1        0      0 (closed) no     RESTART 0 (closed) no     RESTART
+5     1        0      1 (open)   no     both    0 (closed) no     RESTART
+6     1        0      0 (closed) yes    RESTART 0 (closed) yes    RESTART
+7     1        0      1 (open)   yes    both    0 (closed) yes    RESTART
+0     0        0      0 (closed) no     no      0 (closed) no     no
+1     0        0      0 (closed) no     no      0 (closed) no     no
+2     0        0      0 (closed) no     no      0 (closed) no     no
+3     0        0      0 (closed) no     no      0 (closed) no     no
+4     0        0      0 (closed) no     no      0 (closed) no     no
+5     0        0      0 (closed) no     no      0 (closed) no     no
+6     0        0      0 (closed) no     no      0 (closed) no     no
+7     0        0      0 (closed) no     no      0 (closed) no     no
+0     1        1      0 (closed) no     no      0 (closed) no     no
+1     1        1      1 (open)   no     no      1 (open)   no     no
+2     1        1      0 (closed) yes    no      1 (open)   yes    no
+3     1        1      1 (open)   yes    no      1 (open)   yes    no
+4     1        1      0 (closed) no     RESTART 1 (open)   no     RESTART
+5     1        1      1 (open)   no     RESTART 1 (open)   no     RESTART
+6     1        1      0 (closed) yes    RESTART 1 (open)   yes    RESTART
+7     1        1      1 (open)   yes    RESTART 1 (open)   yes    RESTART
+0     0        1      1 (open)   no     no      1 (open)   no     no
+1     0        1      1 (open)   no     no      1 (open)   no     no
+2     0        1      1 (open)   no     no      1 (open)   no     no
+3     0        1      1 (open)   no     no      1 (open)   no     no
+4     0        1      1 (open)   no     no      1 (open)   no     no
+5     0        1      1 (open)   no     no      1 (open)   no     no
+6     0        1      1 (open)   no     no      1 (open)   no     no
+7     0        1      1 (open)   no     no      1 (open)   no     no
+===== ======== ====== ========== ====== ======= ========== ====== =======
+
+The releases differ in six rows, each with ``wstrb[0]`` = 1 and COMMIT or
+RESTART set. Values 2, 4 and 6 from an enabled start close intake in release
+1.0 and leave it open in release 1.1. Values 3, 5 and 7 from a disabled start
+open intake in release 1.0 and leave it closed in release 1.1, and a write of 3
+from there arms no zone restart in release 1.1. A write whose bit 0 equals
+ENABLE before it has the same outcome in both releases.
 
 Where requests meet
 -------------------
@@ -177,6 +263,8 @@ COMMIT and row 0 bin 0 on the same         the snapshot uses the previous commit
 ``clk`` edge                               stays 1 until the next snapshot start
 COMMIT on an earlier edge                  the snapshot uses the new set
 RESTART and a counted start, same edge     takes effect at the following counted start
+COMMIT or RESTART written with bit 0 not   ENABLE keeps its value in release 1.1. In release
+equal to ENABLE                            1.0 it takes bit 0 on the same edge
 ENABLE cleared during a snapshot           the snapshot's remaining beats are still accepted;
                                            intake closes after row 7 bin 15
 bank written and read in one cycle         cannot occur: the passes always hold different buffers;

@@ -534,11 +534,54 @@ less the spare area, plus the macro area, over the core area. At the clock tree
 checkpoint of the release layout that is 55.23%, against 55.35% with the
 spares.
 
-A metal-only ECO takes the nearest group that has the gate it needs. It clears
-``dont_touch`` on the spare and its tie net, because a ``dont_touch`` net
-accepts no new pins, moves the inputs from the tie net to the new logic and
-connects the output. Only the changed nets are then rerouted, and the base
-layers stay as they are. The tie cells can also serve as constants.
+A change in metal only uses the groups nearest to the logic it edits. Group
+``g`` of a band lies near ``(g + 0.5) x 205.8`` um from the west edge of the
+core. The table places each unit by the cells that carry its instance name
+(registers, clock gates and tie cells) in the final DEF of release 1.0, and
+gives the groups nearest to them. The x range holds the middle 90% of those
+cells. Every standard cell of that layout lies within 211 um of the centre of
+a group.
+
+============== ============== ========================= ============= ==============================
+Unit           Instance       Placed                    x (um)        Nearest groups
+============== ============== ========================= ============= ==============================
+registers      ``u_regs``     west of the macros, every 23 to 233     0 of each band, then 1
+                              band and macro row
+configuration  ``u_cfg``      west of the macros, every 178 to 289    1 of each band, then 0
+                              band and macro row
+ingest         ``u_ingest``   north band                1084 to 2809  north 3 to 14
+azimuth pass   ``u_az``       north band                360 to 2686   north 1 to 13
+corner turn    ``u_ct``       channel                   503 to 3405   channel 1 to 17
+elevation pass ``u_el``       south band                351 to 3129   south 1 to 15
+output         ``u_out``      south band                2368 to 2853  south 11 to 13
+============== ============== ========================= ============= ==============================
+
+Groups 15 to 18 of the north band, 16 to 18 of the south band and 18 of the
+channel are nearest to none of these cells.
+
+The ``sg13g2_tielo`` of a group drives the inputs of its inverter, buffer,
+NOR2 and MUX2, and the ``sg13g2_tiehi`` drives the two NAND2 inputs. To use a
+spare, each input that the change needs is disconnected from its tie net and
+joined to its new net, and the output is connected to its loads. Inputs that
+the change does not use stay tied. The tie net has lost pins, so
+it is routed again. The high or low output of a tie cell can also serve the
+change as a constant, within the fanout limit of 8. ``dont_touch`` is cleared
+on every spare and tie net that the change edits, because a ``dont_touch`` net
+accepts no new pins.
+
+The change is a script run on the routed database of the release, and the
+base layers stay as they are. The script finds the cells and nets to edit by
+query, since most logic cells carry generated names, and takes the nearest
+free spares of the kinds it needs. Only the changed nets are routed, on the
+layers they need, with the clock trunk held as special wires as in the release
+flow. The block is then extracted and timed in both modes at the slow and fast
+corners. Hold is repaired with spare buffers and routing only, because a new,
+moved or resized cell would change the base layers.
+
+The spare mix holds no flop, so a change that needs state, such as a new
+sticky status bit or a pipeline stage, cannot be made in metal (design review,
+finding G1). Scan flops with tied inputs join the spare mix at the next
+base-layer revision.
 
 Timing budgets
 --------------
