@@ -38,6 +38,17 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 26  806b451 kit's extra DRC rules      -        -        -        -        0     -
 27  7810d8b clean checkout, sign-off   0.686    0.000    0.084    0        0     888,100
 28  7810d8b release sign-off           0.686    0.000    0.084    0        0     888,100
+29  3cd12e1 change 1, router's layers  0.742    0.000    0.141    0        0     888,100
+30  3cd12e1 change 1, range after      0.742    0.000    0.141    0        0     888,100
+31  3cd12e1 change 1, range before     0.742    0.000    0.141    0        0     888,100
+32  3cd12e1 change 1, per-net range    0.742    0.000    0.141    0        0     888,100
+33  3cd12e1 change 1, path tables      0.742    0.000    0.141    0        0     888,100
+34  05103f2 change 1 views (stopped)   -        -        -        -        -     -
+35  3cd12e1 change 1, wire kept, M3    0.742    0.000    0.141    0        0     888,100
+36  3cd12e1 change 1, wire kept, M4    0.742    0.000    0.141    0        0     888,100
+37  3cd12e1 change 1 frozen (failed)   -        -        -        -        -     -
+38  05103f2 change 1, layout checks    0.686    0.000    0.084    0        0     888,100
+39  1ef4014 change 1, whole sign-off   0.686    0.000    0.084    0        0     888,100
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -53,9 +64,14 @@ transition limit at the typical corner (12 pins at 157 ps, limit 150 ps), row
 passed. The stopped runs are described in the clock trunk record. Rows 26 to
 28 are described in the release record.
 
+Rows 29 to 37 ran the change 1 script in trial folders and give the flow's
+slack on the extracted layout. Rows 38 and 39 give the sign-off command's
+figures. The change 1 record describes rows 29 to 42.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
 trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
-(``006_release.rst``).
+(``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
+(``008_fill_margin.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
