@@ -158,6 +158,33 @@ Check                          Result
 ``make eco1-lef-selftest`` moves one pin of the abstract by a track and sees
 the comparison fail.
 
+``make signoff`` from a clean checkout of a9a87cb (row 41) rebuilt release 1.0
+and the change from synthesis in 42.5 minutes on 8 threads::
+
+    SIGNOFF PASS dorado_bf: 30 passed; not applicable: lock, frozen, levels, faults
+    signoff: own checks 9 passed, 0 failed
+    SIGNOFF PASS dorado_bf_eco1: 31 passed; not applicable: lock, levels, faults
+    signoff: own checks of the change 6 passed, 0 failed
+
+Both record checks passed (16 of 16 figures), and the DEF files of both
+layouts are byte for byte those of the project's build.
+
+The kit's extra DRC rules ran once on the GDS of the change (row 40, ``--only
+drc`` with a copy of the configuration that sets ``extra_rules = true``): 862
+rules, no marker, in 101 minutes, while other runs shared the machine::
+
+    PASS  drc          3 of 3 items passed, 6088 s
+
+The release run in the project's folder (row 42, ``signoff run
+signoff/dorado_bf_eco1.toml -j 8 --release --out build/signoff/eco1_release``)
+took 20.6 minutes and gave::
+
+    SIGNOFF PASS dorado_bf_eco1: 32 passed; not applicable: levels, faults
+
+Release 1.1 is the commit that records this verdict, tagged ``v1.1``. Its
+hand-off views are those of ``make eco1-views``, with the abstract of release
+1.0 and the timing models in ``views/release_1.1``.
+
 The bench of release 1.1 on release 1.0
 ---------------------------------------
 

@@ -49,6 +49,9 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 37  3cd12e1 change 1 frozen (failed)   -        -        -        -        -     -
 38  05103f2 change 1, layout checks    0.686    0.000    0.084    0        0     888,100
 39  1ef4014 change 1, whole sign-off   0.686    0.000    0.084    0        0     888,100
+40  05103f2 change 1, extra DRC rules   -        -        -        -        0     -
+41  a9a87cb clean checkout, both       0.686    0.000    0.084    0        0     888,100
+42  12e58fe change 1, release sign-off  0.686    0.000    0.084    0        0     888,100
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
