@@ -72,7 +72,7 @@
       "+test=axi_reset",
       "+test=reset_min +seed=1",
       "+test=saturation",
-      "+test=vectors",
+      "+test=vectors +vectors=tests/cases/two_snapshots",
       "+test=axi"
     ]
   },

@@ -58,9 +58,10 @@ STAGED_RESET[SHIFT] = 14 | (16 << 8)
 LANES = 2
 FIFO_DEPTH = 8
 
-# revision 0 is release 1.0; revision 1 (release 1.1, ECO 1) writes ENABLE only from a CTRL write with COMMIT
-# and RESTART both 0, and reads 1 in INFO.REVISION
+# revision 0 is release 1.0; revision 1 (releases 1.1 and 2.0, the default) writes ENABLE only from a CTRL
+# write with COMMIT and RESTART both 0, and reads 1 in INFO.REVISION
 REVISIONS = (0, 1)
+DEFAULT_REVISION = 1
 
 
 def strobe_mask(strobe):
@@ -364,7 +365,7 @@ def next_tag(row, bin_index):
 
 class DoradoModel:
 
-    def __init__(self, revision=0):
+    def __init__(self, revision=DEFAULT_REVISION):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
         self.revision = revision
@@ -513,7 +514,7 @@ class DoradoModel:
 
 
 # an event accepted on the same clk edge as a beat belongs after that beat
-def run(events, compute=True, model=None, revision=0):
+def run(events, compute=True, model=None, revision=DEFAULT_REVISION):
     model = DoradoModel(revision) if model is None else model
     snapshots = []
     for event in events:

@@ -43,7 +43,7 @@ def commit_and_enable(revision):
 
 # cases
 
-def two_snapshots(rng, revision=0):
+def two_snapshots(rng, revision=model.DEFAULT_REVISION):
     # shifts one step below the nominal 13 and 15 so that both saturation paths are exercised
     writes = [
         model.Write(model.ZONE, 1 << 16),
@@ -91,9 +91,8 @@ def write_file(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-# revision 0 (release 1.0) writes the committed files in tests/cases; revision 1 (release 1.1) is written into the
-# patched copy of ECO 1 and never committed
-def generate(name, directory, revision=0):
+# the committed files in tests/cases are revision 1 (releases 1.1 and 2.0); revision 0 (release 1.0) stays a choice
+def generate(name, directory, revision=model.DEFAULT_REVISION):
     builder, seed = CASES[name]
     writes, beats = builder(random.Random(seed), revision)
 
@@ -117,8 +116,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the vector cases from the reference model.")
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write (default all)")
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="output folder")
-    parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=0,
-                        help="register rules of release 1.0 (0, default) or 1.1 (1); the committed files are revision 0")
+    parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=model.DEFAULT_REVISION,
+                        help="register rules of release 1.0 (0) or of releases 1.1 and 2.0 (1, default, the committed files)")
     arguments = parser.parse_args()
 
     unknown = [name for name in arguments.cases if name not in CASES]

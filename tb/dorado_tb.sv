@@ -501,8 +501,12 @@ module dorado_tb;
     program_part(set, 1);
   endtask
 
+  // from release 1.1 a CTRL write with COMMIT set leaves ENABLE as it is, so the commit and the enable are two
+  // writes, the commit first so that intake opens with the new set in place
   task automatic commit(bit enable);
-    write_reg(ADDR_CTRL, CTRL_COMMIT | (enable ? CTRL_ENABLE : 0));
+    write_reg(ADDR_CTRL, CTRL_COMMIT);
+    if (enable)
+      write_reg(ADDR_CTRL, CTRL_ENABLE);
   endtask
 
   function automatic logic [15:0] random_word();
@@ -775,7 +779,8 @@ module dorado_tb;
         while (cycle < present_edge - 1)
           @(posedge clk);
         @(negedge clk);
-        u_axi.write_split(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, 4'hF, 0, 1'b1, resp, done);
+        // ENABLE is already 1, and a write with COMMIT set leaves it so
+        u_axi.write_split(ADDR_CTRL, CTRL_COMMIT, 4'hF, 0, 1'b1, resp, done);
       end
     join
   endtask
@@ -852,7 +857,7 @@ module dorado_tb;
           read_status();
           program_set(random_set(n >= 5 ? 1 : 0, 3, 11 + n % 3, 13 + n % 4));
           if (n == 7)
-            write_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_RESTART);
+            write_reg(ADDR_CTRL, CTRL_COMMIT | CTRL_RESTART);
           else
             commit(1'b1);
         end
@@ -1007,7 +1012,7 @@ module dorado_tb;
     push_beat(4, 4, DATA_RANDOM);
     wait_taken();
     wait_cycles(20);
-    write_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_RESTART);
+    write_reg(ADDR_CTRL, CTRL_RESTART);
     read_status();
 
     push_snapshot(DATA_RANDOM);
@@ -1056,10 +1061,11 @@ module dorado_tb;
     logic [1:0] resp;
     bit done;
     addr = event_kind == 0 ? ADDR_STATUS : ADDR_CTRL;
+    // ENABLE is 1 unless the register reset comes first, and a restart or commit write leaves it as it is
     case (event_kind)
       0: data = 32'h2;
-      1: data = CTRL_ENABLE | CTRL_RESTART;
-      default: data = CTRL_ENABLE | CTRL_COMMIT;
+      1: data = CTRL_RESTART;
+      default: data = CTRL_COMMIT;
     endcase
 
     push_beat(0, 0, DATA_RANDOM);
@@ -1231,7 +1237,10 @@ module dorado_tb;
     int beat_count;
     int result_count;
     beat_t beat;
-    base = "tests/cases/two_snapshots";
+    // +vectors=PATH names the files without their endings; the design file of ECO 1 names the revision 1.1 copy
+    if (!$value$plusargs("vectors=%s", base))
+      base = "tests/cases/two_snapshots";
+    $display("vector files %s.{regs,beats,out}.hex", base);
     watchdog_limit = 10 * SNAPSHOT_CYCLES;
     if (!vector_file_present({base, ".regs.hex"}) || !vector_file_present({base, ".beats.hex"})
         || !vector_file_present({base, ".out.hex"})) begin
@@ -1433,6 +1442,107 @@ module dorado_tb;
     ordered_accesses();
   endtask
 
+  // CTRL command bits of release 1.1
+  function automatic bit ctrl_enable_after(bit enabled, logic [2:0] value, bit lane0);
+    if (!lane0 || value[1] || value[2])
+      return enabled;
+    return value[0];
+  endfunction
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    u_axi.read_full(addr, 1'b0, data, resp, done);
+    if (!done || resp !== RESP_OKAY || ((data ^ expected) & mask) != 0)
+      u_model.fail(cycle, $sformatf("%s: read of %03h returned %08h resp %b, expected %08h under mask %08h resp %b",
+                                    what, addr, data, resp, expected, mask, RESP_OKAY));
+  endtask
+
+  task automatic expect_intake(bit open, string what);
+    repeat (64) begin
+      @(negedge clk);
+      if (chan_ready !== open) begin
+        u_model.fail(cycle, $sformatf("%s: chan_ready %b with no snapshot in progress, expected %b", what, chan_ready,
+                                      open));
+        break;
+      end
+    end
+  endtask
+
+  // The write is made while a snapshot is in progress, so that the snapshot started after it is accepted whatever
+  // ENABLE is. Two counted starts after ENABLE rises leave zone 1 with one snapshot counted, under ZONE_LENGTH 0
+  // and ZONE_LAST 7, and ZONE_LENGTH 1 is staged. The next start then runs in zone 0 after a restart, in zone 1
+  // after a commit alone (the committed ZONE_LENGTH 1 keeps the zone) and in zone 2 otherwise. Intake is judged at
+  // chan_ready once that snapshot has been abandoned.
+  task automatic ctrl_case(logic [2:0] value, bit lane0, bit enabled);
+    logic [31:0] data;
+    logic [3:0] strb;
+    logic [1:0] resp;
+    bit enable;
+    bit committed;
+    bit restarted;
+    int zone;
+    string start;
+    string what;
+
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_ZONE, 32'h0007_0000);
+    commit(1'b1);
+    push_beat(0, 0, DATA_RANDOM);
+    push_beat(0, 0, DATA_RANDOM);
+    wait_taken();
+    write_reg(ADDR_ZONE, 32'h0007_0001);
+    if (!enabled)
+      write_reg(ADDR_CTRL, 32'h0);
+    wait_cycles(20);
+    data = {29'(next_random(config_state)), value};
+    strb = {3'(next_random(config_state)), lane0};
+    start = "disabled";
+    if (enabled)
+      start = "enabled";
+    what = $sformatf("CTRL %0d with wstrb %b from %s", value, strb, start);
+    expect_read(ADDR_CTRL, 32'hFFFF_FFFF, {31'd0, enabled}, {what, ", before"});
+    expect_read(ADDR_STATUS, 32'h0000_0071, 32'h0000_0010, {what, ", before"});
+
+    u_axi.write_strobe(ADDR_CTRL, data, strb, resp);
+    enable = ctrl_enable_after(enabled, value, lane0);
+    committed = lane0 && value[1];
+    restarted = lane0 && (value[2] || (enable && !enabled));
+    zone = restarted ? 0 : committed ? 1 : 2;
+    wait_cycles(20);
+    expect_read(ADDR_CTRL, 32'hFFFF_FFFF, {31'd0, enable}, what);
+    expect_read(ADDR_STATUS, 32'h0000_0001, {31'd0, committed}, what);
+
+    // a snapshot started after the write
+    push_beat(0, 0, DATA_RANDOM);
+    wait_taken();
+    wait_cycles(20);
+    expect_read(ADDR_STATUS, 32'h0000_0071, {25'd0, 3'(zone), 4'd0}, {what, ", after a start"});
+
+    // a dropped beat abandons it, and intake then follows ENABLE
+    push_beat(7, 7, DATA_RANDOM);
+    wait_taken();
+    wait_cycles(2 * AZ_BIN_CYCLES + 200);
+    expect_intake(enable, what);
+  endtask
+
+  task automatic ctrl_writes();
+    expect_read(ADDR_INFO, 32'hFFFF_FFFF, {8'd0, 8'(SPEC_REVISION), 8'(SPEC_FIFO_DEPTH), 6'd0, 2'(LANES)},
+                "INFO with REVISION");
+    for (int start = 0; start < 2; start++) begin
+      for (int lane0 = 1; lane0 >= 0; lane0--) begin
+        for (int value = 0; value < 8; value++)
+          ctrl_case(3'(value), lane0[0], start == 0);
+      end
+    end
+  endtask
+
+  task automatic run_ctrl();
+    watchdog_limit = 4 * SNAPSHOT_CYCLES;
+    ctrl_writes();
+  endtask
+
   task automatic run_axi();
     logic [11:0] unmapped [12];
     logic [1:0] resp;
@@ -1489,7 +1599,7 @@ module dorado_tb;
     read_status();
     commit(1'b1);
     read_status();
-    write_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_RESTART);
+    write_reg(ADDR_CTRL, CTRL_RESTART);
     read_reg(ADDR_CTRL);
 
     same_edge_access(ADDR_AZ_STEER + 8, 32'h0000_A5C3);
@@ -1514,8 +1624,9 @@ module dorado_tb;
     wait_cycles(30);
     read_status();
 
-    // the sign-off takes at most twelve runs, so the axi_order accesses also end this one
+    // the sign-off takes at most twelve runs, so the axi_order accesses and the ctrl writes also end this one
     ordered_accesses();
+    ctrl_writes();
   endtask
 
   initial begin
@@ -1565,6 +1676,8 @@ module dorado_tb;
       run_axi();
     else if (test == "axi_order")
       run_axi_order();
+    else if (test == "ctrl")
+      run_ctrl();
     else
       u_model.fail(cycle, $sformatf("no run named %s", test));
     finish_run();

@@ -268,11 +268,14 @@ module dorado_tb_model
       return RESP_SLVERR;
     if (addr == ADDR_CTRL) begin
       if (strb[0]) begin
-        if (data[0] && !enable_reg)
-          restart_event(at);
-        if (data[0] != enable_reg)
-          enable_levels.push_back('{at, data[0]});
-        enable_reg = data[0];
+        // from release 1.1 a write with COMMIT or RESTART set leaves ENABLE as it is
+        if (!data[1] && !data[2]) begin
+          if (data[0] && !enable_reg)
+            restart_event(at);
+          if (data[0] != enable_reg)
+            enable_levels.push_back('{at, data[0]});
+          enable_reg = data[0];
+        end
         if (data[1])
           record_commit(at, staging);
         if (data[2])
@@ -373,7 +376,7 @@ module dorado_tb_model
     else if (addr == ADDR_STATUS)
       status_expect(at, value, mask, learn);
     else if (addr == ADDR_INFO)
-      value = {16'd0, 8'(SPEC_FIFO_DEPTH), 6'd0, 2'(LANES)};
+      value = {8'd0, 8'(SPEC_REVISION), 8'(SPEC_FIFO_DEPTH), 6'd0, 2'(LANES)};
     else
       value = staged_word(staging, addr);
   endfunction

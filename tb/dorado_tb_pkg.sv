@@ -21,6 +21,8 @@ package dorado_tb_pkg;
   localparam int CTRL_RESTART = 4;
 
   localparam int SPEC_FIFO_DEPTH = 8;
+  // INFO.REVISION: 0 for release 1.0, 1 from release 1.1 (ECO 1)
+  localparam int SPEC_REVISION = 1;
   localparam int BEATS = ROWS * BINS;
   localparam int OUTPUTS = AZ_BEAMS * BINS * EL_BEAMS;
   localparam int AZ_SNAPSHOT_CYCLES = ROWS * BINS * ELEMENTS * ((AZ_BEAMS + LANES - 1) / LANES);

@@ -34,7 +34,9 @@ def full_tags():
 
 
 def enable(commit=True):
-    return model.Write(model.CTRL, 0x3 if commit else 0x1)
+    # revision 1: a CTRL write with COMMIT set leaves ENABLE as it is, so a commit and an enable are two writes,
+    # the commit first
+    return [model.Write(model.CTRL, 0x2), model.Write(model.CTRL, 0x1)] if commit else [model.Write(model.CTRL, 0x1)]
 
 
 def zone_write(length, last):
@@ -182,7 +184,7 @@ def test_corner_turn_halves():
 
 def test_single_element_snapshot():
     sample = ((1000,) + (0,) * 15, ZERO)
-    snapshots = model.run([enable()] + snapshot_beats({(0, 0): sample}))
+    snapshots = model.run([*enable()] + snapshot_beats({(0, 0): sample}))
     assert len(snapshots) == 1
     outputs = snapshots[0].outputs
     assert len(outputs) == 8192
@@ -197,7 +199,7 @@ def test_single_element_snapshot():
 
 def test_steered_element_snapshot():
     sample = ((0, 0, 1000) + (0,) * 13, ZERO)
-    events = [model.Write(model.AZ_STEER_BASE, 0x1000), enable()]
+    events = [model.Write(model.AZ_STEER_BASE, 0x1000), *enable()]
     snapshots = model.run(events + snapshot_beats({(0, 0): sample}))
     partial = snapshots[0].result.partial
     assert partial[(0, 0, 9)] == (352, -355)
@@ -252,7 +254,7 @@ def test_matches_float_reference():
 # ingest and configuration
 
 def test_zone_sequence():
-    events = [zone_write(1, 2), enable()]
+    events = [zone_write(1, 2), *enable()]
     for _ in range(8):
         events += tags(full_tags())
     snapshots = model.run(events, compute=False)
@@ -264,7 +266,7 @@ def test_zone_near_field_captured():
     for zone in range(8):
         events.append(model.Write(model.az_near_base(zone), 0x100 + zone))
         events.append(model.Write(model.el_near_bin(zone), 0x200 + zone))
-    events.append(enable())
+    events += enable()
     for _ in range(9):
         events += tags(full_tags())
     snapshots = model.run(events, compute=False)
@@ -275,7 +277,7 @@ def test_zone_near_field_captured():
 
 
 def test_restart_command():
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()) + tags(full_tags()) + tags(full_tags())
     events += [model.Write(model.CTRL, 0x5)]
     events += tags(full_tags()) + tags(full_tags())
@@ -283,7 +285,7 @@ def test_restart_command():
 
 
 def test_restart_on_same_edge_as_start():
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()) + tags(full_tags())
     events += tags([(0, 0)]) + [model.Write(model.CTRL, 0x5)] + tags(full_tags()[1:])
     events += tags(full_tags())
@@ -291,25 +293,25 @@ def test_restart_on_same_edge_as_start():
 
 
 def test_enable_rising_restarts():
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()) + tags(full_tags())
     events += [model.Write(model.CTRL, 0x0), model.Write(model.CTRL, 0x1)]
     events += tags(full_tags())
     assert [s.zone for s in model.run(events, compute=False)] == [0, 1, 0]
-    again = [zone_write(0, 7), enable()] + tags(full_tags())
+    again = [zone_write(0, 7), *enable()] + tags(full_tags())
     again += [model.Write(model.CTRL, 0x1)] + tags(full_tags())
     assert [s.zone for s in model.run(again, compute=False)] == [0, 1]
 
 
 def test_zone_limits_lowered():
-    events = [zone_write(3, 7), enable()]
+    events = [zone_write(3, 7), *enable()]
     events += tags(full_tags()) * 3
-    events += [zone_write(0, 7), enable()]
+    events += [zone_write(0, 7), *enable()]
     events += tags(full_tags()) * 2
     assert [s.zone for s in model.run(events, compute=False)] == [0, 0, 0, 1, 2]
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()) * 5
-    events += [zone_write(0, 2), enable()]
+    events += [zone_write(0, 2), *enable()]
     events += tags(full_tags()) * 2
     assert [s.zone for s in model.run(events, compute=False)] == [0, 1, 2, 3, 4, 0, 1]
 
@@ -317,7 +319,8 @@ def test_zone_limits_lowered():
 def test_unexpected_first_beat():
     restarted = model.DoradoModel()
     restarted.apply(zone_write(0, 7))
-    restarted.apply(enable())
+    for write in enable():
+        restarted.apply(write)
     finished = [restarted.apply(event) for event in tags([(3, 0), (3, 1)] + full_tags())]
     assert restarted.tag_error
     assert [s.zone for s in finished if s is not None] == [0]
@@ -326,7 +329,7 @@ def test_unexpected_first_beat():
 
 def test_row_zero_bin_zero_abandons_and_starts():
     engine = model.DoradoModel()
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()[:40])
     events += tags(full_tags())
     snapshots = model.run(events, compute=False, model=engine)
@@ -338,7 +341,7 @@ def test_row_zero_bin_zero_abandons_and_starts():
 
 def test_wrong_tag_drops_until_row_zero():
     engine = model.DoradoModel()
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()[:36] + full_tags()[37:])
     events += tags(full_tags())
     snapshots = model.run(events, compute=False, model=engine)
@@ -349,7 +352,7 @@ def test_wrong_tag_drops_until_row_zero():
 
 def test_lower_row_is_counted_start():
     engine = model.DoradoModel()
-    events = [zone_write(0, 7), enable()]
+    events = [zone_write(0, 7), *enable()]
     events += tags(full_tags()[:90])
     events += tags([(1, 3), (1, 4)])
     events += tags(full_tags())
@@ -361,7 +364,7 @@ def test_lower_row_is_counted_start():
 
 def test_tag_error_clear():
     engine = model.DoradoModel()
-    model.run([enable()] + tags([(0, 0), (0, 2)]), compute=False, model=engine)
+    model.run([*enable()] + tags([(0, 0), (0, 2)]), compute=False, model=engine)
     assert engine.status() & 0x2
     engine.apply(model.Write(model.STATUS, 0x2))
     assert not engine.status() & 0x2
@@ -369,7 +372,7 @@ def test_tag_error_clear():
 
 def test_commit_timing():
     engine = model.DoradoModel()
-    events = [model.Write(model.SHIFT, 0x0305), enable()]
+    events = [model.Write(model.SHIFT, 0x0305), *enable()]
     events += tags(full_tags()[:1])
     events += [model.Write(model.SHIFT, 0x0407), model.Write(model.CTRL, 0x3)]
     events += tags(full_tags()[1:])
@@ -382,7 +385,8 @@ def test_commit_timing():
 def test_commit_pending():
     engine = model.DoradoModel()
     assert engine.status() & 0x1
-    engine.apply(model.Write(model.CTRL, 0x3))
+    for write in enable():
+        engine.apply(write)
     assert engine.status() & 0x1
     for event in tags(full_tags()[:1]):
         engine.apply(event)
@@ -396,7 +400,8 @@ def test_commit_pending():
 
 def test_commit_pending_after_axi_reset():
     engine = model.DoradoModel()
-    engine.apply(model.Write(model.CTRL, 0x3))
+    for write in enable():
+        engine.apply(write)
     for event in tags(full_tags()[:1]):
         engine.apply(event)
     engine.apply(model.AxiReset())
@@ -404,7 +409,7 @@ def test_commit_pending_after_axi_reset():
 
 
 def test_staged_without_commit():
-    events = [enable(), model.Write(model.AZ_STEER_BEAM, 0x1234)] + tags(full_tags())
+    events = [*enable(), model.Write(model.AZ_STEER_BEAM, 0x1234)] + tags(full_tags())
     snapshot = model.run(events, compute=False)[0]
     assert snapshot.config.az_steer == (0, 0, 0, 0)
     assert (snapshot.config.az_shift, snapshot.config.out_shift) == (14, 16)
@@ -413,14 +418,14 @@ def test_staged_without_commit():
 def test_intake_closed():
     with pytest.raises(model.IntakeClosed):
         model.run(tags([(0, 0)]), compute=False)
-    events = [enable()] + tags(full_tags()[:10]) + [model.Write(model.CTRL, 0x0)] + tags(full_tags()[10:])
+    events = [*enable()] + tags(full_tags()[:10]) + [model.Write(model.CTRL, 0x0)] + tags(full_tags()[10:])
     assert len(model.run(events, compute=False)) == 1
     with pytest.raises(model.IntakeClosed):
         model.run(events + tags([(0, 0)]), compute=False)
 
 
 def test_axi_reset():
-    events = [model.Write(model.SHIFT, 0x0305), enable()]
+    events = [model.Write(model.SHIFT, 0x0305), *enable()]
     events += tags(full_tags()[:5]) + [model.AxiReset()] + tags(full_tags()[5:])
     snapshots = model.run(events, compute=False)
     assert snapshots[0].config.az_shift == 5
@@ -446,14 +451,15 @@ def test_two_snapshots_case(tmp_path):
     assert snapshots[0].config.az_near != snapshots[1].config.az_near
     assert snapshots[0].config.el_near != snapshots[1].config.el_near
     regs = (tmp_path / "two_snapshots.regs.hex").read_text().splitlines()
-    assert regs[-1] == "0000000000000003"
+    # revision 1: the commit and the enable are two CTRL writes, the commit first
+    assert regs[-2:] == ["0000000000000002", "0000000000000001"]
     for name in ("regs", "beats", "out"):
         generated = (tmp_path / f"two_snapshots.{name}.hex").read_bytes()
         committed = (ROOT / "tests" / "cases" / f"two_snapshots.{name}.hex").read_bytes()
         assert generated == committed, f"tests/cases/two_snapshots.{name}.hex differs from the generator"
 
 
-# revisions: release 1.0 is revision 0, release 1.1 (ECO 1) revision 1
+# revisions: release 1.0 is revision 0, releases 1.1 and 2.0 are revision 1, the model's default
 
 # ENABLE after a CTRL write of bits 2:0 with wstrb[0] = 1, from an enabled and a disabled start, written out from
 # the change request: in revision 0 every CTRL write writes ENABLE, in revision 1 only one with COMMIT and RESTART 0
@@ -463,9 +469,10 @@ ENABLE_AFTER = {
 }
 
 
-def test_default_revision_is_release_1_0():
-    assert model.DoradoModel().revision == 0
-    assert model.DoradoModel().read(model.INFO) == 0x00000802
+def test_default_revision_is_revision_1():
+    assert model.DoradoModel().revision == 1
+    assert model.DoradoModel().read(model.INFO) == 0x00010802
+    assert model.DoradoModel(0).read(model.INFO) == 0x00000802
     with pytest.raises(ValueError):
         model.DoradoModel(2)
 
@@ -546,14 +553,14 @@ def test_staged_strobes(revision):
     assert engine.read(0x00C) == 0
 
 
-def test_two_snapshots_revision_1(tmp_path):
-    snapshots = gen_vectors.generate("two_snapshots", tmp_path, revision=1)
+def test_two_snapshots_revision_0(tmp_path):
+    snapshots = gen_vectors.generate("two_snapshots", tmp_path, revision=0)
     assert [s.zone for s in snapshots] == [0, 1]
     regs = (tmp_path / "two_snapshots.regs.hex").read_text().splitlines()
     committed = (ROOT / "tests" / "cases" / "two_snapshots.regs.hex").read_text().splitlines()
-    # the commit and the enable are two writes, and nothing else differs from revision 0
-    assert regs[-2:] == ["0000000000000002", "0000000000000001"]
-    assert regs[:-2] == committed[:-1] and committed[-1] == "0000000000000003"
+    # revision 0 commits and enables in one write, and nothing else differs from the committed revision 1 files
+    assert regs[-1] == "0000000000000003"
+    assert regs[:-1] == committed[:-2] and committed[-2:] == ["0000000000000002", "0000000000000001"]
     for name in ("beats", "out"):
         generated = (tmp_path / f"two_snapshots.{name}.hex").read_bytes()
         assert generated == (ROOT / "tests" / "cases" / f"two_snapshots.{name}.hex").read_bytes()
