@@ -1,0 +1,31 @@
+// behavioural stand-ins for the kit cells that the RTL instantiates, for the
+// window probe only
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
+
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
