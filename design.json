@@ -14,6 +14,7 @@
     "rtl/dorado_trig_rom.sv",
     "rtl/dorado_coef_gen.sv",
     "rtl/dorado_cmul.sv",
+    "rtl/dorado_lane_feed.sv",
     "rtl/dorado_lane.sv",
     "rtl/dorado_az.sv",
     "rtl/dorado_ct.sv",

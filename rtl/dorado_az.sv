@@ -131,6 +131,7 @@ module dorado_az
   // element select
   logic                          issue_valid;
   logic                          issue_gclk;
+  logic                          slot_gclk;
   logic                          issue_first;
   logic                          issue_beam_end;
   logic [SLOT_BITS-1:0]          issue_slot;
@@ -158,12 +159,24 @@ module dorado_az
   always_ff @(posedge issue_gclk) begin
     issue_first <= element == '0;
     issue_beam_end <= element == ELEMENT_BITS'(ELEMENTS - 1);
+    issue_x_i <= bin_i[SAMPLE_BITS * element +: SAMPLE_BITS];
+    issue_x_q <= bin_q[SAMPLE_BITS * element +: SAMPLE_BITS];
+  end
+
+  // the slot and the bin's tags are loaded with a slot's first element, since
+  // the bin is held and the slot kept for all its elements
+  dorado_cg u_slot_cg (
+    .clk         (clk),
+    .enable      (run && element == '0),
+    .test_enable (scan_mode),
+    .gclk        (slot_gclk)
+  );
+
+  always_ff @(posedge slot_gclk) begin
     issue_slot <= slot;
     issue_bin <= bin_bin;
     issue_row <= bin_row;
     issue_snapshot_last <= bin_last;
-    issue_x_i <= bin_i[SAMPLE_BITS * element +: SAMPLE_BITS];
-    issue_x_q <= bin_q[SAMPLE_BITS * element +: SAMPLE_BITS];
   end
 
   // steering and near field
@@ -200,11 +213,38 @@ module dorado_az
     end
   end
 
-  // lanes
+  // lanes, fed from one copy of the near-field term and the samples, which
+  // follows the pass's issue
   logic [LANES-1:0]                  lane_used;
   logic [LANES-1:0]                  acc_valid;
   logic [LANES-1:0][AZ_ACC_BITS-1:0] acc_i;
   logic [LANES-1:0][AZ_ACC_BITS-1:0] acc_q;
+  logic [17:0]                       quad_start;
+  logic [17:0]                       quad;
+  logic signed [SAMPLE_BITS-1:0]     trig_x_i;
+  logic signed [SAMPLE_BITS-1:0]     trig_x_q;
+  logic                              trig_first;
+  logic                              trig_last;
+
+  dorado_lane_feed #(
+    .IN_BITS (SAMPLE_BITS),
+    .TERMS   (ELEMENTS)
+  ) u_feed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .issue      (issue_valid),
+    .first      (issue_first),
+    .near       (near_now),
+    .x_i        (issue_x_i),
+    .x_q        (issue_x_q),
+    .quad_start (quad_start),
+    .quad       (quad),
+    .trig_x_i   (trig_x_i),
+    .trig_x_q   (trig_x_q),
+    .trig_first (trig_first),
+    .trig_last  (trig_last)
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [15:0] lane_base;
@@ -225,22 +265,24 @@ module dorado_az
 
     dorado_lane #(
       .IN_BITS      (SAMPLE_BITS),
-      .TERMS        (ELEMENTS),
       .PRODUCT_BITS (AZ_PRODUCT_BITS),
       .ACC_BITS     (AZ_ACC_BITS)
     ) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_mode (scan_mode),
-      .issue     (issue_valid && lane_used[l]),
-      .first     (issue_first),
-      .steer     (steer_now),
-      .near      (near_now),
-      .x_i       (issue_x_i),
-      .x_q       (issue_x_q),
-      .acc_valid (acc_valid[l]),
-      .acc_i     (acc_i[l]),
-      .acc_q     (acc_q[l])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_mode  (scan_mode),
+      .issue      (issue_valid && lane_used[l]),
+      .first      (issue_first),
+      .steer      (steer_now),
+      .quad_start (quad_start),
+      .quad       (quad),
+      .trig_x_i   (trig_x_i),
+      .trig_x_q   (trig_x_q),
+      .trig_first (trig_first),
+      .trig_last  (trig_last),
+      .acc_valid  (acc_valid[l]),
+      .acc_i      (acc_i[l]),
+      .acc_q      (acc_q[l])
     );
   end
 

@@ -311,25 +311,56 @@ module dorado_el
     term_data <= pair_word[{compute_half, term[2:1]}][32 * term[0] +: 32];
   end
 
+  // one copy of the near-field term and the rows for all lanes, which follows
+  // lane 0's issue, as lane 0 takes every issue
+  logic [17:0]                 quad_start;
+  logic [17:0]                 quad;
+  logic signed [BEAM_BITS-1:0] trig_x_i;
+  logic signed [BEAM_BITS-1:0] trig_x_q;
+  logic                        trig_first;
+  logic                        trig_last;
+
+  dorado_lane_feed #(
+    .IN_BITS (BEAM_BITS),
+    .TERMS   (ROWS)
+  ) u_feed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .issue      (lane_issue[0]),
+    .first      (lane_first),
+    .near       (near_value),
+    .x_i        (term_data[15:0]),
+    .x_q        (term_data[31:16]),
+    .quad_start (quad_start),
+    .quad       (quad),
+    .trig_x_i   (trig_x_i),
+    .trig_x_q   (trig_x_q),
+    .trig_first (trig_first),
+    .trig_last  (trig_last)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dorado_lane #(
       .IN_BITS      (BEAM_BITS),
-      .TERMS        (ROWS),
       .PRODUCT_BITS (EL_PRODUCT_BITS),
       .ACC_BITS     (EL_ACC_BITS)
     ) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_mode (scan_mode),
-      .issue     (lane_issue[l]),
-      .first     (lane_first),
-      .steer     (steer[l]),
-      .near      (near_value),
-      .x_i       (term_data[15:0]),
-      .x_q       (term_data[31:16]),
-      .acc_valid (res_valid[l]),
-      .acc_i     (res_i[l]),
-      .acc_q     (res_q[l])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_mode  (scan_mode),
+      .issue      (lane_issue[l]),
+      .first      (lane_first),
+      .steer      (steer[l]),
+      .quad_start (quad_start),
+      .quad       (quad),
+      .trig_x_i   (trig_x_i),
+      .trig_x_q   (trig_x_q),
+      .trig_first (trig_first),
+      .trig_last  (trig_last),
+      .acc_valid  (res_valid[l]),
+      .acc_i      (res_i[l]),
+      .acc_q      (res_q[l])
     );
   end
 
@@ -425,6 +456,7 @@ module dorado_el
       a_row_bank : assert (!row_load || row_bank == read_age_bank[3]);
       a_credit : assert (credit <= CREDIT_BITS'(FIFO_DEPTH));
       a_lanes_together : assert (res_valid == '0 || res_valid[0]);
+      a_lane_zero_issue : assert (lane_issue == '0 || lane_issue[0]);
     end
   end
 

@@ -2,7 +2,6 @@ module dorado_lane
   import dorado_pkg::*;
 #(
   parameter int IN_BITS = 12,
-  parameter int TERMS = 16,
   parameter int PRODUCT_BITS = 26,
   parameter int ACC_BITS = 30
 ) (
@@ -12,28 +11,28 @@ module dorado_lane
   input  logic                       issue,
   input  logic                       first,
   input  logic [15:0]                steer,
-  input  logic [15:0]                near,
-  input  logic signed [IN_BITS-1:0]  x_i,
-  input  logic signed [IN_BITS-1:0]  x_q,
+
+  // the pass's shared near-field term and samples, see dorado_lane_feed
+  input  logic [17:0]                quad_start,
+  input  logic [17:0]                quad,
+  input  logic signed [IN_BITS-1:0]  trig_x_i,
+  input  logic signed [IN_BITS-1:0]  trig_x_q,
+  input  logic                       trig_first,
+  input  logic                       trig_last,
   output logic                       acc_valid,
   output logic [ACC_BITS-1:0]        acc_i,
   output logic [ACC_BITS-1:0]        acc_q
 );
 
-  localparam int TERM_BITS = $clog2(TERMS);
-
-  // stage valids, beam flags and term count
-  logic                 phase_valid;
-  logic                 trig_valid;
-  logic                 partial_valid;
-  logic                 product_valid;
-  logic [TERM_BITS-1:0] term;
-  logic                 trig_first;
-  logic                 trig_last;
-  logic                 partial_first;
-  logic                 partial_last;
-  logic                 product_first;
-  logic                 product_last;
+  // stage valids and beam flags
+  logic phase_valid;
+  logic trig_valid;
+  logic partial_valid;
+  logic product_valid;
+  logic partial_first;
+  logic partial_last;
+  logic product_first;
+  logic product_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +40,6 @@ module dorado_lane
       trig_valid <= 1'b0;
       partial_valid <= 1'b0;
       product_valid <= 1'b0;
-      term <= '0;
       partial_first <= 1'b0;
       partial_last <= 1'b0;
       product_first <= 1'b0;
@@ -55,49 +53,22 @@ module dorado_lane
       partial_last <= trig_last;
       product_first <= partial_first;
       product_last <= partial_last;
-      if (issue) begin
-        term <= term + 1'b1;
-      end
-
-      // a beam starts on term 0 and on no other
-      a_first_term : assert (issue -> first == (term == '0));
     end
   end
 
   // phase
   logic [PHASE_BITS-1:6] phase;
 
-  dorado_coef_gen #(
-    .TERMS (TERMS)
-  ) u_coef_gen (
-    .clk       (clk),
-    .scan_mode (scan_mode),
-    .issue     (issue),
-    .first     (first),
-    .steer     (steer),
-    .near      (near),
-    .phase     (phase)
+  dorado_coef_gen u_coef_gen (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .issue      (issue),
+    .first      (first),
+    .steer      (steer),
+    .quad_start (quad_start),
+    .quad       (quad),
+    .phase      (phase)
   );
-
-  logic                      phase_gclk;
-  logic signed [IN_BITS-1:0] phase_x_i;
-  logic signed [IN_BITS-1:0] phase_x_q;
-  logic                      phase_first;
-  logic                      phase_last;
-
-  dorado_cg u_phase_cg (
-    .clk         (clk),
-    .enable      (issue),
-    .test_enable (scan_mode),
-    .gclk        (phase_gclk)
-  );
-
-  always_ff @(posedge phase_gclk) begin
-    phase_x_i <= x_i;
-    phase_x_q <= x_q;
-    phase_first <= first;
-    phase_last <= term == TERM_BITS'(TERMS - 1);
-  end
 
   // sine and cosine
   logic [1:0]  quadrant;
@@ -122,13 +93,11 @@ module dorado_lane
     .value (cosine_magnitude)
   );
 
-  logic                      trig_gclk;
-  logic [12:0]               sine;
-  logic [12:0]               cosine;
-  logic                      trig_sine_negative;
-  logic                      trig_cosine_negative;
-  logic signed [IN_BITS-1:0] trig_x_i;
-  logic signed [IN_BITS-1:0] trig_x_q;
+  logic        trig_gclk;
+  logic [12:0] sine;
+  logic [12:0] cosine;
+  logic        trig_sine_negative;
+  logic        trig_cosine_negative;
 
   dorado_cg u_trig_cg (
     .clk         (clk),
@@ -144,10 +113,6 @@ module dorado_lane
     cosine <= cosine_magnitude;
     trig_sine_negative <= sine_negative;
     trig_cosine_negative <= cosine_negative;
-    trig_x_i <= phase_x_i;
-    trig_x_q <= phase_x_q;
-    trig_first <= phase_first;
-    trig_last <= phase_last;
   end
 
   // complex multiply

@@ -23,24 +23,54 @@ module lane_tb;
   logic [ACC_BITS-1:0]       acc_i;
   logic [ACC_BITS-1:0]       acc_q;
 
+  // the lane with its pass's shared feed, as in dorado_az and dorado_el
+  logic [17:0]               quad_start;
+  logic [17:0]               quad;
+  logic signed [IN_BITS-1:0] trig_x_i;
+  logic signed [IN_BITS-1:0] trig_x_q;
+  logic                      trig_first;
+  logic                      trig_last;
+
+  dorado_lane_feed #(
+    .IN_BITS (IN_BITS),
+    .TERMS   (TERMS)
+  ) feed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (1'b0),
+    .issue      (issue),
+    .first      (first),
+    .near       (near),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .quad_start (quad_start),
+    .quad       (quad),
+    .trig_x_i   (trig_x_i),
+    .trig_x_q   (trig_x_q),
+    .trig_first (trig_first),
+    .trig_last  (trig_last)
+  );
+
   dorado_lane #(
     .IN_BITS      (IN_BITS),
-    .TERMS        (TERMS),
     .PRODUCT_BITS (PRODUCT_BITS),
     .ACC_BITS     (ACC_BITS)
   ) dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (1'b0),
-    .issue     (issue),
-    .first     (first),
-    .steer     (steer),
-    .near      (near),
-    .x_i       (x_i),
-    .x_q       (x_q),
-    .acc_valid (acc_valid),
-    .acc_i     (acc_i),
-    .acc_q     (acc_q)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (1'b0),
+    .issue      (issue),
+    .first      (first),
+    .steer      (steer),
+    .quad_start (quad_start),
+    .quad       (quad),
+    .trig_x_i   (trig_x_i),
+    .trig_x_q   (trig_x_q),
+    .trig_first (trig_first),
+    .trig_last  (trig_last),
+    .acc_valid  (acc_valid),
+    .acc_i      (acc_i),
+    .acc_q      (acc_q)
   );
 
   always #5 clk = ~clk;
