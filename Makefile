@@ -18,7 +18,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace ci-flow ci-equiv ci-early FORCE
-.PHONY: eco1-function signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
+.PHONY: lockstep signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -186,7 +186,7 @@ check-clocks: $(FLOW_DIR)/final.odb
 check-clocks-selftest: $(FLOW_DIR)/final.odb
 	! python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --balance 0.001
 
-# the whole level to GDS, the sign-off command and the project's own checks, then metal-only change 1
+# the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_OUT ?= build/signoff/dorado_bf
 OWN_CHECKS := check-gating check-floorplan scan-sim xcheck check-clocks clock-trunk clock-trunk-selftest check-spares model-check
 
@@ -198,7 +198,6 @@ signoff: $(FLOW_DIR)/final.gds views
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "signoff: own checks $$passed passed, $$failed failed"; \
-	$(MAKE) --no-print-directory eco1-signoff || { failed=$$((failed + 1)); echo "signoff: eco1-signoff FAILED"; }; \
 	test $$failed -eq 0
 
 # reference model
@@ -211,14 +210,29 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
-# the patched copy of change 1 on the bench
-ECO1_FUNCTION ?= lock,design,bench
+# the RTL cycle for cycle against release 1.1's, whose modules take the suffix _old
+LOCKSTEP_REFERENCE ?= 75fa988
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_SEEDS ?= 1 2 3
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-eco1-function: eco1-src
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only $(ECO1_FUNCTION) --out build/signoff/eco1_function
+lockstep:
+	rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)/old
+	for file in $$(git show $(LOCKSTEP_REFERENCE):design.json | python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])'); do \
+	  git show $(LOCKSTEP_REFERENCE):$$file | sed -E 's/\b(dorado_[a-z0-9_]+)/\1_old/g' > $(LOCKSTEP_DIR)/old/$$(basename $$file) || exit 1; \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj -o lockstep_tb \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/power/cells.sv \
+	  $(RTL_FILES) $$(git show $(LOCKSTEP_REFERENCE):design.json | python3 -c 'import json, sys; print(*("$(LOCKSTEP_DIR)/old/" + f.split("/")[-1] for f in json.load(sys.stdin)["files"]))') \
+	  tests/power/lockstep_tb.sv > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/build.log; exit 1; }
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  $(LOCKSTEP_DIR)/obj/lockstep_tb +seed=$$seed > $(LOCKSTEP_DIR)/seed_$$seed.log 2>&1; \
+	  grep -E '^LOCKSTEP' $(LOCKSTEP_DIR)/seed_$$seed.log; grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/seed_$$seed.log || exit 1; \
+	done
 
 # everything a landing must pass, each step counted
-CI_STEPS := model-test signoff-function eco1-function ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
+CI_STEPS := model-test signoff-function ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
 
 ci test:
 	@passed=0; failed=0; \
@@ -234,7 +248,6 @@ include flow/route.mk
 include flow/fill.mk
 include flow/spares.mk
 include flow/views.mk
+include flow/power.mk
 include flow/pictures.mk
 include grade/trunk.mk
-include eco/src.mk
-include eco/eco1.mk
