@@ -321,6 +321,59 @@ proc split_groups {points size {span 0}} {
   concat [split_groups [lrange $points 0 $left-1] $size $span] [split_groups [lrange $points $left end] $size $span]
 }
 
+# Groups of clock sinks packed greedily from the outside in, each within span (width plus height), the load of
+# size sinks spread over span and the fanout limit. A group starts at the point farthest from the middle of those
+# left and takes the point that grows its load least until nothing more fits. Halving by position gave half
+# again as many groups, most of one to three points.
+proc pack_groups {points size span fanout sink_cap wire_cap} {
+  set budget [expr {$size * $sink_cap + $span * $wire_cap / 1000.0}]
+  set groups {}
+  while {[llength $points]} {
+    lassign [centre $points] cx cy
+    set far -1
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+      if {$distance > $far} {
+        set far $distance
+        set seed $index
+      }
+      incr index
+    }
+    set group [list [lindex $points $seed]]
+    set points [lreplace $points $seed $seed]
+    lassign [lindex $group 0] x1 y1
+    set x2 $x1
+    set y2 $y1
+    while {[llength $group] < $fanout} {
+      set best {}
+      set index 0
+      foreach point $points {
+        lassign $point x y
+        set width [expr {max($x2, $x) - min($x1, $x) + max($y2, $y) - min($y1, $y)}]
+        set load [expr {([llength $group] + 1) * $sink_cap + $width * $wire_cap / 1000.0}]
+        if {$width <= $span && $load <= $budget && (![llength $best] || $width < [lindex $best 0])} {
+          set best [list $width $index]
+        }
+        incr index
+      }
+      if {![llength $best]} {
+        break
+      }
+      set point [lindex $points [lindex $best 1]]
+      set points [lreplace $points [lindex $best 1] [lindex $best 1]]
+      lappend group $point
+      lassign $point x y
+      set x1 [expr {min($x1, $x)}]
+      set x2 [expr {max($x2, $x)}]
+      set y1 [expr {min($y1, $y)}]
+      set y2 [expr {max($y2, $y)}]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
 proc centre {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -342,8 +395,8 @@ proc pin_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
 }
 
-# clock gates that drive more than size loads are cloned, one clone for each group of loads
-proc clone_clock_gates {gate_master size span} {
+# clock gates are cloned, one clone for each group of loads
+proc clone_clock_gates {gate_master size span fanout sink_cap wire_cap} {
   set block [ord::get_db_block]
   set clones 0
   foreach inst [$block getInsts] {
@@ -353,7 +406,7 @@ proc clone_clock_gates {gate_master size span} {
     set output [$inst findITerm GCLK]
     set net [$output getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
-    set groups [split_groups $loads $size $span]
+    set groups [pack_groups $loads $size $span $fanout $sink_cap $wire_cap]
     set index 0
     foreach group $groups {
       lassign [centre $group] x y
@@ -510,8 +563,8 @@ proc place_near {inst x y line owner {reach 40000}} {
   error "clock tree: no place for [$inst getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}], last conflict $::last_conflict"
 }
 
-# one leaf buffer for each group of at most size sinks of a net, clock gates and registers apart
-proc make_leaves {net prefix leaf_master size} {
+# one leaf buffer for each group of at most size sinks of a net within span, clock gates and registers apart
+proc make_leaves {net prefix leaf_master gate_leaf_master size span} {
   set gates {}
   set others {}
   foreach iterm [$net getITerms] {
@@ -525,22 +578,25 @@ proc make_leaves {net prefix leaf_master size} {
     }
   }
   set groups {}
-  foreach kind [list $gates $others] {
+  foreach kind [list $gates $others] master [list $gate_leaf_master $leaf_master] {
     set bands {}
     foreach point $kind {
       dict lappend bands [band_of [lindex $point 1]] $point
     }
     dict for {band points} $bands {
-      lappend groups {*}[split_groups $points $size]
+      foreach group [pack_groups $points $size $span $size 0 0] {
+        lappend groups [list $master $group]
+      }
     }
   }
   set leaves {}
   set index 0
-  foreach group $groups {
+  foreach entry $groups {
+    lassign $entry master group
     if {![llength $group]} {
       continue
     }
-    set leaf [new_cell ${prefix}_leaf_$index $leaf_master]
+    set leaf [new_cell ${prefix}_leaf_$index $master]
     set leaf_net [new_net ${prefix}_leaf_${index}_net]
     [$leaf findITerm X] connect $leaf_net
     foreach point $group {

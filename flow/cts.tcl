@@ -68,17 +68,19 @@ proc sector_of {x} {
 }
 
 # clock gates cloned to the fanout limit, then leaf buffers over the sinks
-puts "cts: [clone_clock_gates $gate_master $gate_cluster_size [expr {round($gate_cluster_span * 1000)}]] clock gate clones"
-set clk_leaves [make_leaves $clk_net clk $leaf_master $cts_cluster_size]
-set axi_leaves [make_leaves $mux_net axi $leaf_master $cts_cluster_size]
+puts "cts: [clone_clock_gates $gate_master $gate_cluster_size [expr {round($gate_cluster_span * 1000)}] $cts_cluster_size \
+  $gate_sink_cap $gate_wire_cap] clock gate clones"
+set clk_leaves [make_leaves $clk_net clk $leaf_master $gate_leaf_master $cts_cluster_size [expr {round($leaf_span * 1000)}]]
+set axi_leaves [make_leaves $mux_net axi $leaf_master $gate_leaf_master $cts_cluster_size [expr {round($leaf_span * 1000)}]]
 puts "cts: [llength $clk_leaves] clk leaf buffers, [llength $axi_leaves] axi_clk leaf buffers"
 
 set input_offset [expr {[lindex [pin_stack_offset [[ord::get_db] findMaster $trunk_master] A] 0] -
   [lindex [pin_stack_offset [[ord::get_db] findMaster $trunk_master] X] 0]}]
 
-# a Metal4 column through each macro gap and beyond each end of the macro rows, and one for the axi_clk tree
-set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps \
-  [expr {([[lindex $top_row end] xMax] + [$core xMax]) / 2}]]
+# A Metal4 column through each macro gap and beyond the west end of the macro rows, and one for the axi_clk
+# tree. The east end holds few cells, and a column there served a single leaf, so its leaves go to the column
+# through the east gap.
+set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps]
 set columns {}
 set index 1
 foreach target $column_targets {
@@ -208,7 +210,9 @@ finish_line $chain_net $chain_out [list $centre_in]
 set trunk_1_pins [list $centre_out]
 set branch_nets {}
 set branch_outs {}
-foreach column $columns index {1 2 3 4 5} {
+set index 0
+foreach column $columns {
+  incr index
   set branch [new_cell clk_branch_$index $trunk_master]
   set branch_net [new_net clk_branch_${index}_net]
   [$branch findITerm A] connect $trunk_1
@@ -288,7 +292,7 @@ set branch_pins [lmap out $branch_outs {list $out}]
 foreach key [lsort [dict keys $regions]] {
   lassign [split $key ,] band sector
   set groups [split_groups [dict get $regions $key] $cts_cluster_size]
-  set inputs [make_spines $groups clk [lindex $columns $sector] {*}[set $band] [lindex $branch_nets $sector] $trunk_master]
+  set inputs [make_spines $groups clk [lindex $columns $sector] {*}[set $band] [lindex $branch_nets $sector] $spine_master]
   lset branch_pins $sector [concat [lindex $branch_pins $sector] $inputs]
 }
 foreach branch_net $branch_nets column $columns pins $branch_pins {
@@ -322,7 +326,7 @@ set input [stack_keep [$axi_root findITerm A] [$previous_net getName] [lindex $p
 finish_line $previous_net $previous [list $input]
 set axi_pins [list [stack_keep [$axi_root findITerm X] axi_branch_net]]
 set groups [split_groups $axi_leaves $cts_cluster_size]
-lappend axi_pins {*}[make_spines $groups axi $axi_column {*}$whole $axi_branch $trunk_master]
+lappend axi_pins {*}[make_spines $groups axi $axi_column {*}$whole $axi_branch $spine_master]
 plan_net $axi_branch v $axi_column $axi_pins
 
 puts "cts: [dict size $tree_plans] trunk nets, [llength $tree_cells] tree cells"

@@ -64,6 +64,12 @@ set b [expr {2 * $a * $my + 2 * $mx}]
 set c [expr {4 * $mx * $my - $core_target}]
 set die_height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set core_height [snap_up [expr {$die_height - 2 * $my}] $row_height]
+puts [format "floorplan: the netlist at %.0f%% would set a core %.2f um high" [expr {100 * $start_utilization}] $core_height]
+
+# the outline stays the frozen netlist's, whatever a later revision's cell area gives
+if {[info exists die_outline_height]} {
+  set core_height [expr {$die_outline_height - 2 * $my}]
+}
 set die_height [expr {$core_height + 2 * $my}]
 set die_width [expr {$a * $die_height}]
 set core_width [expr {$die_width - 2 * $mx}]

@@ -24,6 +24,8 @@ set synth_dont_use [concat $dont_use {sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlygate*
 
 # floorplan
 set start_utilization 0.52
+# outline of the netlist frozen for release 1.0 at that utilization, which later base-layer revisions keep
+set die_outline_height 982.80
 set die_aspect 4.0
 # margins on the track and row grids
 set core_margin_x 10.08
@@ -85,7 +87,14 @@ set shift_sdc_file constraints/shift.sdc
 set cts_cluster_size 8
 set gate_master sg13g2_slgcp_1
 set trunk_master sg13g2_buf_16
+# spines drive at most 8 leaf inputs of sg13g2_buf_4 or sg13g2_buf_8 along one row
+set spine_master sg13g2_buf_8
 set leaf_master sg13g2_buf_8
+# leaves that drive only clock gates meet the clock limit with the smaller buffer, at half its power
+set gate_leaf_master sg13g2_buf_4
+# A leaf's sinks lie within 400 um of width plus height. Halving by position alone put registers 1 mm apart on
+# one leaf, with 182 ps edges at the tree stage.
+set leaf_span 400
 set sram_tap_cell sg13g2_buf_8
 set axi_clock_mux u_axi_clk_mux.u_cell
 set sram_clock_lead 1.0
@@ -102,11 +111,16 @@ set chain_pitch 15
 # Stages that set the lead of the SRAM clock and the balance of axi_clk. They are read from the routed
 # tree's report, because the trunk's Metal5 lines add about 0.6 ns at the slow corner that the estimate
 # before routing leaves out.
-set trunk_delay_stages 2
+set trunk_delay_stages 1
 set axi_chain_stages 8
-# a clock gate drives a small cluster, since its one size can't give sharp edges over more
+# A clock gate drives a small cluster, since its one size can't give sharp edges over more. A cluster stays within
+# 75 um, and may hold up to the fanout limit where its load, register clock pins at 2.94 fF plus 0.1 fF for each
+# um of width and height, stays within that of 6 registers over 75 um. A weight of 0.2 fF/um let 7 and 8
+# registers spread further and gave 159.7 ps edges at the tree stage, against 157.6 ps at 0.1.
 set gate_cluster_size 6
 set gate_cluster_span 75
+set gate_sink_cap 2.94
+set gate_wire_cap 0.1
 
 # timing repair after the tree
 set setup_margin 0.05

@@ -15,16 +15,21 @@ set dbu [$block getDbUnitsPerMicron]
 write_def $flow_dir/7_spares_start.def
 
 # spare mix
-# Inputs go low except on the NAND2, whose inputs go high, so the low tie drives 7 pins and the high tie 2,
-# within the kit's fanout limit of 8, and every group has both constants at hand for an ECO.
+# The flop is held in reset with its scan enable and scan data low, so it reads 0, draws no clock power, sits on
+# no chain and takes D once a change clocks it. Its clock and D go high, as do the NAND2 inputs and the MUX2
+# data inputs, and the other inputs low. The low tie then drives 8 pins and the high tie 6, within the kit's
+# fanout limit of 8, and every group has both constants at hand.
 set spare_share 0.005
 set spare_mix {
-  inv   sg13g2_inv_2   {A lo}
-  buf   sg13g2_buf_4   {A lo}
-  nand2 sg13g2_nand2_2 {A hi B hi}
-  nor2  sg13g2_nor2_2  {A lo B lo}
-  mux2  sg13g2_mux2_1  {A0 lo A1 lo S lo}
+  inv   sg13g2_inv_2     {A lo}
+  buf   sg13g2_buf_4     {A lo}
+  nand2 sg13g2_nand2_2   {A hi B hi}
+  nor2  sg13g2_nor2_2    {A lo B lo}
+  mux2  sg13g2_mux2_1    {A0 hi A1 hi S lo}
+  flop  sg13g2_sdfrbpq_1 {CLK hi D hi SCD lo SCE lo RESET_B lo}
 }
+# the flops come on top of the gates' share, so the groups keep their pitch
+set share_kinds {inv buf nand2 nor2 mux2}
 set tie_cells {lo {sg13g2_tielo L_LO} hi {sg13g2_tiehi L_HI}}
 set tie_fanout 8
 
@@ -39,17 +44,20 @@ proc master_area {master} {
 set group_area 0.0
 set group_masters {}
 foreach {kind cell pins} $spare_mix {
-  lappend group_masters $cell
+  if {$kind in $share_kinds} {
+    lappend group_masters $cell
+  }
 }
 foreach {level tie} $tie_cells {
   lappend group_masters [lindex $tie 0]
 }
-foreach cell $group_masters {
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
+foreach {kind cell pins} $spare_mix {
+  if {[[ord::get_db] findMaster $cell] eq "NULL"} {
     error "spares: no master $cell in the cell library"
   }
-  set group_area [expr {$group_area + [master_area $master]}]
+}
+foreach cell $group_masters {
+  set group_area [expr {$group_area + [master_area [[ord::get_db] findMaster $cell]]}]
 }
 
 foreach {level tie} $tie_cells {
@@ -190,6 +198,7 @@ proc tally {name key area} {
 }
 
 set spare_area 0.0
+set flop_area 0.0
 set by_master {}
 set by_band {}
 set worst 0
@@ -198,6 +207,9 @@ foreach inst $spares {
   set master [$inst getMaster]
   set area [master_area $master]
   set spare_area [expr {$spare_area + $area}]
+  if {[string match *_flop [$inst getName]]} {
+    set flop_area [expr {$flop_area + $area}]
+  }
   lassign [dict get $aims [$inst getName]] band x y
   tally by_master [$master getName] $area
   tally by_band $band $area
@@ -236,6 +248,7 @@ set summary [list \
   "standard cells, spares aside" $cell_count \
   "their area, um2" [format %.2f $cell_area] \
   "spare share of that area" [format %.3f%% [expr {100 * $spare_area / $cell_area}]] \
+  "gate share, flops aside" [format %.3f%% [expr {100 * ($spare_area - $flop_area) / $cell_area}]] \
   "macro area, um2" [format %.2f $macro_area] \
   "core area, um2" [format %.2f $core_area] \
   "utilization with spares" [format %.2f%% [expr {100 * $used / $core_area}]] \

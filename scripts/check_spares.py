@@ -10,7 +10,10 @@ from check_floorplan import read, read_def, read_lef, read_settings, setting
 SPARE_NAME = re.compile(r"spare_(south|channel|north)_(\d+)_(\w+)$")
 BANDS = ("south", "channel", "north")
 TIES = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
-KINDS = {"inv": "sg13g2_inv_", "buf": "sg13g2_buf_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_", "mux2": "sg13g2_mux2_"}
+KINDS = {"inv": "sg13g2_inv_", "buf": "sg13g2_buf_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_", "mux2": "sg13g2_mux2_",
+         "flop": "sg13g2_sdfrbpq_"}
+# kinds whose area is held to the share; the flops come on top
+SHARE_KINDS = ("inv", "buf", "nand2", "nor2", "mux2", "tielo", "tiehi")
 SUPPLIES = {"VDD", "VSS"}
 FANOUT = 8
 # spare area against the other standard cells
@@ -156,10 +159,14 @@ def main():
     # area
     cell_area = sum(macros[component[0]][0] * macros[component[0]][1] for name, component in components.items()
                     if name not in spares and macros[component[0]][2] != "BLOCK")
-    spare_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values())
+    spare_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values()
+                     if kind in SHARE_KINDS)
+    flop_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values()
+                    if kind not in SHARE_KINDS)
     share = spare_area / cell_area
     check(abs(share - SHARE) <= SHARE_TOLERANCE,
-          f"{len(spares)} spares of {spare_area:.0f} um2, {100 * share:.3f}% of {cell_area:.0f} um2 of other standard cells")
+          f"{len(spares)} spares, gates and ties of {spare_area:.0f} um2, {100 * share:.3f}% of {cell_area:.0f} um2 of other standard cells"
+          f" (flops {flop_area:.0f} um2 on top)")
 
     if failures:
         print(f"check_spares: {len(failures)} checks failed", file=sys.stderr)
