@@ -4,6 +4,18 @@ patience = 4
 # axi_clk is divided from clk outside the block, with its rising edges on every second edge of clk
 related_clocks = [["axi_clk", "clk"]]
 
+# The power figure is taken while both passes run at the sustained rate, from the first output beat that the
+# detector accepts (cycle 33,097, 281,651.215 ns) to the last input beat that the block accepts (cycle 163,623,
+# 1,392,427.475 ns) of the workload run, as tests/power/window_probe.sv finds them in the testbench.
+[power]
+from_ns = 281651.215
+to_ns = 1392427.475
+
+# release 1.1 drew 41.473 mW in that window (36.537 mW over the whole run); release 2.0 draws at most 88% of it
+[[goal]]
+figure = "power_mw"
+max = 36.496
+
 [files]
 synth = "build/synth/dorado_bf.v"
 def = "build/flow/final.def"
