@@ -27,8 +27,25 @@ if {![llength $clocks]} {
 set report $sdc.check_setup
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $report
 set in [open $report]
-set found [string trim [read $in]]
+set lines [split [string trim [read $in]] \n]
 close $in
+
+# The spare flops hold their clock pins on a tie until a change uses them, so they are the only unclocked
+# registers that may stand. Any other pin keeps the section, and so fails.
+set kept {}
+set spares 0
+foreach line $lines {
+  if {[regexp {^\s*spare_\w+_flop/CLK$} $line]} {
+    incr spares
+  } else {
+    lappend kept $line
+  }
+}
+if {[llength $kept] == 1 && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $kept 0] -> count] &&
+    $count == $spares} {
+  set kept {}
+}
+set found [string trim [join $kept \n]]
 if {$found ne ""} {
   error "sdc check: check_setup on $sdc:\n$found"
 }
@@ -50,4 +67,4 @@ if {$first ne $second} {
   }
   error "sdc check: $sdc reads back differently from line [expr {$index + 1}] on:\n[lindex $first $index]\n[lindex $second $index]"
 }
-puts "sdc check: $sdc read alone and written again unchanged ([llength $first] lines), clocks [lmap clock $clocks {get_name $clock}]"
+puts "sdc check: $sdc read alone and written again unchanged ([llength $first] lines), clocks [lmap clock $clocks {get_name $clock}], $spares spare flops unclocked"
