@@ -637,6 +637,7 @@ proc make_spines {groups prefix column low high feed driver_master} {
     set pins [list $output]
     foreach leaf $group {
       lassign $leaf x y inst
+      set y [expr {max($line - $::leaf_drop, min($line + $::leaf_drop, $y))}]
       [$inst findITerm A] connect $spine_net
       lappend pins [place_near $inst $x $y $line [$spine_net getName]]
     }

@@ -95,6 +95,10 @@ set gate_leaf_master sg13g2_buf_4
 # A leaf's sinks lie within 400 um of width plus height. Halving by position alone put registers 1 mm apart on
 # one leaf, with 182 ps edges at the tree stage.
 set leaf_span 400
+# A leaf sits within 100 um of its spine's line, so that the Metal4 drop to an sg13g2_buf_4 input stays far
+# below the antenna ratio of 200 (157 um of drop). Placed at the middle of their sinks, two leaves had drops
+# of about 230 um.
+set leaf_drop [expr {100 * 1000}]
 set sram_tap_cell sg13g2_buf_8
 set axi_clock_mux u_axi_clk_mux.u_cell
 set sram_clock_lead 1.0
