@@ -18,7 +18,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace ci-flow ci-equiv ci-early FORCE
-.PHONY: lockstep signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
+.PHONY: lockstep lockstep-selftest signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -188,7 +188,7 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 
 # the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_OUT ?= build/signoff/dorado_bf
-OWN_CHECKS := check-gating check-floorplan scan-sim xcheck check-clocks clock-trunk clock-trunk-selftest check-spares model-check
+OWN_CHECKS := check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check
 
 signoff: $(FLOW_DIR)/final.gds views
 	@passed=0; failed=0; \
@@ -212,7 +212,7 @@ signoff-function:
 
 # the RTL cycle for cycle against release 1.1's, whose modules take the suffix _old
 LOCKSTEP_REFERENCE ?= 75fa988
-LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_SEEDS ?= 1 2 3
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -228,11 +228,23 @@ lockstep:
 	  tests/power/lockstep_tb.sv > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/build.log; exit 1; }
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  $(LOCKSTEP_DIR)/obj/lockstep_tb +seed=$$seed > $(LOCKSTEP_DIR)/seed_$$seed.log 2>&1; \
-	  grep -E '^LOCKSTEP' $(LOCKSTEP_DIR)/seed_$$seed.log; grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/seed_$$seed.log || exit 1; \
+	  grep -o 'LOCKSTEP .*' $(LOCKSTEP_DIR)/seed_$$seed.log | cut -c1-160; grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/seed_$$seed.log || exit 1; \
 	done
 
+# a copy with one bit of the near-field growth flipped must fail
+LOCKSTEP_BROKEN := build/lockstep_selftest
+
+lockstep-selftest:
+	rm -rf $(LOCKSTEP_BROKEN) && mkdir -p $(LOCKSTEP_BROKEN)/rtl
+	cp $(RTL_FILES) $(LOCKSTEP_BROKEN)/rtl/
+	sed -i 's/diff_growth <= near\[14:0\];/diff_growth <= near[14:0] ^ 15'"'"'d1;/' $(LOCKSTEP_BROKEN)/rtl/dorado_lane_feed.sv
+	! cmp -s rtl/dorado_lane_feed.sv $(LOCKSTEP_BROKEN)/rtl/dorado_lane_feed.sv
+	! $(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_BROKEN)/run LOCKSTEP_SEEDS=1 \
+	  RTL_FILES="$(addprefix $(LOCKSTEP_BROKEN)/rtl/,$(notdir $(RTL_FILES)))" > $(LOCKSTEP_BROKEN)/make.log 2>&1
+	grep -o 'LOCKSTEP FAIL cycle [0-9]*' $(LOCKSTEP_BROKEN)/run/seed_1.log
+
 # everything a landing must pass, each step counted
-CI_STEPS := model-test signoff-function ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
+CI_STEPS := model-test signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
 
 ci test:
 	@passed=0; failed=0; \
