@@ -150,6 +150,9 @@ check-floorplan-selftest: $(FLOW_DIR)/6_dplace.def $(NETLIST)
 	! cmp -s $(FLOW_DIR)/6_dplace.def $(SCAN_DIR)/selftest/turned.def
 	! python3 scripts/check_floorplan.py --def $(SCAN_DIR)/selftest/turned.def --netlist $(NETLIST) --settings flow/settings.tcl > $(SCAN_DIR)/selftest/turned.out 2>&1
 	grep '^FAIL  banks 0 to 3 in R0 (N), banks 4 to 7 in MX (FS): bank 4 in N' $(SCAN_DIR)/selftest/turned.out
+	sed 's/^set die_outline_height .*/set die_outline_height 990.36/' flow/settings.tcl > $(SCAN_DIR)/selftest/settings.tcl
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(SCAN_DIR)/selftest/settings.tcl > $(SCAN_DIR)/selftest/outline.out 2>&1
+	grep '^FAIL  die 982.80 um high, the frozen outline' $(SCAN_DIR)/selftest/outline.out
 
 # clock-gating coverage of the synthesized netlist
 check-gating: $(NETLIST)

@@ -245,8 +245,16 @@ def main():
                 stop(f"no scan twin for {cell}")
         cell_area += macros[twin][0] * macros[twin][1]
     utilization = cell_area / core_area
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and macros over {core_area:.0f} um2 of core)")
+    figures = f"{cell_area:.0f} um2 of cells and macros over {core_area:.0f} um2 of core"
+    if "die_outline_height" in settings:
+        # The outline was set at 52% from the netlist frozen for release 1.0 and is held since. A later netlist
+        # may fill less of it, never more.
+        frozen = setting(settings, "die_outline_height", float)
+        check(abs((y1 - y0) / dbu - frozen) < 0.005, f"die {(y1 - y0) / dbu:.2f} um high, the frozen outline's {frozen:.2f} um")
+        check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+              f"starting utilization {100 * utilization:.2f}% in the frozen outline, at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.1f}% ({figures})")
+    else:
+        check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, f"starting utilization {100 * utilization:.2f}% ({figures})")
 
     # macros
     blocks = {name: component for name, component in design["components"].items() if macros[component[0]][2] == "BLOCK"}
