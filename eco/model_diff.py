@@ -45,16 +45,21 @@ def main():
     if set(before) != set(after):
         raise SystemExit(f"model diff: the arcs differ, such as {sorted(set(before) ^ set(after))[:3]}")
     rows = []
+    regridded = 0
     for key in sorted(before):
-        if len(before[key]) != len(after[key]):
-            raise SystemExit(f"model diff: table sizes of {key} differ")
-        change = max(abs(a - b) for a, b in zip(before[key], after[key])) * 1000
+        if len(before[key]) == len(after[key]):
+            change = max(abs(a - b) for a, b in zip(before[key], after[key])) * 1000
+        else:
+            # tables on other index points are compared at their least and greatest entries
+            regridded += 1
+            change = max(abs(min(before[key]) - min(after[key])), abs(max(before[key]) - max(after[key]))) * 1000
         if change >= args.least_ps:
             rows.append((change, key))
     print(f"{'pin':24} {'related':10} {'type':18} {'table':18} change_ps")
     for change, (pin, related, kind, table) in sorted(rows, reverse=True):
         print(f"{pin:24} {related:10} {kind:18} {table:18} {change:8.1f}")
-    print(f"model diff: {len(before)} tables, {len(rows)} changed by {args.least_ps} ps or more")
+    print(f"model diff: {len(before)} tables, {len(rows)} changed by {args.least_ps} ps or more, "
+          f"{regridded} on other index points compared at their ends")
 
 
 if __name__ == "__main__":
