@@ -229,3 +229,102 @@ documents, and G1 also in the next base-layer revision.
      - low
      - The integration notes give the fill policy (the chip fills every layer with the kit's filler, no keep-out over the trunk) and a margin of 70 ps on the insertion delays, over the 59 ps measured with fill at 0.42 um from every wire. The block alone is below the kit's minimum densities, which the notes list.
      - the integration notes, section Metal fill, and the run record Fill margin
+
+Revision 2.0 findings
+---------------------
+
+Release 2.0 changes the base layers to recover power, so the plan's clock
+structure and enables were reviewed again against the requirements and the
+specification alone. H1 and H2 come from the review of release 1.1, P1 to P5
+from the review of the revision's plan, and P6 to P13 from the review of the
+specification's Power, Clock trees and Spare cells sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1 had no spare flop, so a change that needed state waited for a base-layer revision.
+     - medium
+     - Each spare group holds a scan flop with its clock and data tied high and its reset, scan enable and scan data tied low.
+     - the specification, section Spare cells; ``make check-spares``, which requires one flop in every group
+   * - H1
+     - The README and the integration notes gave 36.5 mW with no basis, so a chip budget would take a typical-corner, zero-delay figure over a partly idle run as the block's worst case.
+     - medium
+     - The integration notes give the basis, the running window, the SRAM access estimate and estimates at the fast corner and of the slow corner's leakage.
+     - the integration notes, section Power; ``make power-corners``
+   * - H2
+     - The specification had no power section, so the cost of the clock structure, a fifth of the block's power, was never weighed.
+     - low
+     - The specification's Power section gives each change with its cause, saving and cost.
+     - the power record
+   * - P1
+     - A clock change judged only against 0.4 ns passes at the tree and fails the 150 ps bar at the register clock pins after routing, as the 100 um clusters did at 157 ps.
+     - high
+     - Every clock change is judged at the tree stage against release 1.1's estimate there (159.4 ps), which routed to 141.2 ps.
+     - ``make clock-slew`` at ``7_cts.odb``; the sign-off figure ``clock_slew_ps`` in the power record
+   * - P2
+     - A goal over the whole run rewards gating a pass while it idles at fill and drain, with no saving at the sustained rate.
+     - high
+     - The goal is taken over the running window, from the first output beat to the last accepted input beat, and the whole-run figure is recorded beside it.
+     - ``signoff/dorado_bf.toml`` section ``[power]``; ``tests/power/window_probe.sv``
+   * - P3
+     - The sign-off counts 0.13 mW for eight SRAMs in the window, about 8% of their access energy.
+     - medium
+     - The specification and the integration notes give an access estimate of 1.68 mW from the Liberty energies and the workload's access counts.
+     - the specification, section Power
+   * - P4
+     - The fold breaks three reference model tests that pin revision 0.
+     - medium
+     - The model's default is revision 1 and the tests assert it, with revision 0 kept as a parameter.
+     - ``make model-test`` (134 tests)
+   * - P5
+     - Under the new lock, rebuilding tag v1.0 or v1.1 inside the project's folder fails the lock check.
+     - medium
+     - The README says to rebuild a tag in a clone of its own, where the lock check is not applicable.
+     - the README, section Releases
+   * - P6
+     - The plan's savings table priced every removed register at 8.5 uW, of which the clock pin is only about 3 uW by Liberty, so its 5.3 mW left a margin of 0.3 mW that the routed figure might not keep.
+     - high
+     - The table gives the routed figures of each attempt, and two changes were added when the first routed attempt missed the goal by 0.19 mW: spine drivers of ``sg13g2_buf_8`` and no column at the east end.
+     - the power record, attempts 1 to 3
+   * - P7
+     - With scan enable and scan data tied high, a used spare flop would load 1 on every clock, since it selects SCD.
+     - high
+     - Scan enable and scan data are tied low and the MUX2 data inputs move to the high tie, 8 pins on the low tie and 6 on the high.
+     - ``flow/spares.tcl``; ``make check-spares``
+   * - P8
+     - Slot fields loaded on the first term could be read after the next beam has started, if a later stage took them on that beam's issue.
+     - medium
+     - Only the azimuth issue registers moved, and they are read at the slot's last element, before the next slot's first element loads them. The result registers still load at the slot's last element.
+     - ``make lockstep`` (every output on every cycle against release 1.1, seeds 1 to 3); runs ``zones`` and ``commit``
+   * - P9
+     - A spare flop joined to a gate 100 um away gives about 213 ps at the typical corner.
+     - medium
+     - A spare flop joins a gated net only where the cluster, the spare included, meets the cluster rule, and otherwise an ``sg13g2_buf_8`` leaf with fewer than 8 sinks. The net is checked again against both limits.
+     - the specification, section Spare cells
+   * - P10
+     - The spare flops are flops outside the scan chains, against the rule that every flop is on a chain.
+     - medium
+     - The specification states the exception, and a change that uses one states the lost coverage.
+     - the specification, sections Modes and Spare cells
+   * - P11
+     - A spare flop used as a register that another domain samples must not be cleared by the asynchronous reset of the unit.
+     - low
+     - Its reset joins the reset of its own domain, or is tied high where the register is cleared through the acknowledged hold.
+     - the specification, section Spare cells
+   * - P12
+     - The spare group count and the table of nearest groups were derived from older layouts.
+     - low
+     - The group count is derived again at each clock tree checkpoint by ``flow/spares.tcl``, and the specification's table names the layout it was taken from.
+     - ``make check-spares``; the spare report of the release layout
+   * - P13
+     - Arithmetic: 0.88 x 41.47 is 36.49 mW, not 36.50, and the SRAM estimate is 468.8 nJ a snapshot.
+     - low
+     - The goal is 36.496 mW and the figures are corrected.
+     - ``signoff/dorado_bf.toml``; the specification, section Power

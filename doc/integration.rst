@@ -16,18 +16,22 @@ late. The block's constraints add that skew to the uncertainty of every path
 between the clocks. There are no asynchronous clocks.
 
 The chip's clock tree is balanced to the block's insertion delays, from the
-pin to the registers. The table gives them on the release layout
-(``make model-check`` at commit 806b451), with the grade's derates left out
-as the timing models give them. The SRAM branch is the earliest arrival of
-``clk``, and the model's early insertion of ``clk`` is that branch.
+pin to the registers. The table gives them on the release 2.0 layout (``make
+model-check`` at commit c1cb428), with the grade's derates left out as the
+timing models give them. The SRAM branch is the earliest arrival of ``clk``,
+and the model's early insertion of ``clk`` is that branch.
 
 ========= ============================= ============================= ====================
 Corner    ``clk`` registers, mean       ``axi_clk`` registers, mean   SRAM branch
 ========= ============================= ============================= ====================
-slow      1.819 ns (latest 1.888)       1.759 ns (1.476 to 1.812)     0.563 to 0.801 ns
-typical   1.127 ns (latest 1.172)       1.099 ns (0.919 to 1.131)     0.351 to 0.536 ns
-fast      0.731 ns (latest 0.763)       0.736 ns (0.617 to 0.754)     0.236 to 0.380 ns
+slow      1.803 ns (latest 1.901)       1.849 ns (1.468 to 1.890)     0.558 to 0.806 ns
+typical   1.113 ns (latest 1.163)       1.151 ns (0.908 to 1.176)     0.349 to 0.542 ns
+fast      0.714 ns (latest 0.755)    0.766 ns (0.607 to 0.780)     0.236 to 0.386 ns
 ========= ============================= ============================= ====================
+
+Release 1.1 had ``clk`` at 1.819, 1.127 and 0.731 ns and ``axi_clk`` at 1.759,
+1.099 and 0.736 ns, so ``clk`` moved by 17 ps or less and ``axi_clk`` by up to
+90 ps later, still within 150 ps of ``clk`` at every corner.
 
 ``clk`` and ``axi_clk`` must reach the two pins within 0.2 ns of each other at
 every corner, and with edges of 0.4 ns or sharper, since the grade's limit on
@@ -51,8 +55,9 @@ very edge where ``axi_rst_n`` falls may be lost.
 Scan
 ----
 
-Every flop is a scan flop in one of 8 chains of 865 or 866 flops, all shifted
-on ``clk``. ``scan_mode`` must be held at 1 for the whole of a scan test and at
+Every flop of the design is a scan flop in one of 8 chains of 838 or 839
+flops, all shifted on ``clk``. The 54 spare flops are on no chain and hold 0
+(section Spare cells). ``scan_mode`` must be held at 1 for the whole of a scan test and at
 0 in function. It opens every clock gate and bypasses the reset synchronizers.
 ``scan_en`` selects shift. ``scan_in`` and ``scan_out`` are ANDed with
 ``scan_en`` inside the block, so they are constant in function. Two lockup
@@ -91,26 +96,52 @@ Power
 The supplies enter on TopMetal1 block pins, ``VDD`` and ``VSS``, 52 shapes
 each, which the chip's grid must reach. The limit of 2% static IR drop per rail
 covers the block and the chip's grid together, since their drops add. The
-block's own share is measured from its TopMetal1 pins on the workload
-(whole sign-off at commit 806b451):
+block's own share is measured from its TopMetal1 pins on the workload (whole
+sign-off of release 2.0, recorded at c1cb428):
 
 ====== ================== ================== ==================================
 Rail   Block's drop       Share of 1.2 V     Left to the chip at the block's pins
 ====== ================== ================== ==================================
-VDD    1.09 mV            0.091%             1.909% (22.9 mV)
-VSS    0.974 mV           0.081%             1.919% (23.0 mV)
+VDD    1.40 mV            0.117%             1.883% (22.6 mV)
+VSS    0.80 mV            0.067%             1.933% (23.2 mV)
 ====== ================== ================== ==================================
 
-The block takes 36.5 mW at the workload, about 30.4 mA from 1.2 V.
+The sign-off power figure is the typical corner (1.20 V, 25 C) in functional
+mode, with extracted wires and the zero-delay activity of the testbench's
+workload while both passes run at the sustained rate (specification, section
+Power). Glitches are therefore not counted, and the SRAM accesses are mostly
+missed by the figure, so the SRAM estimate stands beside it. The corner
+figures are estimates from the flow's power report with the same activity
+(``make power-corners``): the fast corner scales the sign-off figure by the
+flow's ratio of fast to typical, and the slow corner gives leakage only.
+
+=================================== ============== ==============
+Figure                              Release 1.1    Release 2.0
+=================================== ============== ==============
+sign-off, running window            41.47 mW       36.29 mW
+sign-off, whole workload run        36.54 mW       31.75 mW
+SRAM accesses, estimate             1.68 mW        1.68 mW
+fast corner (1.32 V, -40 C),        not made       44.2 mW
+estimate, running window
+slow corner (1.08 V, 125 C),        not made       0.069 mW
+leakage, estimate
+=================================== ============== ==============
+
+A budget for the chip's supply takes the fast-corner estimate with the SRAM
+estimate and a margin for glitches in the multipliers, which the zero-delay
+figure leaves out. In the running window at the typical corner the block
+draws about 31.5 mA from 1.2 V with the SRAM estimate included.
 
 Spare cells
 -----------
 
-The block holds 399 spare cells in 57 groups for changes made in metal alone
+The block holds 432 spare cells in 54 groups for changes made in metal alone
 (specification, section Spare cells). Besides the tie cells they are
-inverters, buffers, NAND2, NOR2 and MUX2 gates with no flop, so such a change
-can alter combinational logic only. A change that needs a new register waits
-for a base-layer revision.
+inverters, buffers, NAND2, NOR2 and MUX2 gates and one scan flop a group. The
+flop holds its reset with its clock tied, so it draws leakage only and is on no
+scan chain, and a change that uses one must clock it from a nearby gate or
+leaf and state the scan coverage it loses. Releases 1.0 and 1.1 had 399 spare
+gates in 57 groups and no flop.
 
 Metal fill
 ----------
@@ -238,3 +269,33 @@ Setup check          Slow         Typical      Fast
 The figures are the largest change of any table entry of the arc
 (``make eco1-model-diff``). The inputs keep their port budget, and the model
 check passes on all 48 figures.
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer revision for power (specification, section
+Power). Its function, registers, pins, outline and clock structure are those
+of release 1.1, and INFO reads REVISION 1 (interface specification, section
+Revisions). For the chip it changes the following.
+
+* Power: 36.29 mW in the running window, against 41.47 mW, and 31.75 mW over
+  the whole workload run, against 36.54 mW (section Power).
+* IR share: the block's worst drop is 1.40 mV on VDD (0.117%) and 0.80 mV on
+  VSS (0.067%), against 1.09 and 0.97 mV, so the chip keeps 1.883% of the 2%.
+* Insertion delays (section Clocks): ``clk`` arrives 14 to 17 ps earlier
+  and ``axi_clk`` 30 to 90 ps later than in release 1.1, which the chip's
+  tree must follow.
+* Timing models: every arc was written again from the new layout. The arcs
+  that moved by 10 ps or more are listed in ``views/changes_from_1.1``
+  (``eco/model_diff.py`` against the models of tag v1.1): 1,955 of 2,150
+  tables at the slow corner, 1,825 at typical and 1,714 at fast. The largest
+  are the ``axi_clk`` minimum period (1.90 ns at slow), the setup of
+  ``s_axi_wdata[0]`` (1.42 ns) and the clock-to-output of ``det_beam[2]``
+  (0.87 ns). Every port keeps its budget, and the model check passes.
+* Abstract: ``views/dorado_bf.lef`` keeps every pin shape, layer and blockage
+  of release 1.1. Only the pins' antenna figures changed.
+* Spare cells: 54 groups with a flop each, in place of 57 groups without.
+
+The chip replaces the GDS, both netlists, the SPEF files, the abstract, the
+three timing models and the SDC files as ``make views`` writes them.
+

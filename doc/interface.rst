@@ -5,7 +5,7 @@ This document specifies what is seen at the ports and registers of
 ``dorado_bf``. The function behind them, the arithmetic and the order of
 results are in the specification (Dorado-BF specification). Releases 1.0
 and 1.1 differ only in the registers CTRL and INFO, as given in section
-Revisions.
+Revisions, and release 2.0 keeps the registers of release 1.1.
 
 Ports
 -----
@@ -169,7 +169,18 @@ Revisions
 
 Release 1.1 is a change in metal only. It changes how a CTRL write treats
 ENABLE and adds REVISION to INFO. Every other port, register and function is
-as in release 1.0.
+as in release 1.0. Release 2.0 is a base-layer revision for power that holds
+the rule of release 1.1 in its RTL and changes no port, register or cycle, so
+it reads REVISION 1 as well. REVISION tells a driver which register behaviour
+it gets, and 2.0 gives that of 1.1.
+
+======== ========= ==========================================
+Release  REVISION  CTRL rule
+======== ========= ==========================================
+1.0      0         every write with ``wstrb[0]`` = 1 writes ENABLE
+1.1      1         only a write with bits 1 and 2 both 0
+2.0      1         as release 1.1
+======== ========= ==========================================
 
 ======== ============================================ ============================================
 Register Release 1.0 (REVISION 0)                     Release 1.1 (REVISION 1)

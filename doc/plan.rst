@@ -386,7 +386,8 @@ shift  1           1             ``clk`` 40 ns (25 MHz), which also clocks the A
 ====== =========== ============= ==================================================
 
 Every flop is a scan flop in one of 8 chains, stitched by location after the
-first global placement. All flops shift on ``clk``. A chain that passes from the
+first global placement. The spare flops (section Spare cells) are the only
+exception, as they are added after the chains and hold their reset. All flops shift on ``clk``. A chain that passes from the
 ``axi_clk`` tree to the ``clk`` tree goes through a lockup latch. Chain lengths
 are within 10% of each other. ``scan_in`` and ``scan_out`` are ANDed with
 ``scan_en``. ``scan_mode`` opens every clock gate and bypasses the reset
@@ -416,6 +417,13 @@ macro columns                  span 3301.12 um, gaps 41.12, 80.96, 41.12 um
 
 The core height is rounded up to whole rows, which is why the utilization
 falls just under 52%.
+
+The outline was frozen with the netlist of release 1.0, and later base-layer
+revisions keep it, since the die area is part of the block's contract with the
+chip. Release 2.0 removes 211 flops for power, so its synthesized netlist
+(724,945 um2 of standard cells with scan flops) fills 51.29% of the same core.
+The floorplan check holds a revision to the frozen outline and to at most
+52.5%.
 
 ================ ============= ==============================================
 Band, south up   Height        Contents
@@ -450,7 +458,7 @@ the rails. The ``clk`` tree has these levels:
 Level               Cell           Placement and wiring
 =================== ============== ================================================
 root                sg13g2_buf_16  at the ``clk`` pin
-delay chain         sg13g2_buf_8   2 stages in the channel beside the root
+delay chain         sg13g2_buf_8   1 stage in the channel beside the root
 centre driver       sg13g2_buf_16  in the channel west of the middle gap, fed by a
                                    Metal5 line along the channel
 branch buffers      sg13g2_buf_16  5 in the channel on a second Metal5 line, each
@@ -460,9 +468,21 @@ spine drivers       sg13g2_buf_16  on the columns in the north band, the channel
                                    the south band, at most 8 to a column, each with
                                    a Metal5 line along its own row
 leaf buffers        sg13g2_buf_8   at the centre of at most 8 sinks of one band
+                    sg13g2_buf_4   within 400 um, the smaller buffer where every
+                                   sink is a clock gate
 clock gates         sg13g2_slgcp_1 cloned so that each drives at most 6 registers
-                                   within 75 um
+                                   within 75 um, packed from the outside in
 =================== ============== ================================================
+
+Each gate's registers are packed into as few clusters as the limits allow. A
+cluster starts at the register farthest from the middle of those left and
+takes the register that widens it least, until nothing more fits. It stays
+within 75 um of width plus height, and its load, 2.94 fF for each register
+clock pin plus 0.1 fF for each um of width plus height, stays within that of 6
+registers over 75 um, so a compact cluster can take up to 8 registers. Leaf
+buffers are packed in the same way, 8 sinks within 400 um. Release 1.1 split
+both by halving their sinks by position, which gave 1,747 gates for 6,674
+gated registers and, in one case, a leaf with registers 1 mm apart.
 
 A spine driver takes the leaf buffers of its band nearest its column, up to 8.
 Where a column would need more than 8 spines, its outermost leaf buffers go to
@@ -497,33 +517,59 @@ trunk report and sign-off read them like any other net.
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates are added after the clock tree so that a late logic fix can be
-made in metal and vias alone. They stand in groups of seven cells along the
+Spare cells are added after the clock tree so that a late logic fix can be
+made in metal and vias alone. They stand in groups of eight cells along the
 middle of the south band, the channel and the north band, with the same number
 of groups in each band at an even pitch across the core. The number of groups
-is chosen so that the spares take 0.5% of the standard-cell area ``A`` of the
-clock tree checkpoint. A group takes 76.2 um2, so each band gets
-``0.005 A / (3 x 76.2)`` groups, rounded. The release layout's checkpoint
-holds 873,169 um2 of standard cells besides the spares, which gives 19 groups a
-band at a pitch of 205.8 um.
+is chosen so that the spare gates and ties take 0.5% of the standard-cell area
+``A`` of the clock tree checkpoint. Those six gates and two ties take 76.2 um2
+a group, so each band gets ``0.005 A / (3 x 76.2)`` groups, rounded, and the
+flop comes on top. The checkpoint of release 2.0 holds 834,482 um2 of
+standard cells besides the spares, which gives 18 groups a band at a pitch of
+217.3 um (release 1.0 had 873,169 um2 and 19 groups at 205.8 um).
 
 ==================== ========== ========== ==========
 Cell                 per group  in block   area (um2)
 ==================== ========== ========== ==========
-``sg13g2_inv_2``     1          57         413.68
-``sg13g2_buf_4``     1          57         827.37
-``sg13g2_nand2_2``   1          57         620.52
-``sg13g2_nor2_2``    1          57         620.52
-``sg13g2_mux2_1``    1          57         1034.21
-``sg13g2_tielo``     1          57         413.68
-``sg13g2_tiehi``     1          57         413.68
-total                7          399        4343.67
+``sg13g2_inv_2``     1          54         391.91
+``sg13g2_buf_4``     1          54         783.82
+``sg13g2_nand2_2``   1          54         587.87
+``sg13g2_nor2_2``    1          54         587.87
+``sg13g2_mux2_1``    1          54         979.78
+``sg13g2_tielo``     1          54         391.91
+``sg13g2_tiehi``     1          54         391.91
+``sg13g2_sdfrbpq_1`` 1          54         3429.22
+total                8          432        7544.28
 ==================== ========== ========== ==========
 
+The gates and ties take 0.493% of the other standard cells and the flops
+0.411% more.
+
 Every spare input is tied through the tie cells of its own group. The NAND2
-inputs are tied high and all others low, so the low tie drives seven pins and
-the high tie two, within the fanout limit of 8. Outputs are left unconnected,
-and the mix holds no flop, so the scan chains and clock trees are unchanged.
+inputs and the MUX2 data inputs are tied high, and the other gate inputs low.
+The flop is the kit's scan flop. Its reset, scan enable and scan data are tied
+low and its clock and data high, so it holds 0, draws leakage only and is on
+no scan chain. The low tie then drives eight pins and the high tie six, within
+the fanout limit of 8. Outputs are left unconnected, so the scan chains and
+clock trees are unchanged.
+
+A tied clock was chosen over a clocked one. A flop whose clock runs while its
+data stands still draws about 5 uW at the typical corner (measured on the phase
+step registers of release 1.1), 0.28 mW for the block, and a clocked spare
+would have to join a leaf net and a scan chain, which fixes its clock and
+chain before any change needs it.
+
+A change that uses a spare flop leaves its scan enable tied low, so that the
+flop takes D. Its clock pin joins the gated clock net of the registers it
+works with where that cluster, the spare included, still meets the cluster
+rule of section Clock trees. Otherwise it joins a leaf net of
+``sg13g2_buf_8`` with fewer than 8 sinks, never a gate-only leaf. Its reset
+pin joins the reset net of its own clock domain, or is tied high where the
+register is cleared through the acknowledged hold of section Resets. The
+clock net it joins is timed again at every corner and checked against the
+150 ps and 0.4 ns transition limits. The flop stays off the scan chains, and
+the change record states the lost coverage.
+
 A spare is named ``spare_<band>_<group>_<kind>`` (``spare_channel_4_mux2``),
 with groups counted from the west. The spares and their tie nets are
 ``dont_touch``, and they are legalized with every other cell locked, so no cell
@@ -531,14 +577,15 @@ of the clock tree checkpoint moves.
 
 Utilization figures leave the spares out. Utilization is the standard-cell area
 less the spare area, plus the macro area, over the core area. At the clock tree
-checkpoint of the release layout that is 55.23%, against 55.35% with the
-spares.
+checkpoint of release 2.0 that is 54.20%, against 54.40% with the spares.
 
 A change in metal only uses the groups nearest to the logic it edits. Group
-``g`` of a band lies near ``(g + 0.5) x 205.8`` um from the west edge of the
-core. The table places each unit by the cells that carry its instance name
-(registers, clock gates and tie cells) in the final DEF of release 1.0, and
-gives the groups nearest to them. The x range holds the middle 90% of those
+``g`` of a band lies near ``(g + 0.5)`` times the pitch from the west edge of
+the core. The table places each unit by the cells that carry its instance
+name (registers, clock gates and tie cells) in the final DEF of release 1.0,
+at its pitch of 205.8 um, and gives the groups nearest to them. It was not
+derived again for release 2.0, whose units keep their places but whose groups
+stand 217.3 um apart. The x range holds the middle 90% of those
 cells. Every standard cell of that layout lies within 211 um of the centre of
 a group.
 
@@ -578,10 +625,9 @@ flow. The block is then extracted and timed in both modes at the slow and fast
 corners. Hold is repaired with spare buffers and routing only, because a new,
 moved or resized cell would change the base layers.
 
-The spare mix holds no flop, so a change that needs state, such as a new
-sticky status bit or a pipeline stage, cannot be made in metal (design review,
-finding G1). Scan flops with tied inputs join the spare mix at the next
-base-layer revision.
+Release 1.1 had no spare flop, so a change that needed state waited for a
+base-layer revision (design review, finding G1). From release 2.0 each group
+holds one.
 
 Timing budgets
 --------------
@@ -610,6 +656,99 @@ estimated wires, because routed hold came out up to 75 ps below the estimate.
 After routing the block is extracted and repaired again, setup to 0.05 ns and
 hold to 0.10 ns, since sign-off read hold about 0.06 ns below the flow's own
 extraction.
+
+Power
+-----
+
+The power figure is the sign-off command's: the typical corner (1.20 V, 25 C)
+in functional mode, with extracted wires and the zero-delay activity of the
+testbench's ``workload`` run at the 8.51 ns period. Glitches are therefore not
+counted. The workload feeds five snapshots back to back and then drains, so
+each pass idles for part of the run. The goal is taken over the running window,
+in which both passes run at the sustained rate. The window opens on the first
+output beat that the detector accepts and closes on the last input beat that
+the block accepts. ``tests/power/window_probe.sv`` wraps the testbench
+unchanged and stamps both handshakes at the rising edge that takes them.
+
+================================= ================= ==============
+Point of the ``workload`` run     clk cycle         time (ns)
+================================= ================= ==============
+first output beat accepted        33,097            281,651.215
+last input beat accepted          163,623           1,392,427.475
+end of the run                    198,931           1,692,898.555
+================================= ================= ==============
+
+The window holds 130,526 cycles, 3.98 snapshot periods. The whole-run figure
+is recorded beside it, and a saving that appears only while a pass idles counts
+there and not against the goal.
+
+The sign-off figure weights the SRAM's access conditions by independent pin
+duties, and so counts 0.13 mW in the window, about 8% of the macros' access energy. The accesses are
+estimated instead from the Liberty energies of the clock pin at the typical
+corner, 80.0 pJ for a write and 68.9 pJ for a read. A snapshot writes 4,096
+words (32 beams by 16 bins by 8 rows, half a word each) and reads 2,048
+(512 row sets of 4 banks), which is 468.8 nJ every 32,768 cycles, or 1.68 mW
+while the passes run. This estimate stands beside the sign-off figure and is
+not part of it.
+
+Release 1.1 draws 41.47 mW in the window and 36.54 mW over the whole run. The
+clock structure takes about a quarter of that, and the registers' clock pins
+most of the rest of the sequential share.
+
+================ ======== ================= ===============
+Class            Cells    Window (mW)       Whole run (mW)
+================ ======== ================= ===============
+registers        6,924    15.73             13.62
+logic            159,062  14.50             12.08
+clock buffers    315      6.31              6.31
+clock gates      1,747    4.80              4.42
+SRAM macros      8        0.13              0.11
+total                     41.47             36.54
+================ ======== ================= ===============
+
+Release 2.0 must draw at most 88% of the window figure, 36.496 mW. The changes
+below each remove a cause found in the power run of release 1.1. A register
+clocked on every cycle of the window cost 7.9 uW on average (about 3 uW of it
+on its clock pin by the Liberty tables, the rest in its data pins and its share
+of the gate and leaf), a clock gate that stays shut about 1.4 uW and a leaf
+buffer about 20 uW. The measured column gives the routed window figure before
+and after the change, in the order the changes were made (power record,
+attempts 1 to 3).
+
+======================== ======================================= ========= ================ ==================================
+Change                   Cause                                   Estimate  Measured (mW)    Cost
+                                                                 (mW)
+======================== ======================================= ========= ================ ==================================
+clock gates packed, and  Gates were split by halving their loads 2.4 and   41.47 to 39.11   The worst register clock edge
+gate-only leaves on      by position, which gave 1,747 gates for 0.6                        stays at 141 ps, and gated
+``sg13g2_buf_4``         a floor of 1,202 at 6 registers each,                              registers arrive about 80 ps later
+                         most driving 1 to 3 registers. Every                               at the slow corner, so the delay
+                         leaf buffer was sized for 8 register                               chain behind the root loses a
+                         clock pins, while most drove gates only                            stage to keep the SRAM lead
+up to 8 registers a gate Byte fields of 8 registers took two     0.6       39.11 to 38.65   Clusters are judged by load within
+where the load allows    gates                                             (with the spare  75 um (section Clock trees)
+                                                                           flops)
+one sample pipeline and  Every lane of a pass delays the same    1.8 and   38.65 to 36.68   Each shared register drives every
+one near-field stepper   samples and steps the same near-field   0.5                        lane of the pass
+a pass, and registers    state, 211 flops at 2 lanes. The phase
+loaded on the first term step, the near-field growth and the
+                         azimuth slot fields were clocked on
+                         every term but change on the first
+spines on                Every spine was an ``sg13g2_buf_16`` for 0.4      36.68 to 36.27   Spine lines rise more slowly, still
+``sg13g2_buf_8``, no     at most 8 leaf inputs, and the column                              far within 0.4 ns. The east end's
+east column              past the east end served one leaf                                  leaves hang on the column through
+                                                                                            the east gap
+======================== ======================================= ========= ================ ==================================
+
+Two causes were examined and left. Gates that are open on nearly every cycle
+(401 of them, in the lanes) could give way to ungated registers, but the block
+must keep 90% of its flops gated, and the saving would appear only while a
+pass idles. Gating the leaves of units that idle in the window, such as the
+register file, would need a gate ahead of a buffer, which the trunk rule makes
+a trunk net.
+
+The spare flops of the spare groups draw only leakage, because their clock
+pins are tied (section Spare cells).
 
 Long-life grade
 ---------------

@@ -52,6 +52,14 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 40  05103f2 change 1, extra DRC rules   -        -        -        -        0     -
 41  a9a87cb clean checkout, both       0.686    0.000    0.084    0        0     888,100
 42  12e58fe change 1, release sign-off  0.686    0.000    0.084    0        0     888,100
+43  20be5ad release 1.1 power, window      0.686    0.000    0.084    0        0     888,100
+44  e485bda attempt 1: gates packed        0.534    0.000    0.075    186      0     876,110
+45  e485bda attempt 1b: load rule          0.608    0.000    0.077    158      0     875,078
+46  e485bda attempt 2: shared pipelines    0.572    0.000    0.058    81       0     853,389
+47  e485bda attempt 2b: leaves in 400 um   0.568    0.000    0.082    97       0     856,379
+48  e485bda attempt 3: spines, no east     0.638    0.000    0.073    90       0     853,137
+49  db5240d whole sign-off (antenna)       0.638    0.000    0.073    90       0     853,137
+50  ce849b4 attempt 3 with leaf drops      0.555    0.000    0.069    78       0     853,008
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -71,10 +79,20 @@ Rows 29 to 37 ran the change 1 script in trial folders and give the flow's
 slack on the extracted layout. Rows 38 and 39 give the sign-off command's
 figures. The change 1 record describes rows 29 to 42.
 
+Row 43 measured the power of release 1.1 in the running window. Rows 44 to 48
+and 50 ran in trial folders on the working tree, with the flow of the commit
+named and the RTL of 75fa988 (rows 44 and 45) or e9480b9 (the rest). They give
+the sign-off command's slack (``--only power,slack,electrical,clocks``), and
+the power record gives their power. The overflow is what global routing left
+after its repair passes, which detailed routing cleared in every run. Row 49
+was stopped after the antenna check failed on two spine nets (ratios 290 and
+213, limit 200), and row 50 is its fix. The power record describes rows 43 to
+50.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
 trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
-(``008_fill_margin.rst``).
+(``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
