@@ -26,7 +26,7 @@ Corner    ``clk`` registers, mean       ``axi_clk`` registers, mean   SRAM branc
 ========= ============================= ============================= ====================
 slow      1.803 ns (latest 1.901)       1.849 ns (1.468 to 1.890)     0.558 to 0.806 ns
 typical   1.113 ns (latest 1.163)       1.151 ns (0.908 to 1.176)     0.349 to 0.542 ns
-fast      0.714 ns (latest 0.755)    0.766 ns (0.607 to 0.780)     0.236 to 0.386 ns
+fast      0.714 ns (latest 0.755)       0.766 ns (0.607 to 0.780)     0.236 to 0.386 ns
 ========= ============================= ============================= ====================
 
 Release 1.1 had ``clk`` at 1.819, 1.127 and 0.731 ns and ``axi_clk`` at 1.759,

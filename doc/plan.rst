@@ -715,30 +715,35 @@ buffer about 20 uW. The measured column gives the routed window figure before
 and after the change, in the order the changes were made (power record,
 attempts 1 to 3).
 
-======================== ======================================= ========= ================ ==================================
-Change                   Cause                                   Estimate  Measured (mW)    Cost
-                                                                 (mW)
-======================== ======================================= ========= ================ ==================================
-clock gates packed, and  Gates were split by halving their loads 2.4 and   41.47 to 39.11   The worst register clock edge
-gate-only leaves on      by position, which gave 1,747 gates for 0.6                        stays at 141 ps, and gated
-``sg13g2_buf_4``         a floor of 1,202 at 6 registers each,                              registers arrive about 80 ps later
-                         most driving 1 to 3 registers. Every                               at the slow corner, so the delay
-                         leaf buffer was sized for 8 register                               chain behind the root loses a
-                         clock pins, while most drove gates only                            stage to keep the SRAM lead
-up to 8 registers a gate Byte fields of 8 registers took two     0.6       39.11 to 38.65   Clusters are judged by load within
-where the load allows    gates                                             (with the spare  75 um (section Clock trees)
-                                                                           flops)
-one sample pipeline and  Every lane of a pass delays the same    1.8 and   38.65 to 36.68   Each shared register drives every
-one near-field stepper   samples and steps the same near-field   0.5                        lane of the pass
-a pass, and registers    state, 211 flops at 2 lanes. The phase
-loaded on the first term step, the near-field growth and the
-                         azimuth slot fields were clocked on
-                         every term but change on the first
-spines on                Every spine was an ``sg13g2_buf_16`` for 0.4      36.68 to 36.27   Spine lines rise more slowly, still
-``sg13g2_buf_8``, no     at most 8 leaf inputs, and the column                              far within 0.4 ns. The east end's
-east column              past the east end served one leaf                                  leaves hang on the column through
-                                                                                            the east gap
-======================== ======================================= ========= ================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 16 22
+
+   * - Change
+     - Cause
+     - Estimate (mW)
+     - Measured (mW)
+     - Cost
+   * - clock gates packed, and gate-only leaves on ``sg13g2_buf_4``
+     - Gates were split by halving their loads by position, which gave 1,747 gates for a floor of 1,202 at 6 registers each, most driving 1 to 3 registers. Every leaf buffer was sized for 8 register clock pins, while most drove gates only.
+     - 2.4 and 0.6
+     - 41.47 to 39.11
+     - The worst register clock edge stays at 141 ps. Gated registers arrive about 80 ps later at the slow corner, so the delay chain behind the root loses a stage to keep the SRAM lead.
+   * - up to 8 registers a gate where the load allows
+     - Byte fields of 8 registers took two gates.
+     - 0.6
+     - 39.11 to 38.65 (with the spare flops)
+     - Clusters are judged by load within 75 um (section Clock trees).
+   * - one sample pipeline and one near-field stepper a pass, and registers loaded on the first term
+     - Every lane of a pass delays the same samples and steps the same near-field state, 211 flops at 2 lanes. The phase step, the near-field growth and the azimuth slot fields were clocked on every term but change on the first.
+     - 1.8 and 0.5
+     - 38.65 to 36.68
+     - Each shared register drives every lane of the pass.
+   * - spines on ``sg13g2_buf_8``, no east column
+     - Every spine was an ``sg13g2_buf_16`` for at most 8 leaf inputs, and the column past the east end served one leaf.
+     - 0.4
+     - 36.68 to 36.27
+     - Spine lines rise more slowly, still far within 0.4 ns. The east end's leaves hang on the column through the east gap.
 
 Two causes were examined and left. Gates that are open on nearly every cycle
 (401 of them, in the lanes) could give way to ungated registers, but the block

@@ -44,17 +44,17 @@ The open share of every clock gate, the share of cycles its clock passes, is
 in ``009_power_gates_1_1.tsv``, for each of the 172 gates of the RTL with the
 number of its clones. By unit:
 
-========== ========= ====== ========== ===========
-Unit       RTL gates Clones Open, window Open, whole
-========== ========= ====== ========== ===========
-``u_az``   16        229    0.829      0.682
-``u_el``   28        427    0.517      0.426
-``u_out``  10        171    0.061      0.050
-``u_ct``   25        188    0.015      0.012
-``u_ingest`` 2       156    0.002      0.002
-``u_regs`` 87        468    0.000      0.000
-``u_cfg``  4         108    0.000      0.000
-========== ========= ====== ========== ===========
+============ ========= ====== ============ ===========
+Unit         RTL gates Clones Open, window Open, whole
+============ ========= ====== ============ ===========
+``u_az``     16        229    0.829        0.682
+``u_el``     28        427    0.517        0.426
+``u_out``    10        171    0.061        0.050
+``u_ct``     25        188    0.015        0.012
+``u_ingest`` 2         156    0.002        0.002
+``u_regs``   87        468    0.000        0.000
+``u_cfg``    4         108    0.000        0.000
+============ ========= ====== ============ ===========
 
 Two findings decided the plan. The clones were split by halving each gate's
 registers by position, which left 1,747 gates where 1,202 would hold 6

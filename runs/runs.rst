@@ -49,17 +49,17 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 37  3cd12e1 change 1 frozen (failed)   -        -        -        -        -     -
 38  05103f2 change 1, layout checks    0.686    0.000    0.084    0        0     888,100
 39  1ef4014 change 1, whole sign-off   0.686    0.000    0.084    0        0     888,100
-40  05103f2 change 1, extra DRC rules   -        -        -        -        0     -
+40  05103f2 change 1, extra DRC rules  -        -        -        -        0     -
 41  a9a87cb clean checkout, both       0.686    0.000    0.084    0        0     888,100
-42  12e58fe change 1, release sign-off  0.686    0.000    0.084    0        0     888,100
-43  20be5ad release 1.1 power, window      0.686    0.000    0.084    0        0     888,100
-44  e485bda attempt 1: gates packed        0.534    0.000    0.075    186      0     876,110
-45  e485bda attempt 1b: load rule          0.608    0.000    0.077    158      0     875,078
-46  e485bda attempt 2: shared pipelines    0.572    0.000    0.058    81       0     853,389
-47  e485bda attempt 2b: leaves in 400 um   0.568    0.000    0.082    97       0     856,379
-48  e485bda attempt 3: spines, no east     0.638    0.000    0.073    90       0     853,137
-49  db5240d whole sign-off (antenna)       0.638    0.000    0.073    90       0     853,137
-50  ce849b4 attempt 3 with leaf drops      0.555    0.000    0.069    78       0     853,008
+42  12e58fe change 1, release sign-off 0.686    0.000    0.084    0        0     888,100
+43  20be5ad release 1.1 power, window  0.686    0.000    0.084    0        0     888,100
+44  e485bda attempt 1: gates packed    0.534    0.000    0.075    186      0     876,110
+45  e485bda attempt 1b: load rule      0.608    0.000    0.077    158      0     875,078
+46  e485bda attempt 2: shared lanes    0.572    0.000    0.058    81       0     853,389
+47  e485bda attempt 2b: leaf span      0.568    0.000    0.082    97       0     856,379
+48  e485bda attempt 3: spines, no east 0.638    0.000    0.073    90       0     853,137
+49  db5240d whole sign-off (antenna)   0.638    0.000    0.073    90       0     853,137
+50  ce849b4 attempt 3 with leaf drops  0.555    0.000    0.069    78       0     853,008
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
