@@ -461,17 +461,18 @@ root                sg13g2_buf_16  at the ``clk`` pin
 delay chain         sg13g2_buf_8   1 stage in the channel beside the root
 centre driver       sg13g2_buf_16  in the channel west of the middle gap, fed by a
                                    Metal5 line along the channel
-branch buffers      sg13g2_buf_16  5 in the channel on a second Metal5 line, each
+branch buffers      sg13g2_buf_16  4 in the channel on a second Metal5 line, each
                                    driving a Metal4 column through one of the three
-                                   macro gaps or past an end of the macro rows
-spine drivers       sg13g2_buf_16  on the columns in the north band, the channel and
+                                   macro gaps or past the west end of the macro rows
+spine drivers       sg13g2_buf_8   on the columns in the north band, the channel and
                                    the south band, at most 8 to a column, each with
                                    a Metal5 line along its own row
 leaf buffers        sg13g2_buf_8   at the centre of at most 8 sinks of one band
-                    sg13g2_buf_4   within 400 um, the smaller buffer where every
-                                   sink is a clock gate
-clock gates         sg13g2_slgcp_1 cloned so that each drives at most 6 registers
-                                   within 75 um, packed from the outside in
+                    sg13g2_buf_4   within 400 um and within 100 um of its spine's
+                                   line, the smaller buffer where every sink is a
+                                   clock gate
+clock gates         sg13g2_slgcp_1 cloned so that each drives the load of at most 6
+                                   registers over 75 um, packed from the outside in
 =================== ============== ================================================
 
 Each gate's registers are packed into as few clusters as the limits allow. A
