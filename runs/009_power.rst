@@ -125,6 +125,12 @@ layout, and ``make gds`` rebuilds it byte for byte. The whole sign-off with
     figures: ... power_mw=36.285 period_ns=8.51 setup_slack_ns=0.55497 hold_slack_ns=0.068619 ...
     SIGNOFF PASS dorado_bf: 30 passed; not applicable: frozen, levels, faults, record
 
+``make signoff`` from a clean checkout of 9e8b585 rebuilt the same DEF byte
+for byte and gave ``SIGNOFF PASS dorado_bf: 30 passed; not applicable: lock,
+frozen, levels, faults`` (the record check among them, 16 of 16 figures) and
+``signoff: own checks 10 passed, 0 failed``. The lock check is not applicable
+there, because the clone has no locked files beside it.
+
 The whole-run figure came from the same layout with ``signoff run --only
 power`` and no window.
 

@@ -60,6 +60,8 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 48  e485bda attempt 3: spines, no east 0.638    0.000    0.073    90       0     853,137
 49  db5240d whole sign-off (antenna)   0.638    0.000    0.073    90       0     853,137
 50  ce849b4 attempt 3 with leaf drops  0.555    0.000    0.069    78       0     853,008
+51  6171b9d whole sign-off, record      0.555    0.000    0.069    78       0     853,008
+52  9e8b585 clean checkout, sign-off   0.555    0.000    0.069    78       0     853,008
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -86,8 +88,10 @@ the sign-off command's slack (``--only power,slack,electrical,clocks``), and
 the power record gives their power. The overflow is what global routing left
 after its repair passes, which detailed routing cleared in every run. Row 49
 was stopped after the antenna check failed on two spine nets (ratios 290 and
-213, limit 200), and row 50 is its fix. The power record describes rows 43 to
-50.
+213, limit 200), and row 50 is its fix. Row 51 is the whole sign-off with
+``--record`` on the release layout, and row 52 ``make signoff`` from a clean
+checkout, which rebuilt the same DEF. The power record describes rows 43 to
+52.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
