@@ -248,7 +248,7 @@ it are unchanged.
 
 The chip replaces the GDS, the two netlists, the SPEF files and the three
 timing models (``views/release_1.1``). The abstract ``views/dorado_bf.lef``
-is byte for byte that of release 1.0, and ``make eco1-lef`` checks it. The
+is byte for byte that of release 1.0, and ``make eco1-lef`` at tag v1.1 checks it. The
 functional SDC is unchanged, and the shift SDC names another reference
 register for the same port delays.
 
@@ -267,7 +267,7 @@ Setup check          Slow         Typical      Fast
 ==================== ============ ============ ============
 
 The figures are the largest change of any table entry of the arc
-(``make eco1-model-diff``). The inputs keep their port budget, and the model
+(``make eco1-model-diff`` at tag v1.1). The inputs keep their port budget, and the model
 check passes on all 48 figures.
 
 Release 2.0
