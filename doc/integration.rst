@@ -169,22 +169,25 @@ On Metal1 to Metal5 the 800 um windows also fall below the local minimum of 25%.
 
 Fill adds capacitance to the trunk lines and the SRAM branch, so the insertion delays of the Clocks
 section, which are those of the block without fill, grow once the chip is filled. With fill at 0.42 um
-from every wire, they grew as follows (run record Fill margin):
+from every wire, they grew as follows on the release 2.0 layout (``make fill-margin``, on a copy of
+the routed database):
 
 =============================== ================ ================
 Figure                          Slow corner      Fast corner
 =============================== ================ ================
-``clk`` registers, mean         +59 ps           +20 ps
-``axi_clk`` registers, mean     +24 ps           +7 ps
-SRAM branch                     +21 to +30 ps    +8 to +14 ps
-``clk`` registers, spread       +18 ps           +6 ps
+``clk`` registers, mean         +66 ps           +22 ps
+``axi_clk`` registers, mean     +33 ps           +10 ps
+SRAM branch                     +25 to +32 ps    +9 to +14 ps
+``clk`` registers, spread       -3 ps            +11 ps
 =============================== ================ ================
 
 The chip must therefore allow 70 ps on the block's insertion delays at every corner, both where it
 balances its tree to them and as clock uncertainty on the paths to and from the block's ports. The
-timing models do not include it. Inside the block the fill takes at most 77 ps of setup slack and
-7 ps of hold slack, which the signed-off slack of 0.686 ns and 0.084 ns covers, and the means of the
-two trees stay within the 150 ps that the block allows between them.
+timing models do not include it. Inside the block the fill takes at most 101 ps of setup slack and
+10 ps of hold slack at the slow corner (3 ps at the fast corner, where hold binds), which the
+signed-off slack of 0.555 ns and 0.069 ns covers, and the means of the two trees stay within the
+150 ps that the block allows between them. Release 1.0 had grown by 59 ps (run record Fill margin).
+The density table above was measured on release 1.0's layout.
 
 Views
 -----

@@ -192,8 +192,10 @@ registers' internal power, so only its ratio between corners is used.
 What was not run
 ----------------
 
-The fill margin of the integration notes was measured on release 1.0's
-layout and was not run again on release 2.0. The kit's extra DRC rules were
-not run on the release 2.0 GDS. No gate-level simulation with delays was run,
+The fill margin was run again on the release layout (``make fill-margin``,
+whose figures the integration notes give), but the density table of the
+integration notes is still release 1.0's. The kit's extra DRC rules run
+apart from the sign-off (``extra_rules = true`` in a copy of the
+configuration, ``--only drc``), and their result is given below. No gate-level simulation with delays was run,
 so glitch power stays unknown. The power corner estimates rest on the flow's
 power report, not on the sign-off command.
