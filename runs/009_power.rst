@@ -131,6 +131,12 @@ frozen, levels, faults`` (the record check among them, 16 of 16 figures) and
 ``signoff: own checks 10 passed, 0 failed``. The lock check is not applicable
 there, because the clone has no locked files beside it.
 
+The release run, ``signoff run signoff/dorado_bf.toml --release`` at
+a186196, gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dorado_bf: 31 passed; not applicable: frozen, levels, faults
+
 The whole-run figure came from the same layout with ``signoff run --only
 power`` and no window.
 
