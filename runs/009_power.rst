@@ -202,6 +202,9 @@ The fill margin was run again on the release layout (``make fill-margin``,
 whose figures the integration notes give), but the density table of the
 integration notes is still release 1.0's. The kit's extra DRC rules run
 apart from the sign-off (``extra_rules = true`` in a copy of the
-configuration, ``--only drc``), and their result is given below. No gate-level simulation with delays was run,
+configuration, ``--only drc``). On the release GDS they checked 862 rules
+and found no marker, in 46.7 minutes (row 54)::
+
+    PASS  drc          3 of 3 items passed, 2803 s No gate-level simulation with delays was run,
 so glitch power stays unknown. The power corner estimates rest on the flow's
 power report, not on the sign-off command.

@@ -63,6 +63,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 51  6171b9d whole sign-off, record      0.555    0.000    0.069    78       0     853,008
 52  9e8b585 clean checkout, sign-off   0.555    0.000    0.069    78       0     853,008
 53  a186196 release sign-off           0.555    0.000    0.069    78       0     853,008
+54  a186196 kit's extra DRC rules     -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -91,8 +92,9 @@ after its repair passes, which detailed routing cleared in every run. Row 49
 was stopped after the antenna check failed on two spine nets (ratios 290 and
 213, limit 200), and row 50 is its fix. Row 51 is the whole sign-off with
 ``--record`` on the release layout, and row 52 ``make signoff`` from a clean
-checkout, which rebuilt the same DEF, and row 53 the release run
-(``--release``). The power record describes rows 43 to 53.
+checkout, which rebuilt the same DEF, row 53 the release run
+(``--release``) and row 54 the kit's extra DRC rules on the release GDS. The
+power record describes rows 43 to 54.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
