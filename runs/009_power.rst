@@ -205,6 +205,7 @@ apart from the sign-off (``extra_rules = true`` in a copy of the
 configuration, ``--only drc``). On the release GDS they checked 862 rules
 and found no marker, in 46.7 minutes (row 54)::
 
-    PASS  drc          3 of 3 items passed, 2803 s No gate-level simulation with delays was run,
-so glitch power stays unknown. The power corner estimates rest on the flow's
+    PASS  drc          3 of 3 items passed, 2803 s
+
+No gate-level simulation with delays was run, so glitch power stays unknown. The power corner estimates rest on the flow's
 power report, not on the sign-off command.

@@ -63,7 +63,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 51  6171b9d whole sign-off, record      0.555    0.000    0.069    78       0     853,008
 52  9e8b585 clean checkout, sign-off   0.555    0.000    0.069    78       0     853,008
 53  a186196 release sign-off           0.555    0.000    0.069    78       0     853,008
-54  a186196 kit's extra DRC rules     -        -        -        -        0     -
+54  a186196 kit's extra DRC rules    -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
