@@ -21,7 +21,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff -read_dir [pwd]/build/grade $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff -read_dir [pwd]/build/grade $sdc
+}
 
 synthesize -stages $out_dir/stages
 

@@ -6,7 +6,7 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
 
 # synthesize OUT_DIR, RTL_FILES, SDC
 synthesize = mkdir -p $(1) && \
-  SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) THREADS=$(THREADS) TMPDIR=/tmp \
+  SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_SDC="$(3)" THREADS=$(THREADS) TMPDIR=/tmp \
   $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
 # layout SCRIPT, LOG, ENVIRONMENT
