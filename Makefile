@@ -24,7 +24,13 @@ include grade/grade.mk
 RTL_FILES := $(shell if [ -f design.json ]; then \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
   else echo rtl/dorado_pkg.sv $(filter-out rtl/dorado_pkg.sv,$(sort $(wildcard rtl/*.sv))); fi)
-SDC_FILES := constraints/func.sdc constraints/shift.sdc
+# the layout is built for the 135 MHz speed grade; each grade's periods are in its clock file
+SPEED_GRADE ?= 135
+SPEED_GRADES := 135 117_5
+CLOCK_SDC := constraints/clocks_$(SPEED_GRADE).sdc
+FUNC_SDC := $(CLOCK_SDC) constraints/func.sdc
+SDC_FILES := $(foreach grade,$(SPEED_GRADES),constraints/clocks_$(grade).sdc) constraints/func.sdc constraints/shift.sdc
+export SPEED_GRADE
 GRADE := $(GRADE_DIR)/grade.tcl
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -36,7 +42,7 @@ $(SYNTH_DIR)/synth.sum: $(GRADE) FORCE
 	@$(STAMP) $@ "$(SYNTH_VERSION)" tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILES) $(GRADE)
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),constraints/func.sdc)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),$(FUNC_SDC))
 	$(call layout,flow/cell_counts.tcl,$(SYNTH_DIR)/counts.log,NETLIST=$@ COUNTS=$(SYNTH_DIR)/counts.rpt)
 	@cat $(SYNTH_DIR)/counts.rpt
 
@@ -54,7 +60,7 @@ $(SYNTH_DIR)/lanes_%/dorado_pkg.sv: rtl/dorado_pkg.sv
 	grep -q 'localparam int LANES = $*;' $@
 
 $(SYNTH_DIR)/lanes_%/counts.rpt: $(SYNTH_DIR)/lanes_%/dorado_pkg.sv $(SYNTH_DIR)/synth.sum
-	$(call synthesize,$(@D),$(patsubst rtl/dorado_pkg.sv,$<,$(RTL_FILES)),constraints/func.sdc)
+	$(call synthesize,$(@D),$(patsubst rtl/dorado_pkg.sv,$<,$(RTL_FILES)),$(FUNC_SDC))
 	$(call layout,flow/cell_counts.tcl,$(@D)/counts.log,NETLIST=$(@D)/$(TOP).v LANES=$* COUNTS=$@)
 
 # layout stages, each from the checkpoint before it
@@ -122,7 +128,8 @@ ci-equiv: $(FLOW_DIR)/4_place.odb
 	$(call equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/4_place_equiv.v,$(RTL_FILES))
 
 ci-early: $(FLOW_DIR)/4_place.def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early
+	signoff run signoff/$(TOP)_135.toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early_135
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early_117_5
 
 # scan shift through every chain of the placed netlist
 SCAN_CHAINS := $(FLOW_DIR)/reports/5_scan_chains.tsv
@@ -190,12 +197,15 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 	! python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --balance 0.001
 
 # the whole level to GDS, the sign-off command and the project's own checks
-SIGNOFF_OUT ?= build/signoff/dorado_bf
-OWN_CHECKS := check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_CONFIGS := $(TOP)_135 $(TOP)
+OWN_CHECKS := design-grades check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check
 
 signoff: $(FLOW_DIR)/final.gds views
 	@passed=0; failed=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$config || failed=$$((failed + 1)); \
+	done; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
@@ -203,18 +213,33 @@ signoff: $(FLOW_DIR)/final.gds views
 	echo "signoff: own checks $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# each speed grade's design description is design.json with the grade's clock periods
+.PHONY: design-grades design-grades-selftest
+
+design-grades:
+	python3 scripts/design_grade.py --clocks constraints/clocks_117_5.sdc --check design.json
+	python3 scripts/design_grade.py --clocks constraints/clocks_135.sdc --check design_135.json
+
+# a 135 MHz description with one more bench run must fail
+design-grades-selftest:
+	mkdir -p build/design_grades
+	sed 's#"+test=axi"#"+test=axi", "+test=workload"#' design_135.json > build/design_grades/drifted.json
+	! cmp -s design_135.json build/design_grades/drifted.json
+	! python3 scripts/design_grade.py --clocks constraints/clocks_135.sdc --check build/design_grades/drifted.json > build/design_grades/drifted.out
+	grep 'design grade: FAIL build/design_grades/drifted.json line' build/design_grades/drifted.out
+
 # reference model
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-# bench, coverage and mutants on the RTL
-SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
-
+# bench at both speed grades, and coverage and mutants once, since the RTL and bench are shared and carry
+# no delays
 signoff-function:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+	signoff run signoff/$(TOP)_135.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function_135
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_117_5
 
-# the RTL cycle for cycle against release 1.1's, whose modules take the suffix _old
-LOCKSTEP_REFERENCE ?= 75fa988
+# the RTL cycle for cycle against release 2.0's, whose modules take the suffix _old
+LOCKSTEP_REFERENCE ?= b9dd47e
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_SEEDS ?= 1 2 3
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -247,13 +272,15 @@ lockstep-selftest:
 	grep -o 'LOCKSTEP FAIL cycle [0-9]*' $(LOCKSTEP_BROKEN)/run/seed_1.log
 
 # everything a landing must pass, each step counted
-CI_STEPS := model-test signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
+CI_STEPS := model-test design-grades signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
 
 ci test:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/clocks_117_5.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,8 +1,12 @@
 source /opt/signoff/sdc.tcl
 
-# clocks
-create_clock -name clk -period 8.51 [get_ports clk]
-create_clock -name axi_clk -period 17.02 [get_ports axi_clk]
+# clocks, created with the speed grade's periods by constraints/clocks_135.sdc or constraints/clocks_117_5.sdc
+foreach clock {clk axi_clk} {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "func.sdc: clock $clock is not created; read the speed grade's clock file first"
+  }
+}
+set clk_period [get_property [get_clocks clk] period]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -setup 0.5 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_clk}]
@@ -69,6 +73,6 @@ set_input_delay {*}$at_axi_clk -min 0.0 [get_ports axi_rst_n]
 # Each reset pin is asynchronous to both clocks and reaches only the clear of its own synchronizer and the
 # two-flop reset request into the other domain. Bound it to its pin budget plus one core cycle, far inside
 # the minimum reset length of 16 core cycles.
-set_max_delay -ignore_clock_latency [expr {9.4 + 8.51}] -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency [expr {9.4 + $clk_period}] -from [get_ports {rst_n axi_rst_n}]
 # a two-flop synchronizer takes each reset edge, so the hold side of these paths is not checked
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

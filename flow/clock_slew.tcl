@@ -11,7 +11,7 @@ read_db $flow_dir/$checkpoint
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # wires from global routing where the checkpoint has it, else from placement

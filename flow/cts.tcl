@@ -3,7 +3,7 @@ set flow_dir $::env(FLOW_DIR)
 set checkpoint 6_dplace.odb
 source flow/open_corners.tcl
 set_mode func
-read_sdc $sdc_file
+read_constraints $sdc_file
 source build/grade/clock_ndr.tcl
 source flow/clock_tree.tcl
 source flow/clock_wires.tcl

@@ -16,7 +16,7 @@ proc read_modes {} {
   global sdc_file shift_sdc_file slow_libs fast_libs
   set ::clock_tree_built 1
   set_mode func
-  read_sdc $sdc_file
+  read_constraints $sdc_file
   read_sdc -mode shift $shift_sdc_file
   if {"shift_slow" ni [lmap scene [get_scenes] {get_name $scene}]} {
     define_scene shift_slow -mode shift -liberty $slow_libs

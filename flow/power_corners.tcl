@@ -9,7 +9,7 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $flow_dir/$::env(CHECKPOINT)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # the sign-off run's activity table, pin by pin and port by port, set in groups of equal values

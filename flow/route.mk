@@ -60,5 +60,5 @@ TRUNK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # every trunk wire of the routed clock trees on Metal4 and Metal5 at the grade's width and spacing
 clock-trunk: $(FLOW_DIR)/final.odb
-	$(call layout,grade/clock_trunk_report.tcl,$(LOGS)/clock_trunk.log,CLOCK_TRUNK_DB=$< CLOCK_TRUNK_LIB="$(TRUNK_LIBS)" CLOCK_TRUNK_SDC=constraints/func.sdc)
+	$(call layout,grade/clock_trunk_report.tcl,$(LOGS)/clock_trunk.log,CLOCK_TRUNK_DB=$< CLOCK_TRUNK_LIB="$(TRUNK_LIBS)" CLOCK_TRUNK_SDC="$(FUNC_SDC)")
 	@grep '^clock trunk:' $(LOGS)/clock_trunk.log

@@ -15,6 +15,23 @@ set sdc_file constraints/func.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
+# The layout is built for the 135 MHz speed grade and signed off at 135 and 117.5 MHz. Each grade's clock
+# periods are set in its clock file, which the functional constraints read first.
+set speed_grade 135
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set clock_sdc constraints/clocks_$speed_grade.sdc
+if {![file exists $clock_sdc]} {
+  error "settings: no clock file $clock_sdc for speed grade $speed_grade"
+}
+# reads a mode's constraints, the functional mode's after the speed grade's clocks
+proc read_constraints {sdc args} {
+  if {[file tail $sdc] eq "func.sdc"} {
+    read_sdc {*}$args $::clock_sdc
+  }
+  read_sdc {*}$args $sdc
+}
 
 # cells kept out of the netlist
 # probe and hold cells, the clock gate without test enable, three-state drivers and latches

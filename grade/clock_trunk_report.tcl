@@ -13,7 +13,9 @@ if {[ord::get_db_block] eq "NULL"} {
   } else {
     read_db $::env(CLOCK_TRUNK_DB)
   }
-  read_sdc $::env(CLOCK_TRUNK_SDC)
+  foreach sdc $::env(CLOCK_TRUNK_SDC) {
+    read_sdc $sdc
+  }
 }
 source build/grade/clock_ndr.tcl
 

@@ -1,5 +1,5 @@
 TRUNK_TEST := build/clock_trunk/selftest
-TRUNK_INPUTS = CLOCK_TRUNK_LIB="$(TRUNK_LIBS)" CLOCK_TRUNK_SDC=constraints/func.sdc
+TRUNK_INPUTS = CLOCK_TRUNK_LIB="$(TRUNK_LIBS)" CLOCK_TRUNK_SDC="$(FUNC_SDC)"
 
 .PHONY: clock-trunk-selftest
 

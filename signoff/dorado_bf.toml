@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/clocks_117_5.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

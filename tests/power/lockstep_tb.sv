@@ -1,4 +1,4 @@
-// the RTL against release 1.1's (make lockstep), on the same random stimulus, every output on every cycle
+// the RTL against release 2.0's (make lockstep), on the same random stimulus, every output on every cycle
 `timescale 1ns/1ps
 module lockstep_tb;
 
