@@ -24,6 +24,36 @@ set clocks [all_clocks]
 if {![llength $clocks]} {
   error "sdc check: $sdc creates no clock"
 }
+
+# clocks and periods as the clock file of the grade or mode creates them
+set clock_sdc $::env(CLOCK_SDC)
+set in [open $clock_sdc]
+set periods {}
+foreach line [split [read $in] \n] {
+  if {![regexp {^\s*create_clock\s} $line]} {
+    continue
+  }
+  if {![regexp {\s-name\s+(\S+)} $line -> name] || ![regexp {\s-period\s+([0-9.]+)} $line -> period]} {
+    error "sdc check: cannot read the clock of $clock_sdc: $line"
+  }
+  dict set periods $name $period
+}
+close $in
+if {![dict size $periods]} {
+  error "sdc check: $clock_sdc creates no clock"
+}
+set names [lsort [lmap clock $clocks {get_name $clock}]]
+if {$names ne [lsort [dict keys $periods]]} {
+  error "sdc check: $sdc creates clocks $names, but $clock_sdc creates [lsort [dict keys $periods]]"
+}
+foreach clock $clocks {
+  set period [get_property $clock period]
+  set expected [dict get $periods [get_name $clock]]
+  if {abs($period - $expected) > 1e-4} {
+    error "sdc check: $sdc: clock [get_name $clock] has a period of [format %g $period] ns, against $expected ns in $clock_sdc"
+  }
+}
+
 set report $sdc.check_setup
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $report
 set in [open $report]
@@ -67,4 +97,5 @@ if {$first ne $second} {
   }
   error "sdc check: $sdc reads back differently from line [expr {$index + 1}] on:\n[lindex $first $index]\n[lindex $second $index]"
 }
-puts "sdc check: $sdc read alone and written again unchanged ([llength $first] lines), clocks [lmap clock $clocks {get_name $clock}], $spares spare flops unclocked"
+set figures [lmap clock $clocks {format "%s %g ns" [get_name $clock] [get_property $clock period]}]
+puts "sdc check: $sdc read alone and written again unchanged ([llength $first] lines), clocks [join $figures {, }] as in $clock_sdc, $spares spare flops unclocked"

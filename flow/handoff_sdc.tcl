@@ -11,7 +11,7 @@ read_spef $views_dir/$top.slow.spef
 
 # port budgets against the routed trees, as at sign-off, with the grade's slow set
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_sdc $views_dir/${top}_$mode.sdc
+write_sdc $::env(HANDOFF_SDC)

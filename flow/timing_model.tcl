@@ -11,10 +11,11 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $flow_dir/final.odb
 read_spef $views_dir/$top.$corner.spef
 
-# The functional constraints without the input drivers, so that no arc carries the driver's delay, and with
-# the grade's derates of this corner (SIGNOFF_ROLE).
+# The mode's constraints without the input drivers, so that no arc carries the driver's delay, and with the
+# grade's derates of this corner (SIGNOFF_ROLE).
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib.raw
+set model $::env(MODEL_LIB)
+write_timing_model -library_name [file tail $model] -cell_name $top $model.lib.raw

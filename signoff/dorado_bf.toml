@@ -86,3 +86,15 @@ built = "build/views/dorado_bf_typ.lib"
 [[rebuilt]]
 committed = "views/dorado_bf_fast.lib"
 built = "build/views/dorado_bf_fast.lib"
+
+[[rebuilt]]
+committed = "views/dorado_bf_shift_slow.lib"
+built = "build/views/dorado_bf_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/dorado_bf_shift_typ.lib"
+built = "build/views/dorado_bf_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/dorado_bf_shift_fast.lib"
+built = "build/views/dorado_bf_shift_fast.lib"
