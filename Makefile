@@ -287,6 +287,8 @@ ci test:
 
 FORCE:
 include flow/route.mk
+include flow/density.mk
+include flow/spare_table.mk
 include flow/fill.mk
 include flow/spares.mk
 include flow/views.mk

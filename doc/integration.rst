@@ -149,23 +149,10 @@ Metal fill
 The block's GDS carries no fill and no no-fill shapes. The chip fills over the block from the merged
 GDS with the kit's filler, on Activ, GatPoly and Metal1 to TopMetal2. There is no keep-out over the
 clock trunk, so on Metal1 to Metal5 the fill may come to the filler's 0.42 um from any wire of the
-block. Without fill the block alone is below the kit's minimum densities:
+block. Without fill the block alone is below the kit's minimum densities. The tables are measured on
+the routed GDS by ``make density-table``.
 
-========== ================ =============
-Layer      Block, no fill   Kit minimum
-========== ================ =============
-Activ      31.37%           35%
-GatPoly    23.08%           15%
-Metal1     25.89%           35%
-Metal2     15.28%           35%
-Metal3     19.02%           35%
-Metal4     17.58%           35%
-Metal5     11.84%           35%
-TopMetal1  5.69%            25%
-TopMetal2  0.00%            25%
-========== ================ =============
-
-On Metal1 to Metal5 the 800 um windows also fall below the local minimum of 25%.
+.. include:: generated/density.rst
 
 Fill adds capacitance to the trunk lines and the SRAM branch, so the insertion delays of the Clocks
 section, which are those of the block without fill, grow once the chip is filled. With fill at 0.42 um
@@ -187,7 +174,6 @@ timing models do not include it. Inside the block the fill takes at most 101 ps 
 10 ps of hold slack at the slow corner (3 ps at the fast corner, where hold binds), which the
 signed-off slack of 0.555 ns and 0.069 ns covers, and the means of the two trees stay within the
 150 ps that the block allows between them. Release 1.0 had grown by 59 ps (run record Fill margin).
-The density table above was measured on release 1.0's layout.
 
 Views
 -----

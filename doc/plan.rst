@@ -583,30 +583,10 @@ checkpoint of release 2.0 that is 54.20%, against 54.40% with the spares.
 
 A change in metal only uses the groups nearest to the logic it edits. Group
 ``g`` of a band lies near ``(g + 0.5)`` times the pitch from the west edge of
-the core. The table places each unit by the cells that carry its instance
-name (registers, clock gates and tie cells) in the final DEF of release 1.0,
-at its pitch of 205.8 um, and gives the groups nearest to them. It was not
-derived again for release 2.0, whose units keep their places but whose groups
-stand 217.3 um apart. The x range holds the middle 90% of those
-cells. Every standard cell of that layout lies within 211 um of the centre of
-a group.
+the core. The table below is built from the routed layout by
+``make spare-table``.
 
-============== ============== ========================= ============= ==============================
-Unit           Instance       Placed                    x (um)        Nearest groups
-============== ============== ========================= ============= ==============================
-registers      ``u_regs``     west of the macros, every 23 to 233     0 of each band, then 1
-                              band and macro row
-configuration  ``u_cfg``      west of the macros, every 178 to 289    1 of each band, then 0
-                              band and macro row
-ingest         ``u_ingest``   north band                1084 to 2809  north 3 to 14
-azimuth pass   ``u_az``       north band                360 to 2686   north 1 to 13
-corner turn    ``u_ct``       channel                   503 to 3405   channel 1 to 17
-elevation pass ``u_el``       south band                351 to 3129   south 1 to 15
-output         ``u_out``      south band                2368 to 2853  south 11 to 13
-============== ============== ========================= ============= ==============================
-
-Groups 15 to 18 of the north band, 16 to 18 of the south band and 18 of the
-channel are nearest to none of these cells.
+.. include:: generated/spares.rst
 
 The ``sg13g2_tielo`` of a group drives the inputs of its inverter, buffer,
 NOR2 and MUX2, and the ``sg13g2_tiehi`` drives the two NAND2 inputs. To use a

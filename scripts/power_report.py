@@ -4,10 +4,11 @@
 Reads the sign-off command's power/instances.tsv and activity/activity.tcl of one
 run and the routed DEF that the run judged. Classes: registers (flip-flops and
 lockup latches), clock gates, clock buffers (cells that drive a clock net and are
-no gate), SRAM macros and logic (the rest). A gate's open share is its GCLK
-toggle rate over its CLK toggle rate. Writes classes.tsv, units.tsv, gates.tsv
-and gate_units.tsv into --out and prints the tables. Any file, column or
-activity entry that is missing or unparsed stops the report with an error.
+no gate), SRAM macros, physical cells (fill, decap, tap and antenna cells) and
+logic (the rest). A gate's open share is its GCLK toggle rate over its CLK
+toggle rate. Writes classes.tsv, units.tsv, gates.tsv and gate_units.tsv into
+--out and prints the tables. Any file, column or activity entry that is missing
+or unparsed stops the report with an error.
 """
 import argparse
 import collections
@@ -18,8 +19,9 @@ from pathlib import Path
 REGISTER = re.compile(r"^sg13g2_(s?dfr\w*|dll\w*|dfrbp\w*|sdfbb\w*)$")
 GATE = re.compile(r"^sg13g2_(s?lgcp)_\d+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
+PHYSICAL = re.compile(r"^sg13g2_(fill_\d+|decap_\d+|antenna\w*|\w*tap\w*)$")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-CLASSES = ("registers", "logic", "clock buffers", "clock gates", "SRAM macros")
+CLASSES = ("registers", "logic", "physical cells", "clock buffers", "clock gates", "SRAM macros")
 
 
 def fail(message):
@@ -117,6 +119,8 @@ def main():
             kind = "registers"
         elif MACRO.match(cell):
             kind = "SRAM macros"
+        elif PHYSICAL.match(cell):
+            kind = "physical cells"
         elif name in clocked:
             kind = "clock buffers"
         else:

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""The spare groups nearest to each unit of a routed DEF, as an rst table.
+
+Groups and their pitch are measured from the spare cells' positions. Each unit
+is placed by the standard cells that carry its instance name, and its x range
+holds the middle 90% of them. A missing file, spare, unit or cell size stops
+the run with an error.
+"""
+import argparse
+import hashlib
+import math
+import re
+import statistics
+import sys
+import textwrap
+from collections import defaultdict
+
+UNITS = (
+    ("registers", "u_regs"),
+    ("configuration", "u_cfg"),
+    ("ingest", "u_ingest"),
+    ("azimuth pass", "u_az"),
+    ("corner turn", "u_ct"),
+    ("elevation pass", "u_el"),
+    ("output", "u_out"),
+)
+BANDS = ("south", "channel", "north")
+SPARE_NAME = re.compile(r"spare_(south|channel|north)_(\d+)_\w+$")
+MACRO = re.compile(r"^RM_IHPSG13_")
+# registers, clock gates and ties, the cells that keep their instance names
+NAMED = re.compile(r"^sg13g2_(s?dfr\w*|dll\w*|s?lgcp_\d+|tiehi|tielo)$")
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", re.DOTALL)
+BAND_NAMES = {"south": "south band", "channel": "channel", "north": "north band"}
+SHARE = 0.90
+
+
+def fail(message):
+    sys.exit(f"spare table: {message}")
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", read(path),
+                                              re.MULTILINE | re.DOTALL):
+            sizes[name] = (float(width), float(height))
+    if not sizes:
+        fail(f"no cell sizes in {' '.join(paths)}")
+    return sizes
+
+
+def read_def(path, sizes):
+    text = read(path)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE)
+    start = re.search(r"^COMPONENTS \d+ ;", text, re.MULTILINE)
+    end = text.find("\nEND COMPONENTS", start.end() if start else 0)
+    if not units or not start or end < 0 or not re.search(r"^END DESIGN", text, re.MULTILINE):
+        fail(f"{path}: no UNITS, COMPONENTS or END DESIGN")
+    scale = float(units.group(1))
+
+    # cell centres in um
+    cells = {}
+    for statement in text[start.end():end].split(";"):
+        if not statement.strip():
+            continue
+        match = COMPONENT.search(statement)
+        if not match:
+            fail(f"{path}: cannot read component '{' '.join(statement.split())[:80]}'")
+        name, master, x, y, orient = match.groups()
+        if master not in sizes:
+            fail(f"{path}: no size for {master} of {name}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cells[name.replace("\\", "")] = (master, int(x) / scale + width / 2, int(y) / scale + height / 2,
+                                         int(x) / scale, int(y) / scale + height)
+    return cells, hashlib.sha256(text.encode()).hexdigest()
+
+
+def middle(values, share):
+    ordered = sorted(values)
+    cut = int(len(ordered) * (1 - share) / 2)
+    return ordered[cut], ordered[len(ordered) - 1 - cut]
+
+
+def spans(numbers):
+    ordered = sorted(numbers)
+    runs = [[ordered[0], ordered[0]]]
+    for number in ordered[1:]:
+        if number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    if len(runs) == 1 and runs[0][1] == runs[0][0] + 1:
+        return f"{runs[0][0]} and {runs[0][1]}"
+    return ", ".join(str(low) if low == high else f"{low} to {high}" for low, high in runs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    sizes = read_sizes(arguments.lef)
+    cells, digest = read_def(arguments.def_file, sizes)
+
+    # spare groups
+    members = defaultdict(list)
+    for name, (master, x, y, *_) in cells.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            members[(match.group(1), int(match.group(2)))].append((x, y))
+    if not members:
+        fail(f"{arguments.def_file}: no spare cells")
+    groups = {key: (statistics.mean(x for x, y in points), statistics.mean(y for x, y in points))
+              for key, points in members.items()}
+    counts = {band: len([key for key in groups if key[0] == band]) for band in BANDS}
+    for band in BANDS:
+        if counts[band] < 2 or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
+            fail(f"{arguments.def_file}: the {band} band holds groups {sorted(index for name, index in groups if name == band)}")
+    if len(set(counts.values())) != 1:
+        fail(f"{arguments.def_file}: bands hold {counts} groups")
+    per_band = counts[BANDS[0]]
+    pitch = statistics.mean((groups[(band, per_band - 1)][0] - groups[(band, 0)][0]) / (per_band - 1) for band in BANDS)
+    sizes_of_groups = {len(points) for points in members.values()}
+    if len(sizes_of_groups) != 1:
+        fail(f"{arguments.def_file}: groups of {sorted(sizes_of_groups)} cells")
+
+    def distance(key, x, y):
+        return math.hypot(groups[key][0] - x, groups[key][1] - y)
+
+    def nearest(x, y):
+        return min(groups, key=lambda key: distance(key, x, y))
+
+    # macro rows
+    macros = [(cell[3], cell[4] - sizes[cell[0]][1], cell[4]) for cell in cells.values() if MACRO.match(cell[0])]
+    if not macros:
+        fail(f"{arguments.def_file}: no SRAM macros")
+    rows = sorted({(bottom, top) for left, bottom, top in macros})
+    if len(rows) != 2:
+        fail(f"{arguments.def_file}: macros in {len(rows)} rows, the floorplan has 2")
+    macro_west = min(left for left, bottom, top in macros)
+    regions = (("south band", rows[0][0]), ("south macro row", rows[0][1]), ("channel", rows[1][0]),
+               ("north macro row", rows[1][1]), ("north band", math.inf))
+
+    def region(y):
+        return next(name for name, top in regions if y < top)
+
+    standard = {name: cell for name, cell in cells.items() if not MACRO.match(cell[0]) and not SPARE_NAME.match(name)}
+    table = []
+    used = set()
+    for label, instance in UNITS:
+        own = [cell for name, cell in standard.items() if name.startswith(instance + ".") and NAMED.match(cell[0])]
+        if not own:
+            fail(f"{arguments.def_file}: no cells of {instance}")
+        low, high = middle([cell[1] for cell in own], SHARE)
+        south, north = (region(y) for y in middle([cell[2] for cell in own], SHARE))
+        if south == north:
+            placed = south
+        elif (south, north) == (regions[0][0], regions[-1][0]):
+            placed = "every band and macro row"
+        else:
+            placed = f"{south} to {north}"
+        if high < macro_west:
+            placed = "west of the macros, " + placed
+        near = defaultdict(set)
+        for cell in own:
+            band, index = nearest(cell[1], cell[2])
+            near[band].add(index)
+            used.add((band, index))
+        bands = [band for band in BANDS if near[band]]
+        if len(bands) == len(BANDS) and len({spans(near[band]) for band in bands}) == 1:
+            groups_text = f"{spans(near[bands[0]])} of each band"
+        else:
+            groups_text = ", ".join(f"{BAND_NAMES[band]} {spans(near[band])}" for band in bands)
+        table.append((label, f"``{instance}``", placed, f"{low:.0f} to {high:.0f}", groups_text))
+        print(f"{instance:9} {placed:45} x {low:6.0f} to {high:6.0f}  groups {groups_text}")
+
+    reach = max(distance(nearest(cell[1], cell[2]), cell[1], cell[2]) for cell in standard.values())
+    unused = [f"{spans(index for name, index in groups if name == band and (name, index) not in used)} of the {BAND_NAMES[band]}"
+              for band in BANDS if any(name == band and (name, index) not in used for name, index in groups)]
+    print(f"{len(groups)} groups, {per_band} a band at {pitch:.1f} um; every standard cell within {math.ceil(reach)} um of a group")
+    print("nearest to no unit cell: " + ("; ".join(unused) if unused else "none"))
+
+    headings = ("Unit", "Instance", "Placed", "x (um)", "Nearest groups")
+    widths = [max(len(headings[column]), max(len(row[column]) for row in table)) for column in range(len(headings))]
+    border = " ".join("=" * width for width in widths)
+    summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
+               f"groups of {sizes_of_groups.pop()} cells, {per_band} in each band, whose centres stand {pitch:.1f} um "
+               "apart on average. The table places each unit by the registers, clock gates and tie cells that carry "
+               f"its instance name. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups "
+               "are those nearest to at least one of them, centre to centre.")
+    lines = [
+        ".. Generated by make spare-table from the routed layout's DEF. Do not edit.",
+        "",
+        *textwrap.wrap(summary, 100),
+        "",
+        border,
+        " ".join(f"{heading:{width}}" for heading, width in zip(headings, widths)).rstrip(),
+        border,
+    ]
+    for row in table:
+        lines.append(" ".join(f"{cell:{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines += [border, ""]
+    if unused:
+        listed = ", ".join(unused[:-1]) + (" and " if len(unused) > 1 else "") + unused[-1]
+        closing = f"Groups {listed} are nearest to none of these cells."
+    else:
+        closing = "Every group is the nearest to some of these cells."
+    closing += f" Every standard cell of the layout lies within {math.ceil(reach)} um of the centre of a group."
+    lines += [*textwrap.wrap(closing, 100), ""]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
