@@ -199,7 +199,7 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 # the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CONFIGS := $(TOP)_135 $(TOP)
-OWN_CHECKS := design-grades check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check
+OWN_CHECKS := design-grades check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin
 
 signoff: $(FLOW_DIR)/final.gds views
 	@passed=0; failed=0; \

@@ -55,6 +55,7 @@ elevation cycles per set   8 x ceil(16 / LANES)           64
 elevation cycles, snapshot 512 x 8 x ceil(16 / LANES)     32,768
 snapshot period            larger of the two              32,768
 snapshots per second       117.5 MHz / period             3,586
+snapshots per second       135 MHz / period               4,120
 ========================== ============================== ===========
 
 At LANES = 1 the period is 65,536 cycles, and at LANES = 3 the elevation pass
@@ -614,17 +615,26 @@ holds one.
 Timing budgets
 --------------
 
-=============================== ==================================================
-Path                            Budget
-=============================== ==================================================
-channelizer input to register   8.51 - 3.4 - 0.26 = 4.85 ns, less setup
-register to detector output     8.51 - 3.8 - 0.26 = 4.45 ns
-AXI input or output             17.02 - 9.4 - 0.5 = 7.12 ns
-SRAM clock to bank output reg   8.51 - 0.26 - 7.34 = 0.91 ns, plus the SRAM clock lead
-bank registers to SRAM inputs   hold covered by the lead and delay cells
-accumulator loop                one cycle
-clk to axi_clk, either way      8.51 ns, less the capturing clock's uncertainty and 0.2 ns
-=============================== ==================================================
+The block is signed off at two speed grades on one layout, 135 MHz and 117.5
+MHz (section Speed grades). The port budgets are the neighbours' own delays,
+so they stay in nanoseconds at both grades.
+
+=============================== =============================== ===============================
+Path                            117.5 MHz (8.51 ns)             135 MHz (7.407 ns)
+=============================== =============================== ===============================
+channelizer input to register   8.51 - 3.4 - 0.26 = 4.85 ns     7.407 - 3.4 - 0.26 = 3.75 ns
+register to detector output     8.51 - 3.8 - 0.26 = 4.45 ns     7.407 - 3.8 - 0.26 = 3.35 ns
+AXI input or output             17.02 - 9.4 - 0.5 = 7.12 ns     14.814 - 9.4 - 0.5 = 4.91 ns
+SRAM clock to bank output reg   8.51 - 0.26 - 7.34 = 0.91 ns,   7.407 - 0.26 - 7.34 = -0.19 ns,
+                                plus the SRAM clock lead        plus the SRAM clock lead
+bank registers to SRAM inputs   hold covered by the lead and    the same
+                                delay cells
+accumulator loop                one cycle                       one cycle
+clk to axi_clk, either way      8.51 ns, less the capturing     7.407 ns, less the same
+                                clock's uncertainty and 0.2 ns
+=============================== =============================== ===============================
+
+Channelizer and detector budgets leave setup time and the register's clock-to-output to come off.
 
 The slow corner (1.08 V, 125 C) sets setup, and hold is met at the slow and fast
 corners. Each corner carries a 5% OCV derate, early and late, on cells and
@@ -633,11 +643,125 @@ nets. The long-life grade adds 4% on cell delays at the slow corner
 The SRAM's slow-corner access time, 6.3 to 6.7 ns, is 7.34 ns once derated,
 which is why the bank output register sits at the macro pins.
 
-After the tree, setup is repaired to a margin of 0.05 ns and hold to 0.15 ns on
-estimated wires, because routed hold came out up to 75 ps below the estimate.
-After routing the block is extracted and repaired again, setup to 0.05 ns and
-hold to 0.10 ns, since sign-off read hold about 0.06 ns below the flow's own
-extraction.
+After the tree, setup is repaired to a margin of 0.30 ns and hold to 0.15 ns
+on estimated wires, because routed hold came out up to 75 ps below the
+estimate. After routing the block is extracted and repaired again, setup to
+0.30 ns and hold to 0.10 ns, since sign-off read hold about 0.06 ns below the
+flow's own extraction. The setup margin covers the chip's metal fill at 135
+MHz (section Speed grades).
+
+Speed grades
+------------
+
+Release 3.0 adds a 135 MHz grade for a sonar variant that needs 4,120
+snapshots a second, with ``axi_clk`` at 67.5 MHz, still ``clk`` divided by
+two. The same layout is signed off at 117.5 MHz, so parts that miss 135 MHz at
+test are sold at 117.5 MHz. Each grade's periods are set in one clock file
+(``constraints/clocks_135.sdc``, ``constraints/clocks_117_5.sdc``), which the
+functional mode reads ahead of ``constraints/func.sdc``. Synthesis and the
+layout take the 135 MHz file. ``design_135.json`` is ``design.json`` with the
+135 MHz periods, so the testbench and the power run take the grade's period.
+
+Release 2.0's routed layout misses 135 MHz by 0.801 ns at the slow corner, with
+221 of 15,858 setup endpoints failing (TNS -41.62 ns). Hold and the shift mode
+pass. The table gives the failing endpoints by class and the cause found in
+each class's worst paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 9 53
+
+   * - Class
+     - Endpoints
+     - Worst (ns)
+     - TNS (ns)
+     - Cause
+   * - AXI ports
+     - 3
+     - -0.801
+     - -1.34
+     - The read address decodes the register file's read multiplexer into ``s_axi_rdata`` within 4.91 ns, which was 7.12 ns at 117.5 MHz.
+   * - channelizer and detector ports
+     - 24
+     - -0.548
+     - -7.87
+     - ``chan_bin`` and ``chan_row`` pass the tag check to the snapshot count enables of ``u_cfg`` (``zone_count``, ``zone``, the pending copy's gate) and to ``chan_ready``. A 0.65 ns hold delay cell sat on the shared input net, because the same pins feed the bin buffers behind clock gates, which are clocked about 0.5 ns after the ungated ``u_cfg`` registers.
+   * - lane datapaths
+     - 101
+     - -0.547
+     - -17.90
+     - The partial products of the complex multiply (``common``, ``sine`` and ``cosine`` into ``i_term``, ``q_term``, ``y_i`` and ``y_q``), and the shared sample pipeline's trigonometric registers, which drive both lanes of a pass.
+   * - azimuth results to the corner turn
+     - 53
+     - -0.351
+     - -9.49
+     - Rounding shift and saturation of the beam sum into ``write_data``.
+   * - accumulator loop
+     - 13
+     - -0.318
+     - -2.31
+     - The 33-bit accumulator of each elevation lane, in one cycle.
+   * - crossings between ``clk`` and ``axi_clk``
+     - 16
+     - -0.227
+     - -1.54
+     - The pending copy selects the near-field entries of ``start_zone`` from the AXI domain's committed table within one core cycle.
+   * - elevation to output
+     - 9
+     - -0.188
+     - -0.89
+     - The tag compare selects the output staging registers.
+   * - configuration and control
+     - 2
+     - -0.267
+     - -0.29
+     - The azimuth bin's steering fields into the lanes.
+
+SRAM reads, SRAM inputs and the elevation loads from the corner turn do not
+fail. ``scripts/slack_classes.py`` sorts a sign-off run's endpoints into these
+classes.
+
+Every class is a path of gates that was sized and placed for 8.51 ns, and none
+needs a cycle that it does not have. Placing release 2.0's netlist with the 135
+MHz constraints left -0.218 ns after the placement's repair, and the routed
+block then met 135 MHz at sign-off with +0.064 ns. The fix at the cause is
+therefore synthesis and repair against the 135 MHz budgets, with the repair
+margin set by the chip's fill, and the RTL, its latencies, the clock structure
+and the SRAM lead stay release 2.0's. The work went in this order:
+
+#. The constraints by grade, and release 2.0's layout timed against them.
+#. Synthesis and the layout at 135 MHz with release 2.0's margins.
+#. The setup margin raised until the signed-off slack covers the fill's cost
+   on the new layout, judged after the tree and at sign-off.
+
+The chip fills its metal over the block after hand-off (integration notes,
+Metal fill). On the release 3.0 layout that fill takes 73 ps of setup slack at
+the slow corner at either grade (``make fill-margin``), and release 2.0's took
+101 ps. A margin of 0.05 ns left 0.064 ns at sign-off and 0.20 ns left 0.122
+ns, so the margin is 0.30 ns after the tree and after routing, which leaves
+0.252 ns. ``signoff/dorado_bf_135.toml`` holds a goal of at least 0.08 ns of
+setup slack, and ``make fill-margin``, one of the checks of ``make signoff``,
+fails when setup or hold with the chip's fill is negative at either grade.
+
+The SRAM's clock-to-output is 6.3 to 6.7 ns at the slow corner, 7.34 ns once
+derated, which leaves -0.19 ns for the read into the bank output register at
+135 MHz before the SRAM clock lead. With the register's setup and the wire
+from the macro pins, the slow corner needs a lead of 0.41 to 0.59 ns, bank by
+bank (the bank's lead less its read slack at sign-off). The tree leads by 1.04
+to 1.16 ns at the slow corner and 0.37 to 0.50 ns at the fast corner, as in
+release 2.0, so the reads keep 0.45 to 0.74 ns. The bank registers to the SRAM
+inputs keep at least 0.44 ns of hold slack at the slow corner and 0.073 ns at
+the fast corner with that lead (finding R9), and 1.76 ns of setup slack. The
+macro's Liberty gives no minimum cycle time, so the macro's own cycle margin at
+7.407 ns is not checked.
+
+The cost is in sizing and buffers, with no change of latency or register
+count. In the running window the block draws 41.80 mW at 135 MHz and 36.39 mW
+at 117.5 MHz, against release 2.0's 36.285 mW at 117.5 MHz. The faster grade
+must keep at least half of release 2.0's saving against release 1.1 in energy a
+snapshot, which is 44.67 mW at 135 MHz and 41.473 x (1 - 0.1251/2) = 38.88 mW
+at 117.5 MHz. Release 3.0 is not a drop-in power replacement for release 2.0,
+which stays the low-power 117.5 MHz part with its goal of 36.496 mW.
 
 Power
 -----

@@ -1,7 +1,9 @@
-# clock insertion and slack of the routed block with the chip's metal fill, on a copy of the database
+# clock insertion and slack of the routed block with the chip's metal fill, on a copy of the database, at
+# each speed grade
 FILL_DIR ?= build/fill
+FILL_REPORTS := $(foreach grade,$(SPEED_GRADES),$(FILL_DIR)/$(grade)/fill_margin.rpt)
 
-.PHONY: fill-margin
+.PHONY: fill-margin fill-margin-selftest
 
 # The kit's filler keeps 0.42 um from other metal on Metal1 to Metal5, closer than the platform's 1.0 um.
 $(FILL_DIR)/fill_close.json: $(PLATFORM_DIR)/fill.json
@@ -13,9 +15,18 @@ $(FILL_DIR)/final.odb: $(FLOW_DIR)/final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FILL_DIR)/fill_margin.rpt: $(FILL_DIR)/final.odb $(FILL_DIR)/fill_close.json flow/fill_margin.tcl \
-  flow/open_corners.tcl flow/settings.tcl
-	$(call layout,flow/fill_margin.tcl,$(FILL_DIR)/fill_margin.log,FILL_DIR=$(FILL_DIR))
+$(FILL_DIR)/%/fill_margin.rpt: $(FILL_DIR)/final.odb $(FILL_DIR)/fill_close.json flow/fill_margin.tcl \
+  flow/open_corners.tcl flow/settings.tcl constraints/clocks_%.sdc constraints/func.sdc constraints/shift.sdc
+	$(call layout,flow/fill_margin.tcl,$(@D)/fill_margin.log,FILL_DIR=$(FILL_DIR) FILL_OUT=$(@D) SPEED_GRADE=$*)
 
-fill-margin: $(FILL_DIR)/fill_margin.rpt
-	@cat $<
+# setup and hold with the chip's fill must not be negative at either grade
+fill-margin: $(FILL_REPORTS)
+	python3 scripts/fill_check.py $(FILL_REPORTS)
+
+# a report whose filled setup at the slow corner is negative must fail
+fill-margin-selftest: $(FILL_REPORTS)
+	mkdir -p $(FILL_DIR)/selftest
+	sed -E 's/^(close +slow( +[-0-9.]+){6}) +[-0-9.]+/\1  -0.0010/' $(firstword $(FILL_REPORTS)) > $(FILL_DIR)/selftest/fill_margin.rpt
+	! cmp -s $(firstword $(FILL_REPORTS)) $(FILL_DIR)/selftest/fill_margin.rpt
+	! python3 scripts/fill_check.py $(FILL_DIR)/selftest/fill_margin.rpt > $(FILL_DIR)/selftest/check.out
+	grep '^fill margin: FAIL .* close fill, slow corner: setup -0.0010 ns' $(FILL_DIR)/selftest/check.out

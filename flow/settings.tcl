@@ -143,8 +143,10 @@ set gate_cluster_span 75
 set gate_sink_cap 2.94
 set gate_wire_cap 0.1
 
-# timing repair after the tree
-set setup_margin 0.05
+# Timing repair after the tree. At 135 MHz the chip's metal fill takes up to about 0.1 ns of setup slack
+# (integration notes, Metal fill), and a margin of 0.05 ns left 0.064 ns at sign-off, 0.20 left 0.122 ns,
+# so setup is repaired to 0.30 ns after the tree and again after routing.
+set setup_margin 0.30
 # Hold margin on estimated wires. At 0.1, which IHP's SRAMs need, the channelizer inputs still missed hold
 # by 11 ps at sign-off (shift mode, fast corner), where routed hold came out up to 75 ps below the estimate.
 set hold_margin 0.15
@@ -155,9 +157,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_threads 6
 
-# ECO on the routed database. Sign-off read hold about 0.06 ns below the flow's own extraction, so
-# hold is repaired to 0.1 ns to keep some margin there.
-set eco_setup_margin 0.05
+# ECO on the routed database, setup with the tree's margin. Sign-off read hold about 0.06 ns below the
+# flow's own extraction, so hold is repaired to 0.1 ns to keep some margin there.
+set eco_setup_margin 0.30
 set eco_hold_margin 0.10
 
 # finish

@@ -11,10 +11,12 @@ related_clocks = [["axi_clk", "clk"]]
 from_ns = 281651.215
 to_ns = 1392427.475
 
-# release 1.1 drew 41.473 mW in that window (36.537 mW over the whole run); release 2.0 draws at most 88% of it
+# Release 3.0's budget for parts sold at 117.5 MHz: the energy a snapshot of its 135 MHz grade, which keeps
+# half of release 2.0's 12.51% saving against release 1.1's 41.473 mW, so 41.473 x (1 - 0.1251/2) = 38.88 mW.
+# Release 2.0 stays the low-power 117.5 MHz part with its goal of 36.496 mW under tag v2.0.
 [[goal]]
 figure = "power_mw"
-max = 36.496
+max = 38.88
 
 [files]
 synth = "build/synth/dorado_bf.v"

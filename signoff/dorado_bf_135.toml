@@ -5,11 +5,18 @@ patience = 4
 related_clocks = [["axi_clk", "clk"]]
 
 # The power figure is taken while both passes run at the sustained rate, from the first output beat that the
-# detector accepts (cycle 33,097, 245,145.776 ns) to the last input beat that the block accepts (cycle 163,623,
-# 1,211,951.858 ns) of the workload run at 7.407 ns, as tests/power/window_probe.sv finds them in the testbench.
+# detector accepts (cycle 33,097, 245,178.872 ns) to the last input beat that the block accepts (cycle 163,623,
+# 1,212,115.480 ns) of the workload run at 7.407 ns, as tests/power/window_probe.sv finds them in the testbench.
 [power]
-from_ns = 245145.776
-to_ns = 1211951.858
+from_ns = 245178.872
+to_ns = 1212115.480
+
+# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 73 ps of
+# setup slack at the slow corner on this layout (release 2.0's took 101 ps at 117.5 MHz), so the block keeps
+# at least 0.08 ns of setup slack at 135 MHz for it.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.08
 
 [files]
 synth = "build/synth/dorado_bf.v"
