@@ -328,3 +328,57 @@ specification's Power, Clock trees and Spare cells sections.
      - low
      - The goal is 36.496 mW and the figures are corrected.
      - ``signoff/dorado_bf.toml``; the specification, section Power
+
+Revision 3.0 findings
+---------------------
+
+Release 3.0 adds the 135 MHz speed grade on one layout with 117.5 MHz. It
+changes no pipeline depth, port latency, clock structure or SRAM lead, so the
+revision needed no architecture review. S1 to S4 come from the review of
+release 2.0, and T1 to T3 from the review of this release's plan. The
+identifiers are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The chip top times its 25 MHz scan shift through the block against functional arcs, where the ``scan_in`` and ``scan_out`` arcs and the ``axi_clk`` tree fed from ``clk`` do not appear, so a shift hold miss at the block's pins goes unseen.
+     - medium
+     - ``make views`` writes a shift-mode timing model at each corner, one corner a session, and the model check holds them as it holds the functional ones.
+     - ``make model-check`` (144 shift figures); the shift models under ``[[rebuilt]]`` in both sign-off configurations
+   * - S2
+     - The integration notes' density table without fill was release 1.0's, while release 2.0 changed every base layer, and the chip's fill plan reads it.
+     - low
+     - ``make density-table`` builds the table from the release GDS.
+     - the integration notes, section Metal fill
+   * - S3
+     - The specification's table of nearest spare groups was release 1.0's, at the old pitch, while the groups moved in release 2.0.
+     - low
+     - ``make spare-table`` builds the table from the release DEF and names the layout.
+     - the specification, section Spare cells
+   * - S4
+     - The power record's logic class counted about 120,000 fill and antenna cells, so its cell count misstated the logic.
+     - low
+     - Physical cells are a class of their own in ``scripts/power_report.py``.
+     - the power record of release 3.0
+   * - T1
+     - At 135 MHz a path repaired to +0.05 ns after routing falls to about -0.05 ns once the chip fills over the block, so the grade would be signed off and fail in the chip.
+     - high
+     - Setup is repaired to 0.30 ns, and the 135 MHz configuration holds setup slack to at least the fill's measured cost (73 ps, goal 0.08 ns).
+     - ``signoff/dorado_bf_135.toml`` goal on ``setup_slack_ns``; ``make fill-margin`` in ``make signoff`` at both grades
+   * - T2
+     - Raising the 117.5 MHz power goal from 36.496 to 38.88 mW reads as release 2.0's target given away, and a chip that budgeted from release 2.0's notes would be about 2.2 mW short with a release 3.0 part.
+     - medium
+     - Release 2.0 stays the low-power 117.5 MHz part under its tag and goal. Release 3.0's 117.5 MHz goal is its 135 MHz energy budget, for parts binned down, and both releases' power is given with the product each serves.
+     - the speed grade record; the integration notes, section Power; the README's releases table
+   * - T3
+     - A CI of ``lock,design,bench`` and ``--early`` alone would land a new pipeline stage whose valid-bit mutant survives.
+     - low
+     - CI keeps coverage and mutants once per landing, on the 135 MHz configuration, beside the bench at both periods.
+     - ``make signoff-function``; the step times in the tools notes

@@ -8,7 +8,9 @@ specification (Dorado-BF interface).
 Clocks
 ------
 
-``clk`` runs at up to 117.5 MHz (8.51 ns). ``axi_clk`` must be divided from
+Release 3.0 is signed off at two speed grades on one layout. ``clk`` runs at
+up to 135 MHz (7.407 ns) on parts that pass that grade at test and at up to
+117.5 MHz (8.51 ns) on the others. ``axi_clk`` must be divided from
 ``clk`` by two outside the block, with its rising edges on every second rising
 edge of ``clk``. Every path between the two clocks is timed in one core
 cycle, so the two pins must arrive within 0.2 ns of each other, early or
@@ -16,22 +18,22 @@ late. The block's constraints add that skew to the uncertainty of every path
 between the clocks. There are no asynchronous clocks.
 
 The chip's clock tree is balanced to the block's insertion delays, from the
-pin to the registers. The table gives them on the release 2.0 layout (``make
-model-check`` at commit c1cb428), with the grade's derates left out as the
-timing models give them. The SRAM branch is the earliest arrival of ``clk``,
+pin to the registers. The table gives them on the release 3.0 layout (``make
+model-check`` at commit 837dbb5), with the grade's derates left out as the
+timing models give them. They do not depend on the speed grade. The SRAM branch is the earliest arrival of ``clk``,
 and the model's early insertion of ``clk`` is that branch.
 
 ========= ============================= ============================= ====================
 Corner    ``clk`` registers, mean       ``axi_clk`` registers, mean   SRAM branch
 ========= ============================= ============================= ====================
-slow      1.803 ns (latest 1.901)       1.849 ns (1.468 to 1.890)     0.558 to 0.806 ns
-typical   1.113 ns (latest 1.163)       1.151 ns (0.908 to 1.176)     0.349 to 0.542 ns
-fast      0.714 ns (latest 0.755)       0.766 ns (0.607 to 0.780)     0.236 to 0.386 ns
+slow      1.790 ns (latest 1.937)       1.851 ns (1.477 to 1.900)     0.558 to 0.799 ns
+typical   1.105 ns (latest 1.186)       1.152 ns (0.914 to 1.184)     0.348 to 0.535 ns
+fast      0.709 ns (latest 0.753)       0.766 ns (0.610 to 0.785)     0.234 to 0.380 ns
 ========= ============================= ============================= ====================
 
-Release 1.1 had ``clk`` at 1.819, 1.127 and 0.731 ns and ``axi_clk`` at 1.759,
-1.099 and 0.736 ns, so ``clk`` moved by 17 ps or less and ``axi_clk`` by up to
-90 ps later, still within 150 ps of ``clk`` at every corner.
+Release 2.0 had ``clk`` at 1.803, 1.113 and 0.714 ns and ``axi_clk`` at 1.849,
+1.151 and 0.766 ns, so both moved by 13 ps or less, and ``axi_clk`` stays
+within 150 ps of ``clk`` at every corner (+61 ps at the slow corner).
 
 ``clk`` and ``axi_clk`` must reach the two pins within 0.2 ns of each other at
 every corner, and with edges of 0.4 ns or sharper, since the grade's limit on
@@ -90,6 +92,11 @@ AXI4-Lite, in and out         ``axi_clk``   9.4 ns
 scan, reset                   ``clk``       9.4 ns
 ============================= ============= ===============
 
+The budgets are the same at both speed grades. At 135 MHz the chip must balance
+its tree to the block's mean insertion delay: counted from the clock at the
+block's pin instead, the detector outputs would miss their budget by 0.94 ns at
+the slow corner (``make model-check``).
+
 Power
 -----
 
@@ -97,40 +104,51 @@ The supplies enter on TopMetal1 block pins, ``VDD`` and ``VSS``, 52 shapes
 each, which the chip's grid must reach. The limit of 2% static IR drop per rail
 covers the block and the chip's grid together, since their drops add. The
 block's own share is measured from its TopMetal1 pins on the workload (whole
-sign-off of release 2.0, recorded at c1cb428):
+sign-off of release 3.0 at each grade, runs record rows 60 and 61):
 
-====== ================== ================== ==================================
-Rail   Block's drop       Share of 1.2 V     Left to the chip at the block's pins
-====== ================== ================== ==================================
-VDD    1.40 mV            0.117%             1.883% (22.6 mV)
-VSS    0.80 mV            0.067%             1.933% (23.2 mV)
-====== ================== ================== ==================================
+====== ============ ================== ==================================
+Rail   Grade        Block's drop       Left to the chip at the block's pins
+====== ============ ================== ==================================
+VDD    135 MHz      1.02 mV (0.085%)   1.915% (23.0 mV)
+VSS    135 MHz      0.93 mV (0.078%)   1.922% (23.1 mV)
+VDD    117.5 MHz    0.89 mV (0.074%)   1.926% (23.1 mV)
+VSS    117.5 MHz    0.81 mV (0.068%)   1.932% (23.2 mV)
+====== ============ ================== ==================================
 
 The sign-off power figure is the typical corner (1.20 V, 25 C) in functional
 mode, with extracted wires and the zero-delay activity of the testbench's
 workload while both passes run at the sustained rate (specification, section
-Power). Glitches are therefore not counted, and the SRAM accesses are mostly
-missed by the figure, so the SRAM estimate stands beside it. The corner
+Power), at the grade's period. Glitches are therefore not counted, and the SRAM
+accesses are mostly missed by the figure, so the SRAM estimate stands beside
+it. It is 468.8 nJ a snapshot, so it scales with the clock. The corner
 figures are estimates from the flow's power report with the same activity
 (``make power-corners``): the fast corner scales the sign-off figure by the
 flow's ratio of fast to typical, and the slow corner gives leakage only.
 
-=================================== ============== ==============
-Figure                              Release 1.1    Release 2.0
-=================================== ============== ==============
-sign-off, running window            41.47 mW       36.29 mW
-sign-off, whole workload run        36.54 mW       31.75 mW
-SRAM accesses, estimate             1.68 mW        1.68 mW
-fast corner (1.32 V, -40 C),        not made       44.2 mW
+=================================== ============ ============ ============ ============
+Figure                              1.1, 117.5   2.0, 117.5   3.0, 117.5   3.0, 135
+                                    MHz          MHz          MHz          MHz
+=================================== ============ ============ ============ ============
+sign-off, running window            41.47 mW     36.29 mW     36.39 mW     41.80 mW
+sign-off, whole workload run        36.54 mW     31.75 mW     not run      not run
+SRAM accesses, estimate             1.68 mW      1.68 mW      1.68 mW      1.93 mW
+fast corner (1.32 V, -40 C),        not made     44.2 mW      44.4 mW      51.0 mW
 estimate, running window
-slow corner (1.08 V, 125 C),        not made       0.069 mW
+slow corner (1.08 V, 125 C),        not made     0.069 mW     0.070 mW     0.070 mW
 leakage, estimate
-=================================== ============== ==============
+=================================== ============ ============ ============ ============
+
+Release 2.0 (tag v2.0) stays the low-power part for 117.5 MHz products, such as
+the battery-powered vehicles. Release 3.0 is not a drop-in power replacement
+for it: a chip that moves from release 2.0 to 3.0 must take release 3.0's
+figures, at the clock it runs. Release 3.0's power goal is 44.67 mW at 135 MHz,
+and 38.88 mW for parts sold at 117.5 MHz, the same energy a snapshot.
 
 A budget for the chip's supply takes the fast-corner estimate with the SRAM
 estimate and a margin for glitches in the multipliers, which the zero-delay
-figure leaves out. In the running window at the typical corner the block
-draws about 31.5 mA from 1.2 V with the SRAM estimate included.
+figure leaves out. In the running window at the typical corner release 3.0
+draws about 31.7 mA from 1.2 V at 117.5 MHz and 36.4 mA at 135 MHz, with the
+SRAM estimate included.
 
 Spare cells
 -----------
@@ -156,30 +174,32 @@ the routed GDS by ``make density-table``.
 
 Fill adds capacitance to the trunk lines and the SRAM branch, so the insertion delays of the Clocks
 section, which are those of the block without fill, grow once the chip is filled. With fill at 0.42 um
-from every wire, they grew as follows on the release 2.0 layout (``make fill-margin``, on a copy of
-the routed database):
+from every wire, they grew as follows on the release 3.0 layout (``make fill-margin``, on a copy of
+the routed database, at either grade):
 
 =============================== ================ ================
 Figure                          Slow corner      Fast corner
 =============================== ================ ================
-``clk`` registers, mean         +66 ps           +22 ps
-``axi_clk`` registers, mean     +33 ps           +10 ps
-SRAM branch                     +25 to +32 ps    +9 to +14 ps
-``clk`` registers, spread       -3 ps            +11 ps
+``clk`` registers, mean         +60 ps           +20 ps
+``axi_clk`` registers, mean     +31 ps           +10 ps
+SRAM branch                     +24 to +31 ps    +9 to +14 ps
+``clk`` registers, spread       -1 ps            +6 ps
 =============================== ================ ================
 
 The chip must therefore allow 70 ps on the block's insertion delays at every corner, both where it
 balances its tree to them and as clock uncertainty on the paths to and from the block's ports. The
-timing models do not include it. Inside the block the fill takes at most 101 ps of setup slack and
-10 ps of hold slack at the slow corner (3 ps at the fast corner, where hold binds), which the
-signed-off slack of 0.555 ns and 0.069 ns covers, and the means of the two trees stay within the
-150 ps that the block allows between them. Release 1.0 had grown by 59 ps (run record Fill margin).
+timing models do not include it. Inside the block the fill takes 73 ps of setup slack and 24 ps of
+hold slack at the slow corner, and 15 ps of setup slack at the fast corner, where hold gains 2 ps.
+The signed-off setup slack of 0.252 ns at 135 MHz (1.355 ns at 117.5 MHz) and hold slack of 0.073 ns
+cover it, as ``make fill-margin`` checks at both grades, and the means of the two trees stay within
+the 150 ps that the block allows between them. Release 2.0 lost up to 101 ps of setup slack to the
+fill, and release 1.0's insertion grew by 59 ps (run record Fill margin).
 
 Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/views``. The abstract and the
-three timing models are committed in ``views/``, and the sign-off compares them with each new
+six timing models are committed in ``views/``, and the sign-off compares them with each new
 build.
 
 =================================== ==========================================================
@@ -189,11 +209,15 @@ File                                Contents
 ``dorado_bf.v``                     netlist without fill cells
 ``dorado_bf.lvs.v``                 netlist with fill cells and supply connections, for LVS
 ``dorado_bf.lef``                   abstract
-``dorado_bf_slow.lib`` (and typ,    timing model of the functional mode at each corner
-fast)
+``dorado_bf_slow.lib`` (and typ,    timing model of the functional mode at each corner, for
+fast)                               both speed grades
+``dorado_bf_shift_slow.lib`` (and   timing model of the shift mode at each corner, with the
+typ, fast)                          ``scan_in`` and ``scan_out`` arcs and the clock through the
+                                    block's clock mux
 ``dorado_bf.slow.spef`` (and typ,   parasitics at each corner
 fast)
-``dorado_bf_func.sdc``,             constraints of each mode, written whole by the timer
+``dorado_bf_func_135.sdc``,         functional constraints of each speed grade and the shift
+``dorado_bf_func_117_5.sdc``,       constraints, written whole by the timer
 ``dorado_bf_shift.sdc``
 =================================== ==========================================================
 
@@ -288,3 +312,36 @@ Revisions). For the chip it changes the following.
 The chip replaces the GDS, both netlists, the SPEF files, the abstract, the
 three timing models and the SDC files as ``make views`` writes them.
 
+Release 3.0
+-----------
+
+Release 3.0 is a base-layer revision that adds the 135 MHz speed grade
+(specification, section Speed grades). Its RTL, function, registers, pins,
+outline and clock structure are those of release 2.0, and INFO reads REVISION
+1. The same layout is signed off at 135 MHz and 117.5 MHz. For the chip it
+changes the following.
+
+* Clocks: ``clk`` may run at 135 MHz with ``axi_clk`` at 67.5 MHz on parts
+  that pass that grade at test. The insertion delays moved by 13 ps or less
+  (section Clocks).
+* Power: 41.80 mW at 135 MHz and 36.39 mW at 117.5 MHz in the running
+  window, against release 2.0's 36.29 mW (section Power). A chip that
+  budgeted from release 2.0's notes must take release 3.0's figures.
+* IR share: 0.085% on VDD and 0.078% on VSS at 135 MHz (section Power).
+* Timing models: every arc was written again from the new layout, since every
+  path was sized again for 7.407 ns. The arcs that moved by 10 ps or more are
+  listed in ``views/changes_from_2.0`` (``eco/model_diff.py`` against the
+  models of tag v2.0): 1,903 of 2,150 tables at the slow corner, 1,739 at
+  typical and 1,538 at fast. The largest are the setup of ``s_axi_wdata[9]``,
+  which fell by 1.79 ns at the slow corner, and the minimum period of
+  ``clk``, which fell from 8.08 to 7.20 ns. The latest ``clk`` insertion
+  grew by 36 ps. Every port keeps its budget at both grades, and the model
+  check passes.
+* Shift-mode timing models are new, with the ``scan_in`` and ``scan_out``
+  arcs, and the functional SDC is given for each grade (section Views).
+* Fill: the chip's fill takes 73 ps of setup slack inside the block, which
+  the block keeps at both grades (section Metal fill).
+
+The chip replaces the GDS, both netlists, the SPEF files, the abstract, the
+timing models and the SDC files as ``make views`` writes them, and times the
+scan shift with the shift models.

@@ -5,7 +5,7 @@ This document specifies what is seen at the ports and registers of
 ``dorado_bf``. The function behind them, the arithmetic and the order of
 results are in the specification (Dorado-BF specification). Releases 1.0
 and 1.1 differ only in the registers CTRL and INFO, as given in section
-Revisions, and release 2.0 keeps the registers of release 1.1.
+Revisions, and releases 2.0 and 3.0 keep the registers of release 1.1.
 
 Ports
 -----
@@ -16,8 +16,8 @@ Every input and output is registered next to its pins. Each input is driven by
 ================== ====== ======= =========== ===============================================
 Port               Dir    Width   Clock       Function
 ================== ====== ======= =========== ===============================================
-``clk``            in     1                   core clock, 8.51 ns
-``axi_clk``        in     1                   register clock, 17.02 ns, divided from ``clk``
+``clk``            in     1                   core clock, 7.407 ns at 135 MHz, 8.51 ns at 117.5
+``axi_clk``        in     1                   register clock, ``clk`` divided by two
 ``rst_n``          in     1       async       core reset, active low
 ``axi_rst_n``      in     1       async       register reset, active low
 ``chan_valid``     in     1       ``clk``     channelizer beat valid
@@ -172,7 +172,9 @@ ENABLE and adds REVISION to INFO. Every other port, register and function is
 as in release 1.0. Release 2.0 is a base-layer revision for power that holds
 the rule of release 1.1 in its RTL and changes no port, register or cycle, so
 it reads REVISION 1 as well. REVISION tells a driver which register behaviour
-it gets, and 2.0 gives that of 1.1.
+it gets, and 2.0 gives that of 1.1. Release 3.0 is a base-layer revision that
+runs ``clk`` at up to 135 MHz with the RTL, ports, registers and cycle timing
+of release 2.0, so it reads REVISION 1.
 
 ======== ========= ==========================================
 Release  REVISION  CTRL rule
@@ -180,6 +182,7 @@ Release  REVISION  CTRL rule
 1.0      0         every write with ``wstrb[0]`` = 1 writes ENABLE
 1.1      1         only a write with bits 1 and 2 both 0
 2.0      1         as release 1.1
+3.0      1         as release 1.1
 ======== ========= ==========================================
 
 ======== ============================================ ============================================

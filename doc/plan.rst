@@ -423,8 +423,8 @@ The outline was frozen with the netlist of release 1.0, and later base-layer
 revisions keep it, since the die area is part of the block's contract with the
 chip. Release 2.0 removes 211 flops for power, so its synthesized netlist
 (724,945 um2 of standard cells with scan flops) fills 51.29% of the same core.
-The floorplan check holds a revision to the frozen outline and to at most
-52.5%.
+Release 3.0's netlist, synthesized for 135 MHz, fills 51.38%. The floorplan
+check holds a revision to the frozen outline and to at most 52.5%.
 
 ================ ============= ==============================================
 Band, south up   Height        Contents
@@ -580,7 +580,8 @@ of the clock tree checkpoint moves.
 
 Utilization figures leave the spares out. Utilization is the standard-cell area
 less the spare area, plus the macro area, over the core area. At the clock tree
-checkpoint of release 2.0 that is 54.20%, against 54.40% with the spares.
+checkpoint of release 3.0 that is 54.47%, against 54.67% with the spares
+(release 2.0: 54.20% and 54.40%).
 
 A change in metal only uses the groups nearest to the logic it edits. Group
 ``g`` of a band lies near ``(g + 0.5)`` times the pitch from the west edge of

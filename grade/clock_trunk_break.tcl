@@ -2,7 +2,9 @@ foreach lib $::env(CLOCK_TRUNK_LIB) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_TRUNK_DB)
-read_sdc $::env(CLOCK_TRUNK_SDC)
+foreach sdc $::env(CLOCK_TRUNK_SDC) {
+  read_sdc $sdc
+}
 source build/grade/clock_ndr.tcl
 
 set block [ord::get_db_block]

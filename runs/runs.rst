@@ -64,6 +64,13 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 52  9e8b585 clean checkout, sign-off   0.555    0.000    0.069    78       0     853,008
 53  a186196 release sign-off           0.555    0.000    0.069    78       0     853,008
 54  a186196 kit's extra DRC rules    -        -        -        -        0     -
+55  99a9a05 2.0 layout at 135 MHz      -0.801   -41.620  0.069    -        -     853,008
+56  99a9a05 2.0 layout at 117.5 MHz    0.555    0.000    0.069    -        -     853,008
+57  99a9a05 attempt 1: margin 0.05     0.064    0.000    0.084    not kept 0     not recorded
+58  99a9a05 attempt 2: margin 0.20     0.122    0.000    0.076    147      0     not recorded
+59  837dbb5 attempt 3: margin 0.30     0.252    0.000    0.073    145      0     863,130
+60  837dbb5 whole sign-off 135, record 0.252    0.000    0.073    145      0     863,130
+61  837dbb5 whole sign-off 117.5, rec. 1.355    0.000    0.073    145      0     863,130
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -96,10 +103,21 @@ checkout, which rebuilt the same DEF, row 53 the release run
 (``--release``) and row 54 the kit's extra DRC rules on the release GDS. The
 power record describes rows 43 to 54.
 
+Rows 55 and 56 timed release 2.0's routed layout (tag v2.0) with the
+constraints by speed grade (``--only timing``). Rows 57 to 59 synthesized and
+laid out the release 2.0 RTL with the 135 MHz constraints in trial folders,
+row 58 on the working tree of 99a9a05 with a setup margin of 0.20 ns, and give
+the sign-off command's slack at 135 MHz (``--only slack,electrical``). Row
+57's overflow was lost when its folder's routing was started again. Row 59
+equals the release layout byte for byte. Rows 60 and 61 are the whole
+sign-off with ``--record`` of each grade's configuration on the release
+layout. The speed grade record describes rows 55 to 61.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
 trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
-(``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``).
+(``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``), The 135 MHz speed grade,
+release 3.0 (``010_speed_grade.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.

@@ -1,15 +1,29 @@
 name,figure,value
 dorado_bf,bench_snapshot_cycles,32768
-dorado_bf,cell_area_um2,853008
+dorado_bf,cell_area_um2,863128
 dorado_bf,core_area_um2,3.75507e+06
 dorado_bf,die_area_um2,3.86358e+06
 dorado_bf,excepted_endpoints,16
 dorado_bf,exceptions,6
-dorado_bf,hold_slack_ns,0.068619
+dorado_bf,hold_slack_ns,0.072812
 dorado_bf,max_delays_ns,17.91
 dorado_bf,period_ns,8.51
-dorado_bf,power_mw,36.2851
-dorado_bf,setup_slack_ns,0.554965
-dorado_bf,synth_cells,37418
-dorado_bf,timed_endpoints,33756
-dorado_bf,wire_length_um,3.17953e+06
+dorado_bf,power_mw,36.3896
+dorado_bf,setup_slack_ns,1.35459
+dorado_bf,synth_cells,38056
+dorado_bf,timed_endpoints,33762
+dorado_bf,wire_length_um,3.26532e+06
+dorado_bf_135,bench_snapshot_cycles,32768
+dorado_bf_135,cell_area_um2,863128
+dorado_bf_135,core_area_um2,3.75507e+06
+dorado_bf_135,die_area_um2,3.86358e+06
+dorado_bf_135,excepted_endpoints,16
+dorado_bf_135,exceptions,6
+dorado_bf_135,hold_slack_ns,0.072812
+dorado_bf_135,max_delays_ns,16.807
+dorado_bf_135,period_ns,7.407
+dorado_bf_135,power_mw,41.8007
+dorado_bf_135,setup_slack_ns,0.251592
+dorado_bf_135,synth_cells,38056
+dorado_bf_135,timed_endpoints,33762
+dorado_bf_135,wire_length_um,3.26532e+06
