@@ -769,7 +769,7 @@ Power
 
 The power figure is the sign-off command's: the typical corner (1.20 V, 25 C)
 in functional mode, with extracted wires and the zero-delay activity of the
-testbench's ``workload`` run at the 8.51 ns period. Glitches are therefore not
+testbench's ``workload`` run at the speed grade's period. Glitches are therefore not
 counted. The workload feeds five snapshots back to back and then drains, so
 each pass idles for part of the run. The goal is taken over the running window,
 in which both passes run at the sustained rate. The window opens on the first
@@ -777,13 +777,17 @@ output beat that the detector accepts and closes on the last input beat that
 the block accepts. ``tests/power/window_probe.sv`` wraps the testbench
 unchanged and stamps both handshakes at the rising edge that takes them.
 
-================================= ================= ==============
-Point of the ``workload`` run     clk cycle         time (ns)
-================================= ================= ==============
-first output beat accepted        33,097            281,651.215
-last input beat accepted          163,623           1,392,427.475
-end of the run                    198,931           1,692,898.555
-================================= ================= ==============
+================================= ========== ================ ================
+Point of the ``workload`` run     clk cycle  at 8.51 ns (ns)  at 7.407 ns (ns)
+================================= ========== ================ ================
+first output beat accepted        33,097     281,651.215      245,178.872
+last input beat accepted          163,623    1,392,427.475    1,212,115.480
+end of the run                    -          1,692,898.555    1,473,677.144
+================================= ========== ================ ================
+
+The window's cycles are the same at both periods. The bench's reset is timed
+in nanoseconds, so times are not the cycle times the period, and the run ends
+at cycle 198,931 at 8.51 ns.
 
 The window holds 130,526 cycles, 3.98 snapshot periods. The whole-run figure
 is recorded beside it, and a saving that appears only while a pass idles counts
