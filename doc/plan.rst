@@ -782,12 +782,12 @@ Point of the ``workload`` run     clk cycle  at 8.51 ns (ns)  at 7.407 ns (ns)
 ================================= ========== ================ ================
 first output beat accepted        33,097     281,651.215      245,178.872
 last input beat accepted          163,623    1,392,427.475    1,212,115.480
-end of the run                    -          1,692,898.555    1,473,677.144
+end of the run                    198,931    1,692,898.555    1,473,677.144
 ================================= ========== ================ ================
 
-The window's cycles are the same at both periods. The bench's reset is timed
-in nanoseconds, so times are not the cycle times the period, and the run ends
-at cycle 198,931 at 8.51 ns.
+The cycles are the same at both periods. At 7.407 ns the simulator's 1 ps
+resolution rounds each half period to 3.704 ns, so the testbench's times run
+at 7.408 ns a cycle, 0.01% slow.
 
 The window holds 130,526 cycles, 3.98 snapshot periods. The whole-run figure
 is recorded beside it, and a saving that appears only while a pass idles counts
