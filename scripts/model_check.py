@@ -4,6 +4,9 @@ import sys
 
 ABSOLUTE = 0.010
 SHARE = 0.01
+# Hold at the pins does not grow with the 40 ns shift period, so no figure may differ by more than 1% of the
+# 135 MHz core period.
+CEILING = 0.074
 
 # The reset pins are bounded from pin to clear without clock latency, which a model cannot carry: its check
 # arcs hold the latency of the synchronizer's clock, so it reads that much more slack.
@@ -122,7 +125,7 @@ def main():
             if key in NOT_JUDGED[mode]:
                 print(f"{label} {flat_value[0]:8.3f} {model_value[0]:8.3f} {difference:+8.3f} {'':>6}  {NOT_JUDGED[mode][key]}")
                 continue
-            limit = max(ABSOLUTE, SHARE * flat_value[1])
+            limit = max(ABSOLUTE, min(CEILING, SHARE * flat_value[1]))
             summary["figures"] += 1
             kind = "clocks" if port == "clock" else "groups"
             if group not in summary[kind]:
@@ -154,7 +157,8 @@ def main():
         print(f"model check: FAIL, {len(over)} of {total} figures over the limit or missing")
         sys.exit(1)
     counts = " and ".join(f"{summary['figures']} {mode}" for mode, summary in compared.items())
-    print(f"model check: PASS, {counts} figures within {SHARE:.0%} of the period or {ABSOLUTE * 1000:.0f} ps")
+    print(f"model check: PASS, {counts} figures within {SHARE:.0%} of the period, at most {CEILING * 1000:.0f} ps, "
+          f"or {ABSOLUTE * 1000:.0f} ps")
 
 
 if __name__ == "__main__":
