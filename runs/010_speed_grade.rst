@@ -125,6 +125,21 @@ MHz and 38.88 mW at 117.5 MHz. In energy a snapshot the 135 MHz grade keeps
 release 2.0's 12.51%. The static IR drop is 0.085% on VDD and 0.078% on VSS at
 135 MHz, and 0.074% and 0.068% at 117.5 MHz.
 
+Release
+-------
+
+``make signoff`` from a clean checkout of commit 814161d, with an empty
+``HOME``, rebuilt the release DEF byte for byte in 34 min 12 s (row 62)::
+
+    SIGNOFF PASS dorado_bf_135: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS dorado_bf: 30 passed; not applicable: lock, frozen, levels, faults
+    signoff: own checks 12 passed, 0 failed
+
+The release runs on the project's build at commit 3cfa8e1 (rows 63 and 64)::
+
+    SIGNOFF PASS dorado_bf_135: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS dorado_bf: 31 passed; not applicable: frozen, levels, faults
+
 Not run
 -------
 

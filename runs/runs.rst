@@ -71,6 +71,9 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 59  837dbb5 attempt 3: margin 0.30     0.252    0.000    0.073    145      0     863,130
 60  837dbb5 whole sign-off 135, record 0.252    0.000    0.073    145      0     863,130
 61  837dbb5 whole sign-off 117.5, rec. 1.355    0.000    0.073    145      0     863,130
+62  814161d clean checkout, sign-off   0.252    0.000    0.073    145      0     863,130
+63  3cfa8e1 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,130
+64  3cfa8e1 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,130
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -111,7 +114,10 @@ the sign-off command's slack at 135 MHz (``--only slack,electrical``). Row
 57's overflow was lost when its folder's routing was started again. Row 59
 equals the release layout byte for byte. Rows 60 and 61 are the whole
 sign-off with ``--record`` of each grade's configuration on the release
-layout. The speed grade record describes rows 55 to 61.
+layout. Row 62 is ``make signoff`` from a clean checkout, which rebuilt the
+same DEF and passed both configurations and every own check, and rows 63 and
+64 are the release runs (``--release``) of the two configurations. The speed
+grade record describes rows 55 to 64.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
