@@ -140,6 +140,14 @@ The release runs on the project's build at commit 3cfa8e1 (rows 63 and 64)::
     SIGNOFF PASS dorado_bf_135: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS dorado_bf: 31 passed; not applicable: frozen, levels, faults
 
+The kit's extra DRC rules ran apart from the sign-off, on a copy of the
+release GDS (``extra_rules = true`` in a copy of the 135 MHz configuration,
+``--only drc``, row 65). They took 104 min beside the other runs::
+
+    PASS  drc          3 of 3 items passed, 6238 s
+    deck | ran 862 KLayout rules; markers in build/extra_drc3/run/drc
+    Number of DRC errors for maximum rule set: 0
+
 Not run
 -------
 

@@ -74,6 +74,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 62  814161d clean checkout, sign-off   0.252    0.000    0.073    145      0     863,130
 63  3cfa8e1 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,130
 64  3cfa8e1 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,130
+65  837dbb5 kit's extra DRC rules      -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -116,8 +117,9 @@ equals the release layout byte for byte. Rows 60 and 61 are the whole
 sign-off with ``--record`` of each grade's configuration on the release
 layout. Row 62 is ``make signoff`` from a clean checkout, which rebuilt the
 same DEF and passed both configurations and every own check, and rows 63 and
-64 are the release runs (``--release``) of the two configurations. The speed
-grade record describes rows 55 to 64.
+64 are the release runs (``--release``) of the two configurations, and row 65
+the kit's extra DRC rules on the release GDS. The speed grade record describes
+rows 55 to 65.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
