@@ -382,3 +382,57 @@ identifiers are this section's own.
      - low
      - CI keeps coverage and mutants once per landing, on the 135 MHz configuration, beside the bench at both periods.
      - ``make signoff-function``; the step times in the tools notes
+
+Revision 4.0 findings
+---------------------
+
+Release 4.0 adds a compact derivative of the same RTL and netlist (level
+``dorado_bf_compact``), laid out at 135 MHz in a 2487.36 x 1243.62 um outline
+beside the 4:1 layout, which stays as released. U1 comes from the review of
+release 3.0, and V1 to V6 from the review of the derivative's plan. The
+identifiers are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The README's ``git checkout v1.1`` fails in a checkout of main that has no tags. The releases table gave a commit for release 1.0 alone, and gave 7810d8b where the release commit is 495ccb8.
+     - medium
+     - The releases table gives each release's commit beside its tag, and the rebuild instructions check out the commit.
+     - the README, section Releases
+   * - V1
+     - The first plan's slot of 2380.80 x 1190.70 um at 70% starting utilization left bands of about 102 um, below the flow's least band of 150 um, and about 1.35 mm2 of rows. Release 3.0's cells would fill those rows to 64% at sign-off, against 37% in the 4:1 layout and a placement density of 0.60.
+     - high
+     - The slot is 2487.36 x 1243.62 um, at 64% starting utilization with about 1.57 mm2 of rows, which release 3.0's sign-off cell area fills to 55%. The specification derives the load of each region against its rows, and part of each pass is placed beside the macro columns.
+     - the specification, section Compact derivative, and the arrangements compared at global placement in the compact derivative's run record
+   * - V2
+     - Holding the clock edge to 150 ps at the tree stage would reject release 3.0's own tree (157.7 ps at the tree, 141.96 ps routed) and undo the clock-gate packing that saved 2.4 mW in release 2.0.
+     - high
+     - The 150 ps limit applies to the routed layout, where sign-off takes the figure. The tree stage is judged against release 3.0's 157.7 ps.
+     - the clock slew figure at sign-off and ``make clock-slew``
+   * - V3
+     - A first plan let the corner-turn buses cross the macro rows on Metal5, which runs east to west. In a stack of four rows, 64 to 128 read bits, 42 write bits, 9 address bits and the enables cross at least two rows. An 80 um gap has about 199 vertical tracks, and those buses would take 58 to 90% of them before the clock columns and scan are routed.
+     - medium
+     - Vertical crossings use Metal2 and Metal4 alone, in the gaps or past the ends of the columns. The crossings are counted bit by bit and the gaps are sized from the count.
+     - the congestion map at global placement and the check of the routed layout
+   * - V4
+     - A rule to route only without overflow cannot pass, because global routing left 145 overflows in release 3.0 and 78 in release 2.0, and detailed routing cleared them.
+     - medium
+     - Detailed routing starts when the overflow is no worse than release 3.0's and none lies in a macro gap or channel. The target is zero detailed-routing violations.
+     - the overflow and DRC columns of the runs record
+   * - V5
+     - An SRAM clock lead of 0.41 to 0.59 ns at the slow corner brings the 135 MHz reads only to zero slack, below the fill goal, and repair cannot improve a path from a macro pin into the register beside it.
+     - low
+     - The lead is derived for the fill goal's slack with the wires of the new channels.
+     - the SRAM read slacks at sign-off in the compact derivative's run record
+   * - V6
+     - A check that the two 135 MHz configurations differ only in layout files, fill goal and views would fail on a correct pair, because each one includes its own limits file.
+     - low
+     - The include line is an allowed difference.
+     - ``make config-pair`` and ``make config-pair-selftest``
