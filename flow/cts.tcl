@@ -22,19 +22,41 @@ foreach bank {0 1 2 3 4 5 6 7} {
   }
   lappend srams $sram
 }
-set top_row [lmap bank {0 1 2 3} {[lindex $srams $bank] getBBox}]
-set bottom_row [lmap bank {4 5 6 7} {[lindex $srams $bank] getBBox}]
-set south [list [$core yMin] [[lindex $bottom_row 0] yMin]]
-set channel [list [[lindex $bottom_row 0] yMax] [[lindex $top_row 0] yMin]]
-set north [list [[lindex $top_row 0] yMax] [$core yMax]]
-set whole [list [$core yMin] [$core yMax]]
-set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
-set gaps {}
-foreach left [lrange $top_row 0 2] right [lrange $top_row 1 3] {
-  lappend gaps [expr {([$left xMax] + [$right xMin]) / 2}]
+if {$layout eq "wide"} {
+  set top_row [lmap bank {0 1 2 3} {[lindex $srams $bank] getBBox}]
+  set bottom_row [lmap bank {4 5 6 7} {[lindex $srams $bank] getBBox}]
+  set south [list [$core yMin] [[lindex $bottom_row 0] yMin]]
+  set channel [list [[lindex $bottom_row 0] yMax] [[lindex $top_row 0] yMin]]
+  set north [list [[lindex $top_row 0] yMax] [$core yMax]]
+  set whole [list [$core yMin] [$core yMax]]
+  set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+  set gaps {}
+  foreach left [lrange $top_row 0 2] right [lrange $top_row 1 3] {
+    lappend gaps [expr {([$left xMax] + [$right xMin]) / 2}]
+  }
+  set south_limit [expr {([[lindex $bottom_row 0] yMin] + [[lindex $bottom_row 0] yMax]) / 2}]
+  set north_limit [expr {([[lindex $top_row 0] yMin] + [[lindex $top_row 0] yMax]) / 2}]
+} else {
+  # macro rows south to north, each pair round a channel, with bands between the rows' middles
+  set macro_rows [lsort -unique -integer -index 0 [lmap sram $srams {list [[$sram getBBox] yMin] [[$sram getBBox] yMax]}]]
+  set limits [lmap row $macro_rows {expr {([lindex $row 0] + [lindex $row 1]) / 2}}]
+  set band_names {south lower middle upper north}
+  set band_ranges [dict create]
+  foreach name $band_names low [concat [$core yMin] $limits] high [concat $limits [$core yMax]] {
+    dict set band_ranges $name [list $low $high]
+  }
+  set channel [list [lindex $macro_rows 0 1] [lindex $macro_rows 1 0]]
+  set upper_channel [list [lindex $macro_rows 2 1] [lindex $macro_rows 3 0]]
+  # Spines run where their band has rows across the whole core, so that no leaf drop crosses a macro. A
+  # leaf of the logic region keeps within the leaf drop of its spine's line.
+  set spine_ranges [dict create south [list [$core yMin] [lindex $macro_rows 0 0]] lower $channel \
+    middle [dict get $band_ranges middle] upper $upper_channel north [list [lindex $macro_rows 3 1] [$core yMax]]]
+  set whole [list [$core yMin] [$core yMax]]
+  set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+  set columns_x [lsort -unique -integer [lmap sram $srams {[$sram getBBox] xMin}]]
+  set logic_x0 [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+  set logic_x1 [lindex $columns_x end]
 }
-set south_limit [expr {([[lindex $bottom_row 0] yMin] + [[lindex $bottom_row 0] yMax]) / 2}]
-set north_limit [expr {([[lindex $top_row 0] yMin] + [[lindex $top_row 0] yMax]) / 2}]
 
 set tree_row_list [tree_rows]
 held_cells
@@ -53,7 +75,22 @@ set mux_net [[$mux findITerm X] getNet]
 
 # bands by height and sectors by the nearest gap
 proc band_of {y} {
+  if {$::layout ne "wide"} {
+    foreach name $::band_names {
+      lassign [dict get $::band_ranges $name] low high
+      if {$y < $high} {
+        return $name
+      }
+    }
+    return north
+  }
   expr {$y < $::south_limit ? "south" : ($y < $::north_limit ? "channel" : "north")}
+}
+proc band_range {band} {
+  if {$::layout ne "wide"} {
+    return [dict get $::spine_ranges $band]
+  }
+  set ::$band
 }
 proc sector_of {x} {
   set best 0
@@ -80,12 +117,24 @@ set input_offset [expr {[lindex [pin_stack_offset [[ord::get_db] findMaster $tru
 # A Metal4 column through each macro gap and beyond the west end of the macro rows, and one for the axi_clk
 # tree. The east end holds few cells, and a column there served a single leaf, so its leaves go to the column
 # through the east gap.
-set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps]
+if {$layout eq "wide"} {
+  set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps]
+} else {
+  # columns only cross the logic region between the macro columns, so the outer bands and channels take
+  # spines from the outermost columns
+  set column_targets {}
+  foreach share $column_shares {
+    lappend column_targets [expr {round($logic_x0 + $share * ($logic_x1 - $logic_x0))}]
+  }
+}
 set columns {}
 set index 1
 foreach target $column_targets {
   lappend columns [free_column $target {*}$whole clk_branch_${index}_net $input_offset {*}$channel]
   incr index
+}
+if {$layout ne "wide"} {
+  set axi_column_x [expr {$logic_x0 / 1000.0 + $axi_column_offset}]
 }
 set axi_column [free_column [expr {round($axi_column_x * 1000)}] {*}$whole axi_branch_net $input_offset {*}$channel]
 puts "cts: columns at [lmap x [concat $columns $axi_column] {expr {$x / 1000.0}}] um"
@@ -134,47 +183,98 @@ if {![line_clear $axi_y $axi_x [lindex $mux_axi 1] axi_clk]} {
 line_keep $axi_y $axi_x [lindex $mux_axi 1] axi_clk
 plan_net $axi_net h $axi_y $axi_pins
 
-set sram_spine [new_cell sram_clock_spine $trunk_master]
-set sram_net [new_net sram_clock_spine_net]
-[$sram_spine findITerm A] connect $trunk_0
-[$sram_spine findITerm X] connect $sram_net
-set sram_xs {}
-foreach bank {0 1 2 3} {
-  set box [[[lindex $srams $bank] findITerm A_CLK] getBBox]
-  lappend sram_xs [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-set sram_x2 [expr {[tcl::mathfunc::max {*}$sram_xs] + 20000}]
-set sram_test [list apply {{trunk_0_y root_x x2 inst} {
-  lassign [pin_stack [$inst findITerm A]] ax ay
-  lassign [pin_stack [$inst findITerm X]] x y
-  expr {abs($y - $trunk_0_y) > 3000 && [stack_clear [$inst findITerm A] clk_trunk_0_net $trunk_0_y] && [stack_clear [$inst findITerm X] sram_clock_spine_net] &&
-    [line_clear $trunk_0_y $root_x $ax clk_trunk_0_net] && [line_clear $y [expr {$x - 20000}] $x2 sram_clock_spine_net]}
-}} $trunk_0_y [lindex $root_out 1] $sram_x2]
-place_free $sram_spine [expr {round(($root_x + $sram_spine_offset) * 1000)}] $channel_middle {*}$channel $sram_test
-set sram_in [stack_keep [$sram_spine findITerm A] clk_trunk_0_net $trunk_0_y]
-set sram_out [stack_keep [$sram_spine findITerm X] sram_clock_spine_net]
-set sram_y [lindex $sram_out 2]
-dict lappend line_pins sram_clock_spine_net [lindex $sram_out 1]
-
-set sram_pins {}
-foreach column {0 1 2 3} x $sram_xs {
-  set tap [new_cell sram_clock_tap_$column $sram_tap_cell]
-  set tap_net [new_net sram_clock_$column]
-  [$tap findITerm A] connect $sram_net
-  [$tap findITerm X] connect $tap_net
-  foreach bank [list $column [expr {$column + 4}]] {
-    [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
+if {$layout eq "wide"} {
+  set sram_spine [new_cell sram_clock_spine $trunk_master]
+  set sram_net [new_net sram_clock_spine_net]
+  [$sram_spine findITerm A] connect $trunk_0
+  [$sram_spine findITerm X] connect $sram_net
+  set sram_xs {}
+  foreach bank {0 1 2 3} {
+    set box [[[lindex $srams $bank] findITerm A_CLK] getBBox]
+    lappend sram_xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
-  lappend sram_pins [place_near $tap $x $channel_middle $sram_y sram_clock_spine_net]
+  set sram_x2 [expr {[tcl::mathfunc::max {*}$sram_xs] + 20000}]
+  set sram_test [list apply {{trunk_0_y root_x x2 inst} {
+    lassign [pin_stack [$inst findITerm A]] ax ay
+    lassign [pin_stack [$inst findITerm X]] x y
+    expr {abs($y - $trunk_0_y) > 3000 && [stack_clear [$inst findITerm A] clk_trunk_0_net $trunk_0_y] && [stack_clear [$inst findITerm X] sram_clock_spine_net] &&
+      [line_clear $trunk_0_y $root_x $ax clk_trunk_0_net] && [line_clear $y [expr {$x - 20000}] $x2 sram_clock_spine_net]}
+  }} $trunk_0_y [lindex $root_out 1] $sram_x2]
+  place_free $sram_spine [expr {round(($root_x + $sram_spine_offset) * 1000)}] $channel_middle {*}$channel $sram_test
+  set sram_in [stack_keep [$sram_spine findITerm A] clk_trunk_0_net $trunk_0_y]
+  set sram_out [stack_keep [$sram_spine findITerm X] sram_clock_spine_net]
+  set sram_y [lindex $sram_out 2]
+  dict lappend line_pins sram_clock_spine_net [lindex $sram_out 1]
+
+  set sram_pins {}
+  foreach column {0 1 2 3} x $sram_xs {
+    set tap [new_cell sram_clock_tap_$column $sram_tap_cell]
+    set tap_net [new_net sram_clock_$column]
+    [$tap findITerm A] connect $sram_net
+    [$tap findITerm X] connect $tap_net
+    foreach bank [list $column [expr {$column + 4}]] {
+      [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
+    }
+    lappend sram_pins [place_near $tap $x $channel_middle $sram_y sram_clock_spine_net]
+  }
+  finish_line $sram_net $sram_out $sram_pins
+} else {
+  # The SRAM branch drives a column between the channels in the middle of the logic region, with a line
+  # along each channel to one tap for each facing pair of banks. Both channels take the same stages.
+  set sram_spine [new_cell sram_clock_spine $trunk_master]
+  set sram_net [new_net sram_clock_spine_net]
+  [$sram_spine findITerm A] connect $trunk_0
+  [$sram_spine findITerm X] connect $sram_net
+  set sram_column [free_column [expr {($logic_x0 + $logic_x1) / 2}] [lindex $channel 0] [lindex $upper_channel 1] \
+    sram_clock_spine_net $input_offset {*}$channel]
+  set sram_test [list apply {{trunk_0_y root_x inst} {
+    lassign [pin_stack [$inst findITerm A]] ax ay
+    expr {[stack_clear [$inst findITerm A] clk_trunk_0_net $trunk_0_y] && [stack_clear [$inst findITerm X] sram_clock_spine_net] &&
+      [line_clear $trunk_0_y $root_x $ax clk_trunk_0_net]}
+  }} $trunk_0_y [lindex $root_out 1]]
+  place_on_column $sram_spine X $sram_column $channel_middle {*}$channel $sram_test
+  set sram_in [stack_keep [$sram_spine findITerm A] clk_trunk_0_net $trunk_0_y]
+  line_keep $trunk_0_y [lindex $root_out 1] [lindex $sram_in 1] clk_trunk_0_net
+  set sram_out [stack_keep [$sram_spine findITerm X] sram_clock_spine_net]
+  dict set tree_spine_count sram {}
+  set sram_pins [list $sram_out]
+  set tap_index 0
+  foreach range [list $channel $upper_channel] {
+    set taps {}
+    set banks {}
+    foreach sram $srams {
+      set box [$sram getBBox]
+      if {[$box yMax] == [lindex $range 0] || [$box yMin] == [lindex $range 1]} {
+        set pin [[$sram findITerm A_CLK] getBBox]
+        dict lappend banks [expr {([$pin xMin] + [$pin xMax]) / 2}] $sram
+      }
+    }
+    dict for {x pair} $banks {
+      set tap [new_cell sram_clock_tap_$tap_index $sram_tap_cell]
+      set tap_net [new_net sram_clock_$tap_index]
+      [$tap findITerm X] connect $tap_net
+      foreach sram $pair {
+        [$sram findITerm A_CLK] connect $tap_net
+      }
+      lappend taps [list $x [expr {([lindex $range 0] + [lindex $range 1]) / 2}] $tap]
+      incr tap_index
+    }
+    lappend sram_pins {*}[make_spines [list $taps] sram $sram_column {*}$range $sram_net $spine_master]
+  }
+  plan_net $sram_net v $sram_column $sram_pins
 }
-finish_line $sram_net $sram_out $sram_pins
 
 # the delay chain sets the registers' insertion against the SRAM branch, which leaves the root ahead of it
+if {$layout eq "wide"} {
+  set centre_x [expr {[lindex $columns 2] - round($centre_offset * 1000)}]
+} else {
+  set centre_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2 - round($centre_offset * 1000)}]
+}
 lassign [make_chain $root_out $trunk_0 $trunk_delay_stages clk_delay $leaf_master \
   [expr {round(($root_x + $trunk_delay_offset) * 1000)}] [expr {round($chain_pitch * 1000)}] {*}$channel \
-  [expr {[lindex $columns 2] - round($centre_offset * 1000)}]] chain_in chain_out chain_net
+  $centre_x] chain_in chain_out chain_net
 finish_line $trunk_0 $root_out [list $sram_in $chain_in]
-line_keep [lindex $chain_out 2] [lindex $chain_out 1] [expr {[lindex $columns 2] - round($centre_offset * 1000)}] [$chain_net getName]
+line_keep [lindex $chain_out 2] [lindex $chain_out 1] $centre_x [$chain_net getName]
 
 # the long line east to the centre driver, and the second line to the branches
 set trunk_1 [new_net clk_trunk_1_net]
@@ -201,7 +301,7 @@ set centre_test [list apply {{owner chain_x chain_y trunk_1_y inst} {
   expr {[stack_clear [$inst findITerm A] $owner $chain_y] && [stack_clear [$inst findITerm X] clk_trunk_1_net $trunk_1_y] &&
     [line_clear $chain_y $chain_x $x $owner]}
 }} [$chain_net getName] [lindex $chain_out 1] [lindex $chain_out 2] $trunk_1_y]
-place_free $centre [expr {[lindex $columns 2] - round($centre_offset * 1000)}] $channel_middle {*}$channel $centre_test
+place_free $centre $centre_x $channel_middle {*}$channel $centre_test
 set centre_in [stack_keep [$centre findITerm A] [$chain_net getName] [lindex $chain_out 2]]
 set centre_out [stack_keep [$centre findITerm X] clk_trunk_1_net $trunk_1_y]
 finish_line $chain_net $chain_out [list $centre_in]
@@ -292,7 +392,7 @@ set branch_pins [lmap out $branch_outs {list $out}]
 foreach key [lsort [dict keys $regions]] {
   lassign [split $key ,] band sector
   set groups [split_groups [dict get $regions $key] $cts_cluster_size]
-  set inputs [make_spines $groups clk [lindex $columns $sector] {*}[set $band] [lindex $branch_nets $sector] $spine_master]
+  set inputs [make_spines $groups clk [lindex $columns $sector] {*}[band_range $band] [lindex $branch_nets $sector] $spine_master]
   lset branch_pins $sector [concat [lindex $branch_pins $sector] $inputs]
 }
 foreach branch_net $branch_nets column $columns pins $branch_pins {

@@ -1,7 +1,7 @@
 # clock insertion and slack of the routed block with the chip's metal fill, on a copy of the database, at
 # each speed grade
 FILL_DIR ?= build/fill
-FILL_REPORTS := $(foreach grade,$(SPEED_GRADES),$(FILL_DIR)/$(grade)/fill_margin.rpt)
+FILL_REPORTS := $(foreach grade,$(LAYOUT_GRADES),$(FILL_DIR)/$(grade)/fill_margin.rpt)
 
 .PHONY: fill-margin fill-margin-selftest
 

@@ -37,6 +37,32 @@ foreach inst [$block getInsts] {
 }
 set channel_middle [expr {double($channel_low + $channel_high) / 2 / $dbu}]
 
+# The compact layout has a channel round each pair of macro rows. The Metal5 pitch is stretched so
+# that both channel middles fall half a pitch from a strap pair.
+if {$layout ne "wide"} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax]]
+    }
+  }
+  set rows [lsort -unique -integer -index 0 $rows]
+  set middles {}
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    if {[lindex $upper 0] - [lindex $lower 1] > 2 * $macro_halo * $dbu} {
+      lappend middles [expr {double([lindex $lower 1] + [lindex $upper 0]) / 2 / $dbu}]
+    }
+  }
+  if {[llength $middles] != 2} {
+    error "pdn: expected two channels, found [llength $middles]"
+  }
+  set channel_middle [lindex $middles 0]
+  set distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
+  set m5_pitch [expr {$distance / round($distance / $m5_pitch)}]
+  puts [format "pdn: channels at %.2f and %.2f um, Metal5 pitch %.2f um" {*}$middles $m5_pitch]
+}
+
 # core grid, fed from its TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

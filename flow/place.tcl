@@ -91,11 +91,62 @@ puts "place: [llength $held] bank output registers held at their pins"
 # between the configuration at the west end and the read path in the channel. Registers go by
 # the unit in their names, other cells by their first connection to a register or a guided cell.
 # Nets of more than guide_fanout pins, such as resets and enables, carry no unit.
-set bands [dict create \
-  north [list $west [expr {[lindex $top_row 1] + $halo}] [$core xMax] [$core yMax]] \
-  channel [list $west [expr {[lindex $bottom_row 1] + $halo}] [$core xMax] [expr {[lindex $top_row 0] - $halo}]] \
-  south [list $west [$core yMin] [$core xMax] [expr {[lindex $bottom_row 0] - $halo}]] \
-  west [list [$core xMin] [$core yMin] $west [$core yMax]]]
+if {$layout eq "wide"} {
+  set bands [dict create \
+    north [list $west [expr {[lindex $top_row 1] + $halo}] [$core xMax] [$core yMax]] \
+    channel [list $west [expr {[lindex $bottom_row 1] + $halo}] [$core xMax] [expr {[lindex $top_row 0] - $halo}]] \
+    south [list $west [$core yMin] [$core xMax] [expr {[lindex $bottom_row 0] - $halo}]] \
+    west [list [$core xMin] [$core yMin] $west [$core yMax]]]
+  foreach band [dict keys $bands] {
+    dict set bands $band [list [dict get $bands $band]]
+  }
+} else {
+  # Each pass takes the logic region's half on its pins' side and the band beyond the macros. The
+  # registers take a strip along the logic region's west edge, and the corner turn both channels.
+  set rows {}
+  set columns {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+  set rows [lsort -unique -integer -index 0 $rows]
+  set columns [lsort -unique -integer -index 0 $columns]
+  set macros_x0 [expr {[lindex $columns 0 0] - $halo}]
+  set strip [expr {round($west_strip * $dbu)}]
+  if {$macro_arrangement eq "east"} {
+    set logic [list [$core xMin] [expr {[lindex $columns 0 0] - $halo}]]
+    set outer [list [list $macros_x0 [$core xMax]]]
+  } else {
+    set logic [list [expr {[lindex $columns 0 1] + $halo}] [expr {[lindex $columns 1 0] - $halo}]]
+    set outer [list [list [$core xMin] [expr {[lindex $columns 0 1] + $halo}]] [list [expr {[lindex $columns 1 0] - $halo}] [$core xMax]]]
+  }
+  lassign $logic logic_x0 logic_x1
+  # cells of no unit need rows outside every guide, so a strip across the middle of the logic region
+  # stays free
+  set middle_y [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
+  set free [expr {round($free_strip * $dbu / 2)}]
+  # The channels run on across the logic region, so that the corner turn's read path spreads along them
+  # rather than piling up at their mouths.
+  set lower [list [expr {[lindex $rows 0 1] + $halo}] [expr {[lindex $rows 1 0] - $halo}]]
+  set upper [list [expr {[lindex $rows 2 1] + $halo}] [expr {[lindex $rows 3 0] - $halo}]]
+  set inner [expr {$logic_x0 + $strip}]
+  set bands [dict create \
+    north [list [list $inner [expr {$middle_y + $free}] $logic_x1 [lindex $upper 0]] \
+      [list $inner [lindex $upper 1] $logic_x1 [$core yMax]]] \
+    channel [list [list $inner [lindex $lower 0] $logic_x1 [lindex $lower 1]] \
+      [list $inner [lindex $upper 0] $logic_x1 [lindex $upper 1]]] \
+    south [list [list $inner [$core yMin] $logic_x1 [lindex $lower 0]] \
+      [list $inner [lindex $lower 1] $logic_x1 [expr {$middle_y - $free}]]] \
+    west [list [list $logic_x0 [$core yMin] $inner [$core yMax]]]]
+  foreach span $outer {
+    lassign $span outer_x0 outer_x1
+    dict lappend bands north [list $outer_x0 [expr {[lindex $rows 3 1] + $halo}] $outer_x1 [$core yMax]]
+    dict lappend bands channel [list $outer_x0 [expr {[lindex $rows 0 1] + $halo}] $outer_x1 [expr {[lindex $rows 1 0] - $halo}]] \
+      [list $outer_x0 [expr {[lindex $rows 2 1] + $halo}] $outer_x1 [expr {[lindex $rows 3 0] - $halo}]]
+    dict lappend bands south [list $outer_x0 [$core yMin] $outer_x1 [expr {[lindex $rows 0 0] - $halo}]]
+  }
+}
 
 set queue {}
 foreach inst [$block getInsts] {
@@ -125,7 +176,9 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
 foreach band [dict keys $bands] {
   set region [odb::dbRegion_create $block $band]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[dict get $bands $band]
+  foreach box [dict get $bands $band] {
+    odb::dbBox_create $region {*}$box
+  }
   set group($band) [odb::dbGroup_create $region $band]
 }
 foreach inst [array names band_of] {

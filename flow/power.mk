@@ -1,5 +1,5 @@
 # power by class and unit, the clock gates' open share, and the other corners, from a sign-off run
-POWER_RUN ?= $(SIGNOFF_DIR)/$(TOP)_135
+POWER_RUN ?= $(SIGNOFF_DIR)/$(firstword $(SIGNOFF_CONFIGS))
 POWER_DIR ?= build/power
 POWER_CORNERS := fast typ slow
 CLOCK_SLEW_CHECKPOINT ?= 7_cts.odb

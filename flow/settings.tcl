@@ -11,6 +11,12 @@ set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_views/${sram_master}_slow_1p08V_125C.lib]
 set top dorado_bf
+# the layout: wide is the released 4:1 outline, compact the derivative's slot, whose settings follow the
+# wide layout's at the end of this file
+set layout wide
+if {[info exists ::env(LAYOUT)]} {
+  set layout $::env(LAYOUT)
+}
 set sdc_file constraints/func.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
@@ -165,3 +171,11 @@ set eco_hold_margin 0.10
 # finish
 # decap cells break rule M1.b, so the rows get plain fill only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# the compact layout's own values
+if {$layout ne "wide"} {
+  if {![file exists flow/layout_$layout.tcl]} {
+    error "settings: no settings for layout $layout"
+  }
+  source flow/layout_$layout.tcl
+}

@@ -97,18 +97,49 @@ foreach macro $macros {
 }
 set row_bottoms [lsort -integer -unique $low_row]
 set row_tops [lsort -integer -unique $high_row]
-if {[llength $row_bottoms] != 2 || [llength $row_tops] != 2} {
-  error "spares: the macros do not form two rows"
-}
 set halo [expr {round($macro_halo * $dbu)}]
-set bands [dict create \
-  south   [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
-  channel [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms 1] - $halo}]] \
-  north   [list [expr {[lindex $row_tops 1] + $halo}] [$core yMax]]]
+if {$layout eq "wide"} {
+  if {[llength $row_bottoms] != 2 || [llength $row_tops] != 2} {
+    error "spares: the macros do not form two rows"
+  }
+  set bands [dict create \
+    south   [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
+    channel [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms 1] - $halo}]] \
+    north   [list [expr {[lindex $row_tops 1] + $halo}] [$core yMax]]]
 
-set groups_per_band [expr {max(1, round($spare_share * $cell_area / (3 * $group_area)))}]
-set pitch [expr {([$core xMax] - [$core xMin]) / double($groups_per_band)}]
-puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, $groups_per_band groups a band at [format %.1f [micron $pitch]] um"
+  set groups_per_band [expr {max(1, round($spare_share * $cell_area / (3 * $group_area)))}]
+  set pitch [expr {([$core xMax] - [$core xMin]) / double($groups_per_band)}]
+  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, $groups_per_band groups a band at [format %.1f [micron $pitch]] um"
+  set spans {}
+  foreach band [dict keys $bands] {
+    dict set spans $band [list [$core xMin] [$core xMax] $groups_per_band]
+  }
+} else {
+  # Four rows of macros leave full-width bands south and north and a channel round each pair of rows, and
+  # the logic region between the macro columns holds the middle. The groups keep one pitch over all of them.
+  if {[llength $row_bottoms] != 4 || [llength $row_tops] != 4} {
+    error "spares: the macros do not form four rows"
+  }
+  set columns [lsort -integer -unique [lmap macro $macros {[$macro getBBox] xMin}]]
+  set logic_x0 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMax}]] + $halo}]
+  set logic_x1 [expr {[lindex $columns end] - $halo}]
+  set bands [dict create \
+    south  [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
+    lower  [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms 1] - $halo}]] \
+    middle [list [lindex $row_bottoms 1] [lindex $row_tops 2]] \
+    upper  [list [expr {[lindex $row_tops 2] + $halo}] [expr {[lindex $row_bottoms 3] - $halo}]] \
+    north  [list [expr {[lindex $row_tops 3] + $halo}] [$core yMax]]]
+  set widths [dict create south [$core dx] lower [$core dx] middle [expr {$logic_x1 - $logic_x0}] upper [$core dx] north [$core dx]]
+  set groups [expr {max(1, round($spare_share * $cell_area / $group_area))}]
+  set pitch [expr {[tcl::mathop::+ {*}[dict values $widths]] / double($groups)}]
+  set spans {}
+  dict for {band width} $widths {
+    set count [expr {max(1, round($width / $pitch))}]
+    set x0 [expr {$band eq "middle" ? $logic_x0 : [$core xMin]}]
+    dict set spans $band [list $x0 [expr {$x0 + $width}] $count]
+  }
+  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, [tcl::mathop::+ {*}[lmap item [dict values $spans] {lindex $item 2}]] groups at about [format %.1f [micron $pitch]] um"
+}
 
 # every cell of the start held while the spares are legalized
 set held {}
@@ -126,8 +157,10 @@ set spares {}
 set aims {}
 dict for {band limits} $bands {
   set y [expr {([lindex $limits 0] + [lindex $limits 1]) / 2}]
-  for {set index 0} {$index < $groups_per_band} {incr index} {
-    set x [expr {round([$core xMin] + ($index + 0.5) * $pitch)}]
+  lassign [dict get $spans $band] span_x0 span_x1 count
+  set band_pitch [expr {($span_x1 - $span_x0) / double($count)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {round($span_x0 + ($index + 0.5) * $band_pitch)}]
     set prefix spare_${band}_$index
     set group {}
     set ties {}
@@ -216,8 +249,14 @@ foreach inst $spares {
   lassign [$inst getLocation] placed_x placed_y
   set worst [expr {max($worst, abs($placed_x - $x) + abs($placed_y - $y))}]
   lassign [dict get $bands $band] bottom top
+  # a channel has no macro edge in the logic region, where its spares may settle a little beyond it
+  if {$layout ne "wide" && $band in {lower upper} && $placed_x >= $logic_x0 && $placed_x <= $logic_x1} {
+    set reach [expr {round($channel_spare_reach * $dbu)}]
+    set bottom [expr {$bottom - $reach}]
+    set top [expr {$top + $reach}]
+  }
   if {$placed_y < $bottom || $placed_y + [$master getHeight] > $top} {
-    lappend strays [$inst getName]
+    lappend strays "[$inst getName] at [micron $placed_x] [micron $placed_y]"
   }
 }
 if {[llength $strays]} {
@@ -239,7 +278,8 @@ dict for {name entry} $by_master {
 puts $out ""
 puts $out [format "%-16s %6s %6s %10s %10s" band groups cells area_um2 pitch_um]
 dict for {band entry} $by_band {
-  puts $out [format "%-16s %6d %6d %10.2f %10.1f" $band $groups_per_band {*}$entry [micron $pitch]]
+  lassign [dict get $spans $band] span_x0 span_x1 count
+  puts $out [format "%-16s %6d %6d %10.2f %10.1f" $band $count {*}$entry [micron [expr {($span_x1 - $span_x0) / double($count)}]]]
 }
 puts $out ""
 set summary [list \

@@ -5,7 +5,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 FUNC_MODELS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_shift_$(corner).lib)
-HANDOFF_SDCS := $(foreach grade,$(SPEED_GRADES),$(TOP)_func_$(grade).sdc) $(TOP)_shift.sdc
+HANDOFF_SDCS := $(foreach grade,$(LAYOUT_GRADES),$(TOP)_func_$(grade).sdc) $(TOP)_shift.sdc
 COMMITTED_VIEWS := $(TOP).lef $(FUNC_MODELS) $(SHIFT_MODELS)
 MODEL_CHECK_DIR := $(VIEWS_DIR)/model_check
 
@@ -111,7 +111,7 @@ endef
 views-check: $(VIEW_FILES)
 	$(call layout,flow/check_lef.tcl,$(VIEWS_LOGS)/check_lef.log,FLOW_DIR=$(FLOW_DIR) ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef)
 	@grep '^lef check:' $(VIEWS_LOGS)/check_lef.log
-	$(foreach grade,$(SPEED_GRADES),$(call check_sdc,func_$(grade),constraints/clocks_$(grade).sdc))
+	$(foreach grade,$(LAYOUT_GRADES),$(call check_sdc,func_$(grade),constraints/clocks_$(grade).sdc))
 	$(call check_sdc,shift,constraints/shift.sdc)
 
 # An abstract with a pin on the wrong layer, an SDC that still calls a helper, an SDC of one grade against
