@@ -1,7 +1,31 @@
 THREADS ?= 8
 TOP := dorado_bf
 SYNTH_DIR ?= build/synth
+# the released 4:1 layout, or LAYOUT=compact for the derivative, each with build folders of its own
+LAYOUTS := wide compact
+LAYOUT ?= wide
+ifeq ($(LAYOUT),wide)
 FLOW_DIR ?= build/flow
+VIEWS_DIR ?= build/views
+COMMITTED_VIEWS_DIR ?= views
+FILL_DIR ?= build/fill
+POWER_DIR ?= build/power
+DENSITY_TABLE ?= doc/generated/density.rst
+SPARE_TABLE ?= doc/generated/spares.rst
+SIGNOFF_CONFIGS := dorado_bf_135 dorado_bf
+LAYOUT_GRADES := 135 117_5
+else
+FLOW_DIR ?= build/flow_$(LAYOUT)
+VIEWS_DIR ?= build/views_$(LAYOUT)
+COMMITTED_VIEWS_DIR ?= views/$(LAYOUT)
+FILL_DIR ?= build/fill_$(LAYOUT)
+POWER_DIR ?= build/power_$(LAYOUT)
+DENSITY_TABLE ?= doc/generated/density_$(LAYOUT).rst
+SPARE_TABLE ?= doc/generated/spares_$(LAYOUT).rst
+SIGNOFF_CONFIGS := dorado_bf_$(LAYOUT)
+# the derivative is sold at 135 MHz only
+LAYOUT_GRADES := 135
+endif
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 STAMP := flow/stamp.sh
@@ -10,15 +34,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-export THREADS FLOW_DIR FLOW_HOME PDK_ROOT PYTHON_EXE
+export THREADS LAYOUT FLOW_DIR FLOW_HOME PDK_ROOT PYTHON_EXE
 
 include tools/tools.mk
 include grade/grade.mk
 
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
-.PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace ci-flow ci-equiv ci-early FORCE
-.PHONY: lockstep lockstep-selftest signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
+.PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace placement-probe ci-flow ci-equiv ci-early FORCE
+.PHONY: lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -64,8 +88,8 @@ $(SYNTH_DIR)/lanes_%/counts.rpt: $(SYNTH_DIR)/lanes_%/dorado_pkg.sv $(SYNTH_DIR)
 	$(call layout,flow/cell_counts.tcl,$(@D)/counts.log,NETLIST=$(@D)/$(TOP).v LANES=$* COUNTS=$@)
 
 # layout stages, each from the checkpoint before it
-LAYOUT_INPUTS := flow/settings.tcl flow/open.tcl $(SDC_FILES) $(GRADE) $(RC_FILE)
-stamp_layout = @$(STAMP) $@ "$(LAYOUT_VERSION) threads $(THREADS)" $(LAYOUT_INPUTS) $(1)
+LAYOUT_INPUTS := flow/settings.tcl flow/open.tcl $(SDC_FILES) $(GRADE) $(RC_FILE) $(wildcard flow/layout_$(LAYOUT).tcl)
+stamp_layout = @$(STAMP) $@ "$(LAYOUT_VERSION) threads $(THREADS) layout $(LAYOUT) $(MACRO_ARRANGEMENT)" $(LAYOUT_INPUTS) $(1)
 need_script = @test -f $(1) || { echo "$(1) is missing, so this stage cannot run" >&2; exit 1; }
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -116,6 +140,12 @@ $(FLOW_DIR)/6_dplace.odb $(FLOW_DIR)/6_dplace.def $(FLOW_DIR)/6_dplace.v &: $(ST
 	$(call layout,flow/dplace.tcl,$(LOGS)/6_dplace.log)
 	@cat $(FLOW_DIR)/reports/6_dplace_summary.rpt
 
+# bus lengths, placed timing and a global route's congestion, to compare floorplans
+placement-probe: $(FLOW_DIR)/6_dplace.odb
+	$(call layout,flow/placement_probe.tcl,$(LOGS)/6_probe.log)
+	@cat $(FLOW_DIR)/reports/6_probe.rpt
+	@grep -A12 'Final congestion report' $(LOGS)/6_probe.log
+
 # checks on every landing
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(call layout_strict,flow/ci_checks.tcl,$(LOGS)/ci_func.log,SDC_FILE=constraints/func.sdc)
@@ -128,8 +158,9 @@ ci-equiv: $(FLOW_DIR)/4_place.odb
 	$(call equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/4_place_equiv.v,$(RTL_FILES))
 
 ci-early: $(FLOW_DIR)/4_place.def
-	signoff run signoff/$(TOP)_135.toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early_135
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early_117_5
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early_$$config || exit 1; \
+	done
 
 # scan shift through every chain of the placed netlist
 SCAN_CHAINS := $(FLOW_DIR)/reports/5_scan_chains.tsv
@@ -148,18 +179,34 @@ scan-sim-selftest: $(FLOW_DIR)/6_dplace.v
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/6_dplace.def $(NETLIST)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings flow/settings.tcl --layout $(LAYOUT)
 
-# a copy with bank 4 turned to R0 must fail the orientation check
+# A copy with bank 4 turned to R0 must fail the orientation check, and settings with another outline must
+# fail the outline check. The compact layout's slot is set in its own file, which the check reads from
+# beside the settings it is given.
+ifeq ($(LAYOUT),wide)
+FLOORPLAN_TEST := $(SCAN_DIR)/selftest
+else
+FLOORPLAN_TEST := $(SCAN_DIR)/selftest_$(LAYOUT)
+endif
+
 check-floorplan-selftest: $(FLOW_DIR)/6_dplace.def $(NETLIST)
-	mkdir -p $(SCAN_DIR)/selftest
-	sed '0,/RM_IHPSG13.* FS ;/s/\(RM_IHPSG13.*\) FS ;/\1 N ;/' $(FLOW_DIR)/6_dplace.def > $(SCAN_DIR)/selftest/turned.def
-	! cmp -s $(FLOW_DIR)/6_dplace.def $(SCAN_DIR)/selftest/turned.def
-	! python3 scripts/check_floorplan.py --def $(SCAN_DIR)/selftest/turned.def --netlist $(NETLIST) --settings flow/settings.tcl > $(SCAN_DIR)/selftest/turned.out 2>&1
-	grep '^FAIL  banks 0 to 3 in R0 (N), banks 4 to 7 in MX (FS): bank 4 in N' $(SCAN_DIR)/selftest/turned.out
-	sed 's/^set die_outline_height .*/set die_outline_height 990.36/' flow/settings.tcl > $(SCAN_DIR)/selftest/settings.tcl
-	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(SCAN_DIR)/selftest/settings.tcl > $(SCAN_DIR)/selftest/outline.out 2>&1
-	grep '^FAIL  die 982.80 um high, the frozen outline' $(SCAN_DIR)/selftest/outline.out
+	mkdir -p $(FLOORPLAN_TEST)
+	sed '0,/RM_IHPSG13.* FS ;/s/\(RM_IHPSG13.*\) FS ;/\1 N ;/' $(FLOW_DIR)/6_dplace.def > $(FLOORPLAN_TEST)/turned.def
+	! cmp -s $(FLOW_DIR)/6_dplace.def $(FLOORPLAN_TEST)/turned.def
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_TEST)/turned.def --netlist $(NETLIST) --settings flow/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/turned.out 2>&1
+	grep '^FAIL  banks 0 to 3 in R0 (N), banks 4 to 7 in MX (FS): bank 4 in N' $(FLOORPLAN_TEST)/turned.out
+ifeq ($(LAYOUT),wide)
+	sed 's/^set die_outline_height .*/set die_outline_height 990.36/' flow/settings.tcl > $(FLOORPLAN_TEST)/settings.tcl
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(FLOORPLAN_TEST)/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/outline.out 2>&1
+	grep '^FAIL  die 982.80 um high, the frozen outline' $(FLOORPLAN_TEST)/outline.out
+else
+	cp flow/settings.tcl $(FLOORPLAN_TEST)/settings.tcl
+	sed 's/^set die_slot_height .*/set die_slot_height 1247.40/' flow/layout_$(LAYOUT).tcl > $(FLOORPLAN_TEST)/layout_$(LAYOUT).tcl
+	! cmp -s flow/layout_$(LAYOUT).tcl $(FLOORPLAN_TEST)/layout_$(LAYOUT).tcl
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(FLOORPLAN_TEST)/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/outline.out 2>&1
+	grep '^FAIL  die 2487.36 x 1243.62 um, the slot 2487.36 x 1247.40 um' $(FLOORPLAN_TEST)/outline.out
+endif
 
 # clock-gating coverage of the synthesized netlist
 check-gating: $(NETLIST)
@@ -198,23 +245,42 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 
 # the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_CONFIGS := $(TOP)_135 $(TOP)
-OWN_CHECKS := design-grades check-gating check-floorplan scan-sim xcheck lockstep check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin
+# checks of the netlist and RTL, run once, and of each layout
+SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep
+LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin
 
-signoff: $(FLOW_DIR)/final.gds views
+# a target of another layout, whose build folders follow from its name
+in_layout = env -u FLOW_DIR $(MAKE) --no-print-directory LAYOUT=$(1) $(2)
+
+compact-%:
+	$(call in_layout,compact,$*)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SHARED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: shared checks $$passed passed, $$failed failed"; \
+	for layout in $(LAYOUTS); do \
+	  $(call in_layout,$$layout,layout-signoff) || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+layout-signoff: $(FLOW_DIR)/final.gds views
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$config || failed=$$((failed + 1)); \
 	done; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(LAYOUT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
-	echo "signoff: own checks $$passed passed, $$failed failed"; \
+	echo "signoff: own checks of the $(LAYOUT) layout $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # each speed grade's design description is design.json with the grade's clock periods
-.PHONY: design-grades design-grades-selftest
+.PHONY: design-grades design-grades-selftest config-pair config-pair-selftest
 
 design-grades:
 	python3 scripts/design_grade.py --clocks constraints/clocks_117_5.sdc --check design.json
@@ -227,6 +293,18 @@ design-grades-selftest:
 	! cmp -s design_135.json build/design_grades/drifted.json
 	! python3 scripts/design_grade.py --clocks constraints/clocks_135.sdc --check build/design_grades/drifted.json > build/design_grades/drifted.out
 	grep 'design grade: FAIL build/design_grades/drifted.json line' build/design_grades/drifted.out
+
+# the compact layout's configuration is the 135 MHz one but for its layout files, fill goal and views
+config-pair:
+	python3 scripts/config_pair.py signoff/$(TOP)_135.toml signoff/$(TOP)_compact.toml
+
+# a compact configuration whose power window ends one cycle later must fail
+config-pair-selftest:
+	mkdir -p build/config_pair
+	sed 's/^to_ns = .*/to_ns = 1212122.887/' signoff/$(TOP)_compact.toml > build/config_pair/window.toml
+	! cmp -s signoff/$(TOP)_compact.toml build/config_pair/window.toml
+	! python3 scripts/config_pair.py signoff/$(TOP)_135.toml build/config_pair/window.toml > build/config_pair/window.out
+	grep 'config pair: differs power.to_ns' build/config_pair/window.out
 
 # reference model
 model-test:
@@ -272,7 +350,8 @@ lockstep-selftest:
 	grep -o 'LOCKSTEP FAIL cycle [0-9]*' $(LOCKSTEP_BROKEN)/run/seed_1.log
 
 # everything a landing must pass, each step counted
-CI_STEPS := model-test design-grades signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck
+CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck \
+  compact-ci-flow compact-ci-equiv compact-ci-early compact-check-floorplan compact-scan-sim
 
 ci test:
 	@passed=0; failed=0; \

@@ -16,18 +16,18 @@ $(FLOW_DIR)/7_spares.odb $(FLOW_DIR)/7_spares.def $(FLOW_DIR)/7_spares.v $(FLOW_
 
 # the start's cells and nets unchanged, and every spare tied, unread and in its band
 check-spares: $(FLOW_DIR)/7_spares.def
-	python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $< --settings flow/settings.tcl
+	python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $< --settings flow/settings.tcl --layout $(LAYOUT)
 
 # a copy in which one scan flop of the design has moved, and one in which a spare drives a net, must both fail
 check-spares-selftest: $(FLOW_DIR)/7_spares.def
 	mkdir -p $(SPARES_TEST)
 	sed -E '0,/(- u_\S+ sg13g2_sdfrbpq_1 \+ PLACED \( )([0-9]+) /s//\11\2 /' $< > $(SPARES_TEST)/moved.def
 	! cmp -s $< $(SPARES_TEST)/moved.def
-	! python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $(SPARES_TEST)/moved.def --settings flow/settings.tcl > $(SPARES_TEST)/moved.out 2>&1
+	! python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $(SPARES_TEST)/moved.def --settings flow/settings.tcl --layout $(LAYOUT) > $(SPARES_TEST)/moved.out 2>&1
 	grep '^FAIL  cells of the start in place' $(SPARES_TEST)/moved.out
 	sed -E '0,/\( spare_north_0_inv A \)/s//( spare_north_0_inv A ) ( spare_north_0_inv Y )/' $< > $(SPARES_TEST)/driven.def
 	! cmp -s $< $(SPARES_TEST)/driven.def
-	! python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $(SPARES_TEST)/driven.def --settings flow/settings.tcl > $(SPARES_TEST)/driven.out 2>&1
+	! python3 scripts/check_spares.py --start $(FLOW_DIR)/7_spares_start.def --def $(SPARES_TEST)/driven.def --settings flow/settings.tcl --layout $(LAYOUT) > $(SPARES_TEST)/driven.out 2>&1
 	grep '^FAIL  spare outputs unconnected' $(SPARES_TEST)/driven.out
 
 # the netlist with spares against the RTL

@@ -19,6 +19,9 @@ CHAIN_SPREAD = 1.10
 BANKS = 8
 GAP_CENTRE = 80.0
 GAP_SIDE = 40.0
+# The floorplan sets a column two track pitches inside the core edge and place_macro moves it by up to a
+# track to put the pins on tracks, so a column flush with the edge stands up to 2 um off it.
+EDGE_CLEARANCE = 2.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYERS = ["TopMetal2", "TopVia2"]
 PIN_SIDES = [
@@ -64,6 +67,14 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_layout_settings(path, layout):
+    # the layout's own file sits beside the settings and overrides them, as the flow sources it
+    settings = read_settings(path)
+    if layout != "wide":
+        settings.update(read_settings(os.path.join(os.path.dirname(path), f"layout_{layout}.tcl")))
     return settings
 
 
@@ -176,14 +187,58 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def check_rows(banks, macros, dbu):
+    top_y = {banks[bank][2][1] for bank in range(4)}
+    bottom_y = {banks[bank][2][1] for bank in range(4, 8)}
+    check(len(top_y) == 1 and len(bottom_y) == 1 and min(top_y) > max(bottom_y), "banks 0 to 3 form the top row, banks 4 to 7 the bottom row")
+    astray = [bank for bank in range(4) if banks[bank][2][0] != banks[bank + 4][2][0]]
+    check(not astray, "bank n sits above bank n+4", [f"bank {bank}" for bank in astray])
+    columns = sorted(banks[bank][2][0] for bank in range(4))
+    width = macros[banks[0][0]][0]
+    gaps = [(columns[index + 1] - columns[index]) / dbu - width for index in range(3)]
+    check(all(gap >= least for gap, least in zip(gaps, (GAP_SIDE, GAP_CENTRE, GAP_SIDE))),
+          f"gaps between macro columns {' '.join(f'{gap:.2f}' for gap in gaps)} um, at least {GAP_SIDE:.0f} {GAP_CENTRE:.0f} {GAP_SIDE:.0f}")
+
+
+def check_columns(banks, macros, core, dbu, channel_height, row_height):
+    # two columns of four, even banks against the core's west edge and odd banks against its east edge
+    width, height = (round(size * dbu) for size in macros[banks[0][0]][:2])
+    edge = round(EDGE_CLEARANCE * dbu)
+    x = {bank: component[2][0] for bank, component in banks.items()}
+    y = {bank: component[2][1] for bank, component in banks.items()}
+    off = [f"bank {bank} {(x[bank] - core[0]) / dbu:.2f} um from the west edge" for bank in range(0, BANKS, 2)
+           if not 0 <= x[bank] - core[0] <= edge]
+    off += [f"bank {bank} {(core[2] - x[bank] - width) / dbu:.2f} um from the east edge" for bank in range(1, BANKS, 2)
+            if not 0 <= core[2] - x[bank] - width <= edge]
+    check(not off, f"even banks flush with the core's west edge, odd banks with its east edge, within {EDGE_CLEARANCE:.0f} um", off)
+
+    # rows from the south: banks 4 and 5, 0 and 1, 6 and 7, 2 and 3
+    levels = [(4, 5), (0, 1), (6, 7), (2, 3)]
+    uneven = [f"banks {a} and {b}" for a, b in levels if y[a] != y[b]]
+    crossed = [f"banks {a} and {b}" for (a, _), (b, _) in zip(levels, levels[1:]) if y[a] + height > y[b]]
+    outside = y[4] < core[1] or y[2] + height > core[3]
+    check(not uneven and not crossed and not outside,
+          "banks 4 and 5 below the lower channel, 0 and 1 above it, 6 and 7 below the upper channel, 2 and 3 above it",
+          uneven + crossed + (["rows outside the core"] if outside else []))
+    astray = [bank for bank in range(4) if x[bank] != x[bank + 4]]
+    check(not astray, "bank n sits above bank n+4", [f"bank {bank}" for bank in astray])
+
+    # the floorplan snaps each channel to the row grid
+    channels = [(y[0] - y[4] - height) / dbu, (y[2] - y[6] - height) / dbu]
+    check(all(abs(channel - channel_height) <= row_height / 2 for channel in channels),
+          f"channels {' '.join(f'{channel:.2f}' for channel in channels)} um high, {channel_height:.2f} um within half a row")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--layout", choices=("wide", "compact"), default="wide", help="layout of the design")
     args = parser.parse_args()
+    wide = args.layout == "wide"
 
-    settings = read_settings(args.settings)
+    settings = read_layout_settings(args.settings, args.layout)
     design = read_def(args.def_file)
     dbu = design["dbu"]
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref")
@@ -201,10 +256,11 @@ def main():
         stop(f"no LEF view of {sorted(unknown)[:5]}")
 
     # the flow's settings
-    start = setting(settings, "start_utilization", float)
-    check(start == UTILIZATION, f"settings: start_utilization {start}, target {UTILIZATION}")
-    die_aspect = setting(settings, "die_aspect", float)
-    check(die_aspect == ASPECT, f"settings: die_aspect {die_aspect}, target {ASPECT}")
+    if wide:
+        start = setting(settings, "start_utilization", float)
+        check(start == UTILIZATION, f"settings: start_utilization {start}, target {UTILIZATION}")
+        die_aspect = setting(settings, "die_aspect", float)
+        check(die_aspect == ASPECT, f"settings: die_aspect {die_aspect}, target {ASPECT}")
     halo = setting(settings, "macro_halo", float)
     check(halo > 0, f"settings: macro_halo {halo} um")
     for name in ("signal_layers", "clock_layers"):
@@ -214,8 +270,14 @@ def main():
 
     # outline and utilization
     x0, y0, x1, y1 = design["die"]
-    aspect = (x1 - x0) / (y1 - y0)
-    check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, aspect {aspect:.4f}")
+    if wide:
+        aspect = (x1 - x0) / (y1 - y0)
+        check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, aspect {aspect:.4f}")
+    else:
+        slot_width = setting(settings, "die_slot_width", float)
+        slot_height = setting(settings, "die_slot_height", float)
+        check(abs(x1 - x0 - round(slot_width * dbu)) <= 1 and abs(y1 - y0 - round(slot_height * dbu)) <= 1,
+              f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, the slot {slot_width:.2f} x {slot_height:.2f} um")
     rows = []
     for site, *numbers in design["rows"]:
         if site not in sites:
@@ -229,6 +291,12 @@ def main():
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    if not wide:
+        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
+        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
+        margins = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+        check(all(abs(edge - rule) <= 1 for edge, rule in zip(core, margins)),
+              f"core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, margins {margin_x / dbu:.2f} and {margin_y / dbu:.2f} um")
 
     netlist = read(args.netlist)
     cells = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", netlist, re.MULTILINE)
@@ -246,7 +314,9 @@ def main():
         cell_area += macros[twin][0] * macros[twin][1]
     utilization = cell_area / core_area
     figures = f"{cell_area:.0f} um2 of cells and macros over {core_area:.0f} um2 of core"
-    if "die_outline_height" in settings:
+    if not wide:
+        check(utilization > 0, f"starting utilization {100 * utilization:.2f}%, reported without a target ({figures})")
+    elif "die_outline_height" in settings:
         # The outline was set at 52% from the netlist frozen for release 1.0 and is held since. A later netlist
         # may fill less of it, never more.
         frozen = setting(settings, "die_outline_height", float)
@@ -265,16 +335,11 @@ def main():
     if set(banks) == set(range(BANKS)):
         turned = [bank for bank, component in banks.items() if component[3] != ("N" if bank < 4 else "FS")]
         check(not turned, "banks 0 to 3 in R0 (N), banks 4 to 7 in MX (FS)", [f"bank {bank} in {banks[bank][3]}" for bank in turned])
-        top_y = {banks[bank][2][1] for bank in range(4)}
-        bottom_y = {banks[bank][2][1] for bank in range(4, 8)}
-        check(len(top_y) == 1 and len(bottom_y) == 1 and min(top_y) > max(bottom_y), "banks 0 to 3 form the top row, banks 4 to 7 the bottom row")
-        astray = [bank for bank in range(4) if banks[bank][2][0] != banks[bank + 4][2][0]]
-        check(not astray, "bank n sits above bank n+4", [f"bank {bank}" for bank in astray])
-        columns = sorted(banks[bank][2][0] for bank in range(4))
-        width = macros[banks[0][0]][0]
-        gaps = [(columns[index + 1] - columns[index]) / dbu - width for index in range(3)]
-        check(all(gap >= least for gap, least in zip(gaps, (GAP_SIDE, GAP_CENTRE, GAP_SIDE))),
-              f"gaps between macro columns {' '.join(f'{gap:.2f}' for gap in gaps)} um, at least {GAP_SIDE:.0f} {GAP_CENTRE:.0f} {GAP_SIDE:.0f}")
+        if wide:
+            check_rows(banks, macros, dbu)
+        elif all(component[2] for component in banks.values()):
+            row_height = (design["rows"][0][3] - design["rows"][0][1]) / dbu
+            check_columns(banks, macros, core, dbu, setting(settings, "channel_height", float), row_height)
 
     # keep-outs: no row and no cell within the halo of a macro
     keep = round(halo * dbu)

@@ -5,10 +5,9 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import read, read_def, read_lef, read_settings, setting
+from check_floorplan import read, read_def, read_lef, read_layout_settings, setting
 
-SPARE_NAME = re.compile(r"spare_(south|channel|north)_(\d+)_(\w+)$")
-BANDS = ("south", "channel", "north")
+BANDS = {"wide": ("south", "channel", "north"), "compact": ("south", "lower", "middle", "upper", "north")}
 TIES = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
 KINDS = {"inv": "sg13g2_inv_", "buf": "sg13g2_buf_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_", "mux2": "sg13g2_mux2_",
          "flop": "sg13g2_sdfrbpq_"}
@@ -47,9 +46,14 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the checkpoint before the spares")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with the spares")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--layout", choices=tuple(BANDS), default="wide", help="layout of the design")
     args = parser.parse_args()
+    wide = args.layout == "wide"
+    bands = BANDS[args.layout]
+    spare_name = re.compile(rf"spare_({'|'.join(bands)})_(\d+)_(\w+)$")
 
-    halo = setting(read_settings(args.settings), "macro_halo", float)
+    settings = read_layout_settings(args.settings, args.layout)
+    halo = setting(settings, "macro_halo", float)
     start = read_def(args.start)
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -74,7 +78,7 @@ def main():
     spares = {}
     strangers = []
     for name, component in added.items():
-        match = SPARE_NAME.match(name)
+        match = spare_name.match(name)
         kind = match.group(3) if match else None
         prefix = TIES.get(kind) or KINDS.get(kind)
         if not prefix or not component[0].startswith(prefix):
@@ -130,26 +134,58 @@ def main():
     bottoms = sorted({block[2][1] for block in blocks})
     tops = sorted({block[2][1] + round(macros[block[0]][1] * dbu) for block in blocks})
     keep = round(halo * dbu)
-    limits = {
-        "south": (design["die"][1], bottoms[0] - keep),
-        "channel": (tops[0] + keep, bottoms[1] - keep),
-        "north": (tops[1] + keep, design["die"][3]),
-    }
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    if wide:
+        limits = {
+            "south": (die_x0, die_y0, die_x1, bottoms[0] - keep),
+            "channel": (die_x0, tops[0] + keep, die_x1, bottoms[1] - keep),
+            "north": (die_x0, tops[1] + keep, die_x1, die_y1),
+        }
+        logic = None
+        placed_in = "every spare placed inside the band its name gives"
+    else:
+        if len(bottoms) != 4 or len(tops) != 4:
+            print(f"check_spares: the macros of {args.def_file} do not form four rows", file=sys.stderr)
+            sys.exit(1)
+        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
+        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
+        core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_x, die_y1 - margin_y)
+        logic = (min(block[2][0] + round(macros[block[0]][0] * dbu) for block in blocks) + keep, max(block[2][0] for block in blocks) - keep)
+        limits = {
+            "south": (core[0], core[1], core[2], bottoms[0] - keep),
+            "lower": (core[0], tops[0] + keep, core[2], bottoms[1] - keep),
+            "middle": (logic[0], bottoms[1], logic[1], tops[2]),
+            "upper": (core[0], tops[2] + keep, core[2], bottoms[3] - keep),
+            "north": (core[0], tops[3] + keep, core[2], core[3]),
+        }
+        reach = setting(settings, "channel_spare_reach", float)
+        placed_in = f"every spare placed inside the band its name gives, channel spares in the logic region within {reach} um of it"
+        reach = round(reach * dbu)
     astray = []
     groups = defaultdict(set)
     for name, (band, group, kind, component) in spares.items():
         groups[band].add(group)
-        bottom, top = limits[band]
-        y = component[2][1] if component[2] else None
-        height = round(macros[component[0]][1] * dbu)
-        if component[1] != "PLACED" or y is None or y < bottom or y + height > top:
+        left, bottom, right, top = limits[band]
+        x, y = component[2] if component[2] else (None, None)
+        width, height = (round(size * dbu) for size in macros[component[0]][:2])
+        if component[1] != "PLACED" or y is None:
             astray.append(f"{name} at {y}")
-    check(not astray, "every spare placed inside the band its name gives", astray)
-    counts = {band: len(groups[band]) for band in BANDS}
-    check(len(set(counts.values())) == 1 and counts["north"] > 0,
-          "groups a band: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+            continue
+        # the channels have no macro edge in the logic region, where their spares may settle a little beyond them
+        if band in ("lower", "upper") and logic[0] <= x and x + width <= logic[1]:
+            bottom -= reach
+            top += reach
+        if x < left or x + width > right or y < bottom or y + height > top:
+            astray.append(f"{name} at {y}" if wide else f"{name} at {x} {y}")
+    check(not astray, placed_in, astray)
+    counts = {band: len(groups[band]) for band in bands}
+    if wide:
+        check(len(set(counts.values())) == 1 and counts["north"] > 0,
+              "groups a band: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+    else:
+        check(min(counts.values()) > 0, "groups a band, at least one in each: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
     incomplete = []
-    for band in BANDS:
+    for band in bands:
         for group in groups[band]:
             kinds = sorted(kind for name, (spare_band, number, kind, component) in spares.items() if spare_band == band and number == group)
             if kinds != sorted(list(KINDS) + list(TIES)):
