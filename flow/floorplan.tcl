@@ -189,7 +189,7 @@ if {$layout eq "wide"} {
   set rest [expr {$core_height - 4 * $sram_height - 2 * $channel_height}]
   set row_1 [expr {$my + [snap [expr {$rest / 2}] $row_height]}]
   set row_2 [expr {$my + [snap [expr {$row_1 - $my + $sram_height + $channel_height}] $row_height]}]
-  set row_3 [expr {$my + [snap_up [expr {$row_2 - $my + $sram_height}] $row_height]}]
+  set row_3 [expr {$my + [snap_up [expr {$row_2 - $my + $sram_height + $back_to_back_gap}] $row_height]}]
   set row_4 [expr {$my + [snap [expr {$row_3 - $my + $sram_height + $channel_height}] $row_height]}]
   set macro_rows [list $row_1 $row_2 $row_3 $row_4]
   set south_band [expr {$row_1 - $my}]

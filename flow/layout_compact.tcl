@@ -11,6 +11,9 @@ if {[info exists ::env(MACRO_ARRANGEMENT)]} {
 }
 set column_gap 80.0
 set channel_height 100.0
+# The two middle rows stand back to back. Their wells need the kit's 1.8 um of PWell between them (rule NW.b1),
+# which the 1.44 um left by the row grid broke at 520 places.
+set back_to_back_gap 5.0
 
 # placement
 set unit_bands {

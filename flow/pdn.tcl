@@ -59,7 +59,9 @@ if {$layout ne "wide"} {
   }
   set channel_middle [lindex $middles 0]
   set distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
-  set m5_pitch [expr {$distance / round($distance / $m5_pitch)}]
+  # the pitch stays a whole number of rows, so that every strap stays between two rails
+  set row_pitch [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set m5_pitch [expr {$row_pitch * round($distance / round($distance / $m5_pitch) / $row_pitch)}]
   puts [format "pdn: channels at %.2f and %.2f um, Metal5 pitch %.2f um" {*}$middles $m5_pitch]
 }
 
