@@ -123,6 +123,9 @@ if {$layout eq "wide"} {
   # columns only cross the logic region between the macro columns, so the outer bands and channels take
   # spines from the outermost columns
   set column_targets {}
+  if {$macro_arrangement eq "strip"} {
+    lappend column_targets [expr {[$core xMin] + round($strip_column_x * 1000)}]
+  }
   foreach share $column_shares {
     lappend column_targets [expr {round($logic_x0 + $share * ($logic_x1 - $logic_x0))}]
   }
@@ -133,7 +136,7 @@ foreach target $column_targets {
   lappend columns [free_column $target {*}$whole clk_branch_${index}_net $input_offset {*}$channel]
   incr index
 }
-if {$layout ne "wide"} {
+if {$layout ne "wide" && $macro_arrangement ne "strip"} {
   set axi_column_x [expr {$logic_x0 / 1000.0 + $axi_column_offset}]
 }
 set axi_column [free_column [expr {round($axi_column_x * 1000)}] {*}$whole axi_branch_net $input_offset {*}$channel]

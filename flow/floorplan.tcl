@@ -181,6 +181,9 @@ if {$layout eq "wide"} {
     split {
       set west_x [snap_up [expr {$mx + 2 * $track_x_pitch}] $track_x_pitch]
     }
+    strip {
+      set west_x [snap_up [expr {$mx + $west_strip + $macro_halo}] $track_x_pitch]
+    }
     default {
       error "floorplan: no macro arrangement $macro_arrangement"
     }
@@ -369,10 +372,17 @@ if {$layout eq "wide"} {
     lappend axi_pins [get_full_name $port]
   }
   set axi_pins [lsort -dictionary $axi_pins]
-  if {$macro_arrangement eq "east"} {
-    set axi_low [expr {$row_2 - $macro_halo}]
-  } else {
-    set axi_low [expr {$row_4 + $sram_height + $macro_halo}]
+  switch $macro_arrangement {
+    east {
+      set axi_low [expr {$row_2 - $macro_halo}]
+    }
+    split {
+      set axi_low [expr {$row_4 + $sram_height + $macro_halo}]
+    }
+    strip {
+      # beside the registers' strip, north of the middle rows
+      set axi_low [expr {$row_3 + $sram_height / 2}]
+    }
   }
   spread_pins $axi_pins west $axi_low [expr {$my + $core_height}] $pin_layer_west
 }

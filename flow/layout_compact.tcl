@@ -4,8 +4,9 @@ set die_slot_width 2487.36
 set die_slot_height 1243.62
 # Two columns of four banks, each pair of rows facing a channel. east puts both columns against the
 # core's east edge with the logic west of them, split puts one column on each edge with the logic
-# between them.
-set macro_arrangement split
+# between them, and strip moves the west column in by the registers' strip, which then lies along the
+# west pins.
+set macro_arrangement strip
 if {[info exists ::env(MACRO_ARRANGEMENT)]} {
   set macro_arrangement $::env(MACRO_ARRANGEMENT)
 }
@@ -34,3 +35,13 @@ set axi_column_offset 100.0
 # channel takes the delay of four of the wide layout's eight chain stages. Two stages left axi_clk 0.201 ns
 # ahead of clk at the slow corner on the routed layout, about 95 ps a stage.
 set axi_chain_stages 4
+# With the registers' strip on the west edge its clk column and the axi_clk column stand in the strip, as the
+# wide layout's west columns do. The wide layout's 8 chain stages left axi_clk 0.260 ns behind clk at the
+# slow corner on the routed layout, so the chain has 5.
+if {$macro_arrangement eq "strip"} {
+  # 230 um of strip take the registers' 151,700 um2 at global placement at 54%, under the placement density
+  set west_strip 230.0
+  set strip_column_x 50.0
+  set axi_column_x 200.0
+  set axi_chain_stages 5
+}

@@ -122,6 +122,17 @@ if {$layout eq "wide"} {
     set outer [list [list [$core xMin] [expr {[lindex $columns 0 1] + $halo}]] [list [expr {[lindex $columns 1 0] - $halo}] [$core xMax]]]
   }
   lassign $logic logic_x0 logic_x1
+  # with the strip arrangement the registers' strip lies between the core's west edge and the west column
+  if {$macro_arrangement eq "strip"} {
+    set register_x0 [$core xMin]
+    set register_x1 [expr {[lindex $columns 0 0] - $halo}]
+    set inner $logic_x0
+    set outer [list [list $register_x1 [expr {[lindex $columns 0 1] + $halo}]] [list [expr {[lindex $columns 1 0] - $halo}] [$core xMax]]]
+  } else {
+    set register_x0 $logic_x0
+    set register_x1 [expr {$logic_x0 + $strip}]
+    set inner $register_x1
+  }
   # cells of no unit need rows outside every guide, so a strip across the middle of the logic region
   # stays free
   set middle_y [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
@@ -130,7 +141,6 @@ if {$layout eq "wide"} {
   # rather than piling up at their mouths.
   set lower [list [expr {[lindex $rows 0 1] + $halo}] [expr {[lindex $rows 1 0] - $halo}]]
   set upper [list [expr {[lindex $rows 2 1] + $halo}] [expr {[lindex $rows 3 0] - $halo}]]
-  set inner [expr {$logic_x0 + $strip}]
   set bands [dict create \
     north [list [list $inner [expr {$middle_y + $free}] $logic_x1 [lindex $upper 0]] \
       [list $inner [lindex $upper 1] $logic_x1 [$core yMax]]] \
@@ -138,7 +148,7 @@ if {$layout eq "wide"} {
       [list $inner [lindex $upper 0] $logic_x1 [lindex $upper 1]]] \
     south [list [list $inner [$core yMin] $logic_x1 [lindex $lower 0]] \
       [list $inner [lindex $lower 1] $logic_x1 [expr {$middle_y - $free}]]] \
-    west [list [list $logic_x0 [$core yMin] $inner [$core yMax]]]]
+    west [list [list $register_x0 [$core yMin] $register_x1 [$core yMax]]]]
   foreach span $outer {
     lassign $span outer_x0 outer_x1
     dict lappend bands north [list $outer_x0 [expr {[lindex $rows 3 1] + $halo}] $outer_x1 [$core yMax]]

@@ -200,17 +200,18 @@ def check_rows(banks, macros, dbu):
           f"gaps between macro columns {' '.join(f'{gap:.2f}' for gap in gaps)} um, at least {GAP_SIDE:.0f} {GAP_CENTRE:.0f} {GAP_SIDE:.0f}")
 
 
-def check_columns(banks, macros, core, dbu, channel_height, row_height):
-    # two columns of four, even banks against the core's west edge and odd banks against its east edge
+def check_columns(banks, macros, core, dbu, channel_height, row_height, west_inset):
+    # two columns of four, even banks at the west inset from the core's edge and odd banks against its east edge
     width, height = (round(size * dbu) for size in macros[banks[0][0]][:2])
     edge = round(EDGE_CLEARANCE * dbu)
+    inset = round(west_inset * dbu)
     x = {bank: component[2][0] for bank, component in banks.items()}
     y = {bank: component[2][1] for bank, component in banks.items()}
     off = [f"bank {bank} {(x[bank] - core[0]) / dbu:.2f} um from the west edge" for bank in range(0, BANKS, 2)
-           if not 0 <= x[bank] - core[0] <= edge]
+           if not 0 <= x[bank] - core[0] - inset <= edge]
     off += [f"bank {bank} {(core[2] - x[bank] - width) / dbu:.2f} um from the east edge" for bank in range(1, BANKS, 2)
             if not 0 <= core[2] - x[bank] - width <= edge]
-    check(not off, f"even banks flush with the core's west edge, odd banks with its east edge, within {EDGE_CLEARANCE:.0f} um", off)
+    check(not off, f"even banks {west_inset:.2f} um from the core's west edge, odd banks flush with its east edge, within {EDGE_CLEARANCE:.0f} um", off)
 
     # rows from the south: banks 4 and 5, 0 and 1, 6 and 7, 2 and 3
     levels = [(4, 5), (0, 1), (6, 7), (2, 3)]
@@ -339,7 +340,12 @@ def main():
             check_rows(banks, macros, dbu)
         elif all(component[2] for component in banks.values()):
             row_height = (design["rows"][0][3] - design["rows"][0][1]) / dbu
-            check_columns(banks, macros, core, dbu, setting(settings, "channel_height", float), row_height)
+            arrangement = setting(settings, "macro_arrangement")
+            if arrangement not in ("split", "strip"):
+                stop(f"no column rule for the {arrangement} arrangement")
+            # the strip arrangement keeps the registers' strip and its halo west of the west column
+            west_inset = setting(settings, "west_strip", float) + setting(settings, "macro_halo", float) if arrangement == "strip" else 0.0
+            check_columns(banks, macros, core, dbu, setting(settings, "channel_height", float), row_height, west_inset)
 
     # keep-outs: no row and no cell within the halo of a macro
     keep = round(halo * dbu)
