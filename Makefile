@@ -14,6 +14,7 @@ DENSITY_TABLE ?= doc/generated/density.rst
 SPARE_TABLE ?= doc/generated/spares.rst
 SIGNOFF_CONFIGS := dorado_bf_135 dorado_bf
 LAYOUT_GRADES := 135 117_5
+SRAM_LEAD := 0.8 1.2
 else
 FLOW_DIR ?= build/flow_$(LAYOUT)
 VIEWS_DIR ?= build/views_$(LAYOUT)
@@ -25,6 +26,9 @@ SPARE_TABLE ?= doc/generated/spares_$(LAYOUT).rst
 SIGNOFF_CONFIGS := dorado_bf_$(LAYOUT)
 # the derivative is sold at 135 MHz only
 LAYOUT_GRADES := 135
+# Each bank's read keeps the 0.08 ns fill goal with a lead of 0.48 to 0.53 ns at the slow corner (the bank's
+# lead less its read slack at sign-off, plus the goal), so the lead must reach 0.55 ns.
+SRAM_LEAD := 0.55 1.2
 endif
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
@@ -237,7 +241,7 @@ xcheck-netlist: $(NETLIST)
 
 # clock tree targets after routing
 check-clocks: $(FLOW_DIR)/final.odb
-	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --lead $(SRAM_LEAD)
 
 # a balance tighter than the trees reach must fail
 check-clocks-selftest: $(FLOW_DIR)/final.odb

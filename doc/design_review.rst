@@ -389,8 +389,11 @@ Revision 4.0 findings
 Release 4.0 adds a compact derivative of the same RTL and netlist (level
 ``dorado_bf_compact``), laid out at 135 MHz in a 2487.36 x 1243.62 um outline
 beside the 4:1 layout, which stays as released. U1 comes from the review of
-release 3.0, and V1 to V6 from the review of the derivative's plan. The
-identifiers are this section's own.
+release 3.0, and V1 to V6 from the review of the derivative's plan. W1 to W5
+and X1 to X5 come from the review of the specification's section Compact
+derivative, written for its first arrangement, by reviewers who had the
+statement of work, the plan and the specification alone. W1 and X1 changed the
+arrangement before sign-off. The identifiers are this section's own.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +439,53 @@ identifiers are this section's own.
      - low
      - The include line is an allowed difference.
      - ``make config-pair`` and ``make config-pair-selftest``
+   * - W1
+     - In the first arrangement the west macro column filled the west edge, so the 106 AXI4-Lite pins could only sit beside the north band, about 800 um from the AXI slave in the registers' strip. That breaks the rule that every input and output is registered next to its pins, and the port figures in the first draft could not show it.
+     - high
+     - The registers' strip moves to the core's west edge, between the edge and the west column, and the AXI pins, clocks, resets and scan sit beside it. The first segment of an AXI port net fell from 170 to 35 um on average at placement.
+     - the arrangements compared at placement and the AXI port slack at sign-off in the compact derivative's run record
+   * - W2
+     - The arrangements were compared at different stages, the chosen one after the clock tree and the others at placement, so the comparison did not show that the choice was sound.
+     - medium
+     - Every arrangement is measured by ``make placement-probe`` on its detailed placement, with the same global route, bus lengths and worst slack.
+     - the arrangements table of the compact derivative's run record
+   * - W3
+     - The registers' strip, 200 um wide inside the logic region, carried 62% of its rows at global placement, above the placement density of 0.60, and held the channel rows at both west mouths, where the overflow after the tree lay.
+     - medium
+     - The strip is 230 um wide, which puts its cells at 54% at the start, and it lies along the core edge, so the channel guides reach every mouth.
+     - the region loads in the specification, section Compact derivative, and the overflow at each stage in the runs record
+   * - W4
+     - The floorplan check held a layout to the frozen 4:1 outline and 52.5% starting utilization, so it could not judge the compact layout.
+     - medium
+     - ``check_floorplan.py --layout compact`` holds the slot exactly, the bank orientations and arrangement, the keep-outs, pins, layers and chains, and reports the starting utilization. CI runs it and ``--early`` on the compact placement.
+     - ``make compact-check-floorplan``, its self-test and ``make compact-ci-early`` in CI
+   * - W5
+     - The spare groups are spread at one pitch by band width, so the logic region, which holds about two thirds of the cells, gets 25 of 57 groups, and the strip gets none beside its macro-height rows.
+     - low
+     - Open. Groups by region load at the clock-tree checkpoint would follow the cells. The nearest-group table shows how far a change in the strip must reach.
+     - the nearest spare groups in the integration notes, section Compact derivative
+   * - X1
+     - The same case as W1, seen from the port budget: an AXI port path has 4.91 ns at 135 MHz, and AXI was the worst class when release 2.0 was timed at that grade.
+     - high
+     - As for W1.
+     - as for W1
+   * - X2
+     - The tree-stage SRAM clock lead of 0.63 to 0.66 ns could leave a bank's read below the fill goal, because the compact SRAM branch has a stage more than the 4:1 one and its own long lines.
+     - high
+     - The lead is judged on the routed layout, where each bank's read slack at sign-off must reach the fill goal, and ``make compact-check-clocks`` holds the lead to the window derived from those slacks.
+     - the SRAM read slacks by bank at sign-off in the compact derivative's run record, and ``make compact-check-clocks``
+   * - X3
+     - The chip's metal fill was not measured on the compact layout, whose rows are fuller than the 4:1 layout's, so the setup goal could not cover it.
+     - medium
+     - ``make compact-fill-margin`` times the fill on the compact routed database at setup and hold, and the compact configuration's goal of 0.08 ns comes from its 77 ps.
+     - ``make compact-fill-margin``, an own check of ``make signoff`` for the compact layout
+   * - X4
+     - The ``axi_clk`` chain was set from the tree-stage estimate, which leaves out the trunk's Metal5 delay, so the routed balance could leave the 150 ps allowed.
+     - medium
+     - The chain is set from the routed layout. Eight stages left ``axi_clk`` 0.260 ns late, and five leave it 0.028 ns early at the slow corner.
+     - ``make compact-check-clocks`` and the sign-off clock figures
+   * - X5
+     - The first draft took the compact layout's power from the 4:1 layout and gave the SRAM access estimate at 8.51 ns, so the chip's supply budget would start from the wrong figure.
+     - low
+     - The compact layout's own running-window power is measured at sign-off, and the integration notes give the SRAM estimate at 7.407 ns (1.93 mW) beside it.
+     - the power figure of the compact sign-off and the integration notes, section Compact derivative

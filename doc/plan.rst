@@ -764,6 +764,514 @@ snapshot, which is 44.67 mW at 135 MHz and 41.473 x (1 - 0.1251/2) = 38.88 mW
 at 117.5 MHz. Release 3.0 is not a drop-in power replacement for release 2.0,
 which stays the low-power 117.5 MHz part with its goal of 36.496 mW.
 
+Compact derivative
+------------------
+
+Release 4.0 adds a second layout of the same RTL and synthesized netlist, level
+``dorado_bf_compact``, for a compact sonar head chip. The chip's floorplan gives
+the block a slot of 2487.36 x 1243.62 um, and the derivative is sold and signed
+off at the 135 MHz grade only. The 4:1 layout stays as released. The
+neighbours keep their sides, with the channelizer to the north, the detector to
+the south, and the AXI4-Lite port, the clocks, the resets and scan on the west
+edge. Every target of this specification holds for the derivative except the
+outline and the starting utilization that follows from it. The layout is
+selected with ``LAYOUT=compact`` (``make compact-<target>``) and signed off
+with ``signoff/dorado_bf_compact.toml``. On this layout the chip's fill takes
+77 ps of setup slack at the slow corner (``make compact-fill-margin``), and the
+configuration holds a setup goal of at least 0.08 ns for it, as the 135 MHz
+grade of the 4:1 layout does.
+
+Outline
+~~~~~~~
+
+The die is the slot. The core keeps the 4:1 layout's margins of 10.08 um east
+and west and 11.34 um north and south, which leaves a whole number of rows.
+The cell area is measured as in section Floorplan, on release 3.0's
+synthesized netlist with every flop as a scan flop. The macros take 40% of the
+core, so the rows left outside their 10 um halos are the measure for placement.
+
+============================================ ==========================================
+Quantity                                     Value
+============================================ ==========================================
+die                                          2487.36 x 1243.62 um (3.0933 mm2)
+core                                         2467.20 x 1220.94 um (3.0123 mm2), 323 rows
+standard cells, flops as scan                728,336 um2 (6,711 flops)
+macros                                       1,200,819 um2
+starting utilization                         64.04% (4:1 layout 51.4%)
+rows outside the macro halos                 1.6633 mm2 (4:1 layout 2.3237 mm2)
+cells at the start over those rows           43.79%
+release 3.0's sign-off cells over those rows 51.89% (863,128 um2, 4:1 layout 37.14%)
+============================================ ==========================================
+
+The pins are spread evenly over their spans in the 4:1 layout's order and
+snapped to the track grid, 0.48 um on the north and south edges and 0.42 um on
+the west edge, so neighbouring pins alternate between two spacings.
+
+================== ========= ====== ============================== ============ ==============
+Pins               Edge      Layer  Span as placed (um)            Mean pitch   4:1 layout
+                                                                   (um)         pitch (um)
+================== ========= ====== ============================== ============ ==============
+channelizer, 393   north     Metal2 x 1065.60 to 1661.28           1.52         5.60
+detector, 47       south     Metal2 x 1265.76 to 1461.12           4.25         16.74
+scan, 18           west      Metal3 y 14.70 to 126.42              6.57         12.67
+``axi_rst_n``      west      Metal3 y 358.68
+``axi_clk``        west      Metal5 y 368.34
+``clk``            west      Metal5 y 375.90
+``rst_n``          west      Metal3 y 391.02
+AXI4-Lite, 106     west      Metal3 y 725.76 to 1229.76            4.80         4.16
+================== ========= ====== ============================== ============ ==============
+
+The channelizer pins cover the north edge of the logic region, 20 um in from
+each end (1064.98 to 1661.94 um), above the ingest. The detector pins take
+200 um at the middle of the logic region's south edge (1263.46 to 1463.46 um).
+On the west edge the scan pins sit beside the south band, and the resets and
+clocks at the lower channel, whose middle is at 381.06 um. ``axi_rst_n`` lies
+15 to 30 um below that middle and ``rst_n`` 5 to 15 um above it. ``clk`` sits
+in the row that starts at 374.22 um and ``axi_clk`` two rows lower, both clear
+of the rails as in section Clock trees. The ``clk`` row has an even index, so
+that the row of the scan clock multiplexer below it is flipped as the tree
+needs. The AXI4-Lite pins run from the middle of the upper of the two middle
+macro rows (723.15 um) to the top of the core, beside the registers' strip and
+the AXI slave in it.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The eight macros stand in two columns of four. A registers' strip 230 um wide
+runs along the core's west edge, and the west column (banks 0, 2, 4 and 6)
+stands east of it and of its own halo at x 250.50 um. The east column (banks 1,
+3, 5 and 7) is flush with the core's east edge at x 1691.94 um, 0.86 um inside
+it. The logic region lies between the columns.
+
+================ ===================== =========== ==================================================
+Strip or column  x (um)                Width (um)  Contents
+================ ===================== =========== ==================================================
+registers' strip 10.08 to 240.50       230.42      AXI slave and register file, configuration copies,
+                                                   reset synchronizers, AXI clock multiplexer
+west column      250.50 to 1034.98     784.48      banks 0, 2, 4 and 6
+logic region     1034.98 to 1691.94    656.96      most of both passes, the centre read register
+east column      1691.94 to 2476.42    784.48      banks 1, 3, 5 and 7
+================ ===================== =========== ==================================================
+
+============== ===================== =========== ===============================================
+Band or row    y (um)                Height (um) Contents
+============== ===================== =========== ===============================================
+south band     11.34 to 139.86       128.52      parts of the elevation pass and output stage
+macro row      139.86 to 331.20      191.34      banks 4 and 5, mirrored (MX), pins facing north
+lower channel  331.20 to 430.92      99.72       banks 0, 1, 4 and 5 face it
+macro row      430.92 to 622.26      191.34      banks 0 and 1, unrotated (R0), pins facing south
+macro row      627.48 to 818.82      191.34      banks 6 and 7, MX, pins facing north
+upper channel  818.82 to 918.54      99.72       banks 2, 3, 6 and 7 face it
+macro row      918.54 to 1109.88     191.34      banks 2 and 3, R0, pins facing south
+north band     1109.88 to 1232.28    122.40      part of the ingest and the azimuth pass
+============== ===================== =========== ===============================================
+
+Bank ``n`` faces bank ``n+4`` across a channel, with its pins at the same x.
+The two middle rows face away from each other and stand back to back, 5.22 um
+apart. At the row grid's closest gap of 1.44 um the macros' NWells break the
+kit's rule NW.b1, which wants 1.8 um of PWell between them, so the rows stand
+one row further apart. Each channel holds two banks of each buffer (banks 0, 1,
+4 and 5 round the lower channel, 2, 3, 6 and 7 round the upper), and the two
+passes always hold different buffers. Both passes therefore use both channels
+at once, and each channel carries half of the writes and half of the reads.
+
+The 4:1 arrangement needs 3301.12 um of width and does not fit the 2467.20 um
+core. Two macros abreast take 1568.96 um and leave 898.24 um, of which the
+registers' strip with the west column's halo takes 240.42 um, the logic region
+656.96 um and the east margin 0.86 um. Four rows, two channels and the gap
+between the middle rows take 970.02 um of the core's height, which leaves bands
+of 128.52 and 122.40 um beyond the macros, with 118.52 and 112.40 um of rows.
+These bands cannot hold a pass. At the placement density of 0.60 the north band
+beyond the columns takes about 105,000 um2, while the azimuth pass and the
+ingest hold 227,822 um2 at global placement. Most of each pass is therefore
+placed in the logic region.
+
+Metal4 is blocked over a macro and Metal5 runs east to west, so a vertical
+route can cross a macro row only on Metal2 or Metal4 where no macro stands. In
+this arrangement that is the logic region, the registers' strip, or the margin
+of about 11 um between the east column and the die edge. The buses of each
+channel leave it horizontally through its two mouths on the logic region and
+make their vertical runs there. The routed layout's crossings are counted
+below.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+Each unit is guided to its region during global placement, as in the 4:1
+layout. The guides' logic region runs between the columns' halos, x 1044.98 to
+1681.94 um. The registers, the configuration copies, the reset synchronizers
+and the AXI clock multiplexer take the registers' strip, beside their pins.
+Each pass takes the half of the logic region on its pins' side together with
+the band beyond the macro rows, and the corner turn takes both channels from
+the registers' strip to the core's east edge. The channel guides run on across
+the logic region, so that the corner turn's read path spreads along the
+channels instead of piling up at their mouths. A strip 120 um high across the
+middle of the logic region is left free for the cells that belong to no unit.
+The 512 bank output registers are held in front of their pins, as in the 4:1
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Guide
+     - Units
+     - Region (um)
+   * - north
+     - ingest, azimuth pass
+     - x 1044.98 to 1681.94, y 684.87 to 828.82 and 908.54 to 1232.28, and the north band beyond both columns (x 240.50 to 1044.98 and 1681.94 to 2477.28, y 1119.88 to 1232.28)
+   * - channel
+     - corner turn
+     - the rows of both channels (y 341.20 to 420.92 and 828.82 to 908.54) from x 240.50 to the core's east edge
+   * - south
+     - elevation pass, output stage
+     - x 1044.98 to 1681.94, y 11.34 to 341.20 and 420.92 to 564.87, and the south band beyond both columns (x 240.50 to 1044.98 and 1681.94 to 2477.28, y 11.34 to 129.86)
+   * - west
+     - registers, configuration, reset synchronizers, AXI clock multiplexer
+     - x 10.08 to 240.50 over the full height
+   * - none
+     - cells of no unit
+     - x 1044.98 to 1681.94, y 564.87 to 684.87
+
+The registers' strip is 230 um wide, which puts the 151,189 um2 of cells that
+global placement leaves in it at 53.7% of its rows, under the placement density
+of 0.60. A strip of 200 um would hold the same cells at about 62%.
+
+A region's load is the area of the standard cells whose centres lie in it,
+over its row area. The start is the global placement, before buffering, clock
+trees and repair. The scaled column applies each region's share at the
+start to release 3.0's sign-off cell area of 863,128 um2. The routed column is
+the derivative's routed layout without fill cells (863,749 um2 in all).
+
+=========================== =========== ============ ====== ====== ============ ======
+Region                      Rows (um2)  Start (um2)  Start  Scaled Routed (um2) Routed
+=========================== =========== ============ ====== ====== ============ ======
+north, logic region         297,728     155,587      52.3%  61.9%  179,936      60.4%
+north band                  175,372     71,567       40.8%  48.3%  81,091       46.2%
+channels, logic region      101,553     8,773        8.6%   10.2%  10,734       10.6%
+channels, beyond the mouths 241,893     58,832       24.3%  28.8%  96,031       39.7%
+south, logic region         301,627     174,524      57.9%  68.6%  194,451      64.5%
+south band                  187,467     106,445      56.8%  67.3%  116,746      62.3%
+registers' strip            281,312     151,189      53.7%  63.7%  183,652      65.3%
+free strip                  76,378      132          0.2%   0.2%   1,109        1.5%
+all rows                    1,663,329   728,516      43.8%  51.9%  863,749      51.9%
+=========================== =========== ============ ====== ====== ============ ======
+
+At the start 1,468 um2 of cells lie in the halos, outside every region. The
+south half of the logic region carries the highest load at the start. In the
+routed layout the registers' strip carries it, because repair buffers and the
+clones of the clock gates join the register file and the configuration copies
+there. In the channels beyond the mouths the routed layout adds buffers, delay
+cells, the ties of the SRAM's test inputs, and clock gates.
+
+Buses and channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The azimuth pass's write registers sit in the north half of the logic region
+just below the upper channel, the write data at its east side (x 1537 to
+1665 um) and the beam, the valid and the last flags at its west side (x 1067
+to 1180 um). The write data and the write addresses run from there along both
+channels to all four mouths, reaching the lower channel down the logic region.
+Beyond each mouth the bank registers (data, address, half and enables) sit in
+the channel's rows beside the pins of the two facing banks. The read data
+leaves each bank's output registers at its ``A_DOUT`` pins and runs along the
+channel and through the mouth to the centre read register, which lies across
+the logic region at x 1175 to 1515 um, 47 of its 64 flops in the lower channel.
+The upper channel's read data comes down the logic region to it, and the row
+sets go on south to the elevation pass. The buffer state stands in the upper
+channel west of the logic region. The channelizer bus drops from the north
+edge into the ingest below its pins. The AXI4-Lite bus enters the registers'
+strip, where the slave's output registers (read data, responses, valid and
+ready flags) stand at the core's west edge (x 10 to 169 um, y 820 to
+1043 um).
+
+A net of the routed layout is counted at a mouth when it has pins both in the
+logic region and in the channel beyond that mouth (x 250.50 to 1034.98 um or
+east of x 1691.94 um, between the two macro rows). Each net is classed by the
+SRAM pins or bank registers that it reaches through buffers and the bank's
+address multiplexers, or by the bank output register that drives it. Scan
+counts the nets whose pins on one side are only scan inputs. Other holds
+resets, tie nets, and the control of the corner turn and the passes.
+
+=============== ============== ========= ======= ===== ===== ==== ===== =====
+Mouth           Write data and Addresses Enables Read  Clock Scan Other Total
+                bit masks                        data
+=============== ============== ========= ======= ===== ===== ==== ===== =====
+lower, west     32             17        2       128   4     8    10    201
+lower, east     36             24        5       128   5     8    12    218
+upper, west     35             32        3       128   4     11   26    239
+upper, east     36             42        2       128   3     5    5     221
+=============== ============== ========= ======= ===== ===== ==== ===== =====
+
+A channel's rows are 79.72 um high, 189 tracks on each of Metal3 and Metal5,
+the layers that run east to west at 0.42 um. Global routing derates Metal2 by
+65%, Metal3 by 50% and Metal5 by 15%, which leaves about 254 tracks at a mouth
+(94 on Metal3, 160 on Metal5). The busiest mouth, the upper channel's west one,
+uses 94% of them. The halos above and below the rows add 47 tracks on each
+layer, which this count leaves aside.
+
+In the routed layout 83 nets have pins on both sides of a macro row within a
+column's x range (43 of write data and bit masks, 9 of addresses, 2 of read
+data, 5 of scan and 24 others). None is routed over a macro. 70 pass the rows
+in the logic region only, and 13 cross beside a column on Metal2 or Metal4, 7
+through the registers' strip and 6 through the margin east of the east column.
+
+Arrangements compared
+~~~~~~~~~~~~~~~~~~~~~
+
+Four arrangements were placed with the same netlist and settings and measured
+at the same stage by ``make placement-probe``, which runs a global route with
+the flow's derating on the detailed placement and times the placed wires.
+
+* East: both columns against the east core edge with a gap of 80.96 um between
+  them (west column at x 826.50 um) and the logic region of 816 um to their
+  west.
+* Split, outer guides: the west column flush with the core's west edge at
+  x 11.46 um, the registers' strip 200 um wide inside the logic region, the
+  AXI4-Lite pins beside the north band, and the corner turn guided into the
+  channels beyond the mouths only.
+* Split, channel guides: the same columns and pins, with the channel guides
+  running on across the logic region.
+* Strip: the arrangement above.
+
+The first two were placed with the middle rows 1.44 um apart. The overflow is
+the total of the router's final congestion report, and the tightest area is
+the window that it reports as fullest, with its use of what detailed routing
+can fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 14 16
+
+   * - Arrangement
+     - Overflow
+     - Tightest area (um)
+     - Worst setup slack (ns)
+     - TNS (ns)
+   * - east
+     - 2694
+     - lower channel at the east column's west end, x 1699 to 1728, y 403 to 432 (128%)
+     - -0.228
+     - -110.153
+   * - split, outer guides
+     - 150
+     - upper channel's east mouth on the logic region, x 1613 to 1642, y 850 to 878 (116%)
+     - -0.222
+     - -108.273
+   * - split, channel guides
+     - 20
+     - south band beyond the west column, x 446 to 475, y 58 to 86 (109%)
+     - -0.219
+     - -108.562
+   * - strip
+     - 2
+     - south band beyond the west column, x 936 to 965, y 43 to 72 (106%)
+     - -0.223
+     - -108.190
+
+In the east arrangement the read data of the west column's banks met the
+corner turn's read path at the east column's west end, and the overflow
+gathered at the channel mouths there. With the columns split and the guides
+beyond the mouths, the centre read register sat at the mouths, 53 of its 64
+flops beyond them and 31 within 50 um of one, and the corner turn's read path
+piled up there. With the guides running on across the logic region the
+overflow fell to 20, but the west column filled the west edge, so the AXI4-Lite
+pins could only sit beside the north band, and the AXI slave's registers
+stood about 800 um east of them (x 801 to 888 um). That breaks the rule that
+every input and output is registered next to its pins. The strip arrangement
+keeps the channel guides and puts the registers beside their pins, and it is
+the one taken. After the clock tree its global route overflows by 4 tracks
+before repair and by 1 after, against 145 in the 4:1 layout, and detailed
+routing leaves no violation.
+
+The bus lengths are the mean and largest half-perimeter of each net at
+detailed placement, by SRAM pin group and by port. A port's figure is the
+half-perimeter of the first net from the pin, to its buffer or its first
+cells. ``A_CLK`` is left out, because before the clock tree the SRAM clock
+pins share one unbuffered net.
+
+================= ============== ============== ============== ==============
+Nets              East (um)      Split, outer   Split, channel Strip (um)
+                                 guides (um)    guides (um)
+================= ============== ============== ============== ==============
+``A_DIN``         354.3 / 511.6  366.5 / 511.6  355.8 / 511.0  354.1 / 478.0
+``A_BM``          73.1 / 148.1   72.5 / 143.7   71.4 / 137.9   70.9 / 133.2
+``A_DOUT``        22.1 / 44.5    19.2 / 36.5    19.5 / 31.6    19.5 / 37.9
+``A_ADDR``        75.8 / 394.7   49.4 / 97.4    60.5 / 216.6   53.1 / 97.6
+``A_REN``         175.1 / 317.4  96.5 / 149.0   150.7 / 289.0  229.2 / 487.5
+``A_WEN``         65.5 / 96.3    63.8 / 96.8    47.6 / 73.9    61.1 / 93.5
+``A_MEN``         66.8 / 98.1    69.4 / 105.0   61.4 / 90.5    75.8 / 115.8
+channelizer port  75.5 / 388.6   49.8 / 220.4   62.8 / 430.0   56.7 / 317.6
+detector port     28.0 / 275.3   34.3 / 238.8   151.5 / 314.5  138.9 / 267.2
+AXI4-Lite port    42.8 / 282.7   201.4 / 598.6  170.0 / 474.4  34.9 / 238.2
+================= ============== ============== ============== ==============
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 4:1 layout's (section Floorplan). Metal1 rails follow the
+rows, Metal5 straps 2.2 um wide run east to west in pairs one row apart,
+each strap between two rails, TopMetal1 straps run north to south at a pitch
+of 75.6 um, and each macro has its own Metal5 grid at 30 um across its Metal4
+supply pins. The TopMetal1 straps are the block's supply pins along their
+whole length, 33 shapes on ``VDD`` and 32 on ``VSS``.
+
+The one change is the Metal5 pitch. The two channel middles, at 381.06 and
+868.68 um, are 487.62 um apart. The pitch is stretched from 113.4 um to
+120.96 um, the whole number of rows (32) nearest to a quarter of that distance,
+so that every strap stays between two rails. The pairs are set from the lower
+channel and snapped to the middles of rows. They are centred at 321.30 and
+442.26 um round the lower channel, 59.76 um below and 61.20 um above its
+middle, and at 805.14 and 926.10 um round the upper one, 63.54 um below and
+57.42 um above its middle, which lies 3.06 um off the point half-way between
+them. Both channels keep Metal5 free of straps for the clock trunk and the read
+buses.
+
+The static IR drop is estimated from the 4:1 layout's 0.085% of ``VDD`` and
+0.078% of ``VSS`` at 135 MHz, where the block draws 41.8 mW. The netlist is
+the same, so the power is taken as the same. The rails, the vias and the
+TopMetal1 pitch are unchanged, so the drop follows the current per unit of
+area. Over the core (3.0123 against 3.755 mm2) it scales to 0.106% of
+``VDD``. Over the rows, where the cells draw their current (1.6633 against
+2.3237 mm2), it scales to 0.119% of ``VDD`` and 0.109% of ``VSS``, and this
+larger figure is the estimate. The sign-off figure is in the derivative's run
+record.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees keep the levels, cells and trunk rule of section Clock trees. Their
+Metal4 columns run over the full height of the core where no macro stands, in
+the registers' strip and in the logic region. The ``clk`` pin sits at the
+lower channel's height on the west edge, and the trunk runs along the lower
+channel.
+
+=================== ============== ================================================
+Level               Cell           Placement and wiring
+=================== ============== ================================================
+root                sg13g2_buf_16  at the ``clk`` pin
+delay chain         sg13g2_buf_8   1 stage in the registers' strip beside the root
+centre driver       sg13g2_buf_16  in the lower channel 100 um west of the middle
+                                   between the outer columns, fed by a Metal5 line
+                                   along the channel
+branch buffers      sg13g2_buf_16  5 on a second Metal5 line along the lower
+                                   channel, each driving a Metal4 column, one in
+                                   the registers' strip 50 um from the core edge
+                                   (59.52 um) and four in the logic region at 3%,
+                                   35%, 65% and 97% of the width between the macro
+                                   columns (1054.56, 1264.80, 1462.08 and
+                                   1672.32 um)
+spine drivers       sg13g2_buf_8   on the columns, at most 8 to a column, each with
+                                   a Metal5 line along a row of its band
+leaf buffers        sg13g2_buf_8   as in the 4:1 layout
+                    sg13g2_buf_4
+clock gates         sg13g2_slgcp_1 as in the 4:1 layout
+=================== ============== ================================================
+
+A leaf belongs to the band of its height, with the bands divided at the middle
+of each macro row. Spines run only along rows that cross the whole core, which
+are those of the south band, the two channels and the north band, so that no
+leaf drop crosses a macro. The middle band between the back-to-back rows has
+rows in the registers' strip and the logic region only, and each of its spines
+stays in one of them. The parts of the bands and channels beside the columns
+take their spines from the nearest column. The tree has 32 ``clk`` spines (7
+in the south band, 7 in the lower channel, 5 in the middle band, 6 in the upper
+channel and 7 in the north band).
+
+The ``axi_clk`` tree passes the multiplexer, a chain of 5 buffers and its root
+on a column of its own in the registers' strip (200.16 um), which runs over the
+full height and carries 7 spines. Every ``axi_clk`` leaf lies in the strip.
+With the 4:1 layout's 8 chain stages, ``axi_clk`` came 0.260 ns behind ``clk``
+at the slow corner on the routed layout, so the chain has 5.
+
+The SRAM clock pins hang on their own branch from the root. A driver
+(sg13g2_buf_16) sits on a Metal4 column of its own at the middle of the logic
+region, which runs from the lower channel to the upper one. In each channel a
+line driver (sg13g2_buf_8) on that column drives a Metal5 line along the
+channel to one tap for each facing pair of banks (x 634.08 and 2075.52 um).
+Both channels thus take the same stages, one more than the 4:1 layout's
+branch.
+
+===================================== ======= =========
+Count at the tree stage               4:1     Compact
+===================================== ======= =========
+clock gate clones                     1,163   1,167
+``clk`` leaf buffers                  158     163
+``axi_clk`` leaf buffers              50      49
+trunk nets                            53      59
+tree cells                            263     273
+===================================== ======= =========
+
+The SRAM clock must lead the registers' clock by enough for the read into the
+bank output register to keep the setup slack that the chip's fill needs. The
+read's budget before the lead is given in section Timing budgets, and the bank
+output registers are held in front of their pins as in the 4:1 layout. The
+lead that a bank needs for zero slack is its lead less its read slack at
+sign-off. The lead at the slow corner must exceed that figure by at least the
+setup goal that ``signoff/dorado_bf_compact.toml`` holds for the chip's fill.
+The same lead delays the bank registers' launch against the SRAM's capture, so
+it counts toward the macros' hold times, and hold repair makes up the rest with
+delay cells in front of the SRAM inputs at the fast and slow corners. Those
+cells take setup slack from the bank registers to the SRAM inputs, which must
+still meet the goal.
+
+The estimate before routing leaves out part of the trunk's Metal5 delay, so
+the lead and the balance of ``axi_clk`` within 150 ps are judged on the routed
+layout. At the tree stage the lead is 0.645 to 0.656 ns at the slow corner and
+0.279 to 0.284 ns at the fast corner (4:1 layout 0.724 to 0.748 ns and 0.313
+to 0.325 ns), and 530 delay cells and buffers stand in front of the SRAM
+inputs (4:1 layout 350). On the routed layout ``axi_clk`` is 0.028 ns ahead of
+``clk`` at the slow corner and 0.008 ns ahead at the fast corner, and 631 cells
+stand in front of the SRAM inputs. The routed lead by bank is given below. The
+banks of the upper channel's west pair lead least. The sign-off leads and the
+read slacks by bank are in the derivative's run record.
+
+====== ============================ ============================
+Bank   Routed lead, slow (ns)       Routed lead, fast (ns)
+====== ============================ ============================
+0      0.827                        0.331
+1      0.848                        0.349
+2      0.759                        0.306
+3      0.829                        0.346
+4      0.805                        0.322
+5      0.847                        0.349
+6      0.766                        0.308
+7      0.836                        0.348
+====== ============================ ============================
+
+Spare cells
+~~~~~~~~~~~
+
+The groups and their cells are those of section Spare cells. They stand along
+the middle of five bands: the south band, the lower channel, the middle band,
+the upper channel and the north band. The middle band's groups stand in the
+logic region only, from x 1044.98 to 1681.94 um, so the registers' strip has
+groups only at the heights of the full-width bands. The number of groups is
+taken over all bands together, ``0.005 A / 76.2`` rounded, and the groups keep
+about one pitch, the total width of the bands over that number. Each band gets
+its width over the pitch, rounded. The clock tree checkpoint holds 852,890 um2
+of standard cells, which gives 56 groups at 187.6 um, and the bands take 55.
+
+============== ============ =========================== ====== ==========
+Band           Group row y  Span (um)                   Groups Pitch (um)
+               (um)
+============== ============ =========================== ====== ==========
+south band     70.60        full core width             13     189.8
+lower channel  381.06       full core width             13     189.8
+middle band    624.87       x 1044.98 to 1681.94        3      212.3
+upper channel  868.68       full core width             13     189.8
+north band     1176.08      full core width             13     189.8
+============== ============ =========================== ====== ==========
+
+The 440 spare cells take 7,683.98 um2. The gates and ties take 0.491% of the
+other standard cells and the flops 0.410% more. Spares aside, the clock tree
+checkpoint fills 68.18% of the core (68.43% with them). In the logic region a
+channel has no macro edge, so its groups can settle up to 40 um beyond the
+channel's rows. The largest displacement at legalization is 51.57 um. The
+bands of the names are ``south``, ``lower``, ``middle``, ``upper`` and
+``north`` (``spare_lower_4_mux2``), and group ``g`` of a band lies near
+``(g + 0.5)`` times its pitch from the band's west end.
+
 Power
 -----
 

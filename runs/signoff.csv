@@ -28,16 +28,16 @@ dorado_bf_135,synth_cells,38056
 dorado_bf_135,timed_endpoints,33762
 dorado_bf_135,wire_length_um,3.26532e+06
 dorado_bf_compact,bench_snapshot_cycles,32768
-dorado_bf_compact,cell_area_um2,869201
+dorado_bf_compact,cell_area_um2,863749
 dorado_bf_compact,core_area_um2,3.0123e+06
 dorado_bf_compact,die_area_um2,3.09333e+06
 dorado_bf_compact,excepted_endpoints,16
 dorado_bf_compact,exceptions,6
-dorado_bf_compact,hold_slack_ns,0.110347
+dorado_bf_compact,hold_slack_ns,0.130878
 dorado_bf_compact,max_delays_ns,16.807
 dorado_bf_compact,period_ns,7.407
-dorado_bf_compact,power_mw,42.2809
-dorado_bf_compact,setup_slack_ns,0.235312
+dorado_bf_compact,power_mw,41.6098
+dorado_bf_compact,setup_slack_ns,0.183234
 dorado_bf_compact,synth_cells,38056
-dorado_bf_compact,timed_endpoints,33824
-dorado_bf_compact,wire_length_um,3.39264e+06
+dorado_bf_compact,timed_endpoints,33770
+dorado_bf_compact,wire_length_um,3.173e+06

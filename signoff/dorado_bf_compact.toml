@@ -11,12 +11,12 @@ related_clocks = [["axi_clk", "clk"]]
 from_ns = 245178.872
 to_ns = 1212115.480
 
-# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 48 ps of
+# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 77 ps of
 # setup slack at the slow corner on this layout (the 4:1 layout's took 73 ps), so the block keeps at least
-# 0.05 ns of setup slack at 135 MHz for it.
+# 0.08 ns of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.05
+min = 0.08
 
 [files]
 synth = "build/synth/dorado_bf.v"
