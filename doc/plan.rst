@@ -781,6 +781,10 @@ with ``signoff/dorado_bf_compact.toml``. On this layout the chip's fill takes
 configuration holds a setup goal of at least 0.08 ns for it, as the 135 MHz
 grade of the 4:1 layout does.
 
+.. image:: ../runs/layout_compact.png
+   :width: 100%
+   :alt: the compact layout with cells coloured by unit
+
 Outline
 ~~~~~~~
 
@@ -1134,8 +1138,11 @@ TopMetal1 pitch are unchanged, so the drop follows the current per unit of
 area. Over the core (3.0123 against 3.755 mm2) it scales to 0.106% of
 ``VDD``. Over the rows, where the cells draw their current (1.6633 against
 2.3237 mm2), it scales to 0.119% of ``VDD`` and 0.109% of ``VSS``, and this
-larger figure is the estimate. The sign-off figure is in the derivative's run
-record.
+larger figure is the estimate. Sign-off measured 0.246% of ``VDD`` and 0.131%
+of ``VSS`` with the compact layout's own 41.61 mW, twice the estimate, because
+the block has 33 ``VDD`` and 32 ``VSS`` TopMetal1 pin shapes against 52 each
+in the 4:1 layout and the worst point lies at the east column's west edge
+beside the upper channel. Both rails stay far under the 2% limit.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1222,22 +1229,26 @@ layout. At the tree stage the lead is 0.645 to 0.656 ns at the slow corner and
 to 0.325 ns), and 530 delay cells and buffers stand in front of the SRAM
 inputs (4:1 layout 350). On the routed layout ``axi_clk`` is 0.028 ns ahead of
 ``clk`` at the slow corner and 0.008 ns ahead at the fast corner, and 631 cells
-stand in front of the SRAM inputs. The routed lead by bank is given below. The
-banks of the upper channel's west pair lead least. The sign-off leads and the
-read slacks by bank are in the derivative's run record.
+stand in front of the SRAM inputs. The table gives each bank's routed lead,
+its worst read slack at sign-off (slow corner, with the grade's derates) and the
+lead it needs for the fill goal of 0.08 ns, which is its lead less its read
+slack plus the goal. The banks of the upper channel's west pair lead least.
+No bank needs more than 0.53 ns, so ``make compact-check-clocks`` holds the
+routed lead at the slow corner to 0.55 to 1.2 ns.
 
-====== ============================ ============================
-Bank   Routed lead, slow (ns)       Routed lead, fast (ns)
-====== ============================ ============================
-0      0.827                        0.331
-1      0.848                        0.349
-2      0.759                        0.306
-3      0.829                        0.346
-4      0.805                        0.322
-5      0.847                        0.349
-6      0.766                        0.308
-7      0.836                        0.348
-====== ============================ ============================
+====== ============== ============== ============== ==============
+Bank   Lead, slow     Lead, fast     Read slack     Lead needed
+       (ns)           (ns)           (ns)           (ns)
+====== ============== ============== ============== ==============
+0      0.827          0.331          0.380          0.53
+1      0.848          0.349          0.452          0.48
+2      0.759          0.306          0.309          0.53
+3      0.829          0.346          0.383          0.53
+4      0.805          0.322          0.356          0.53
+5      0.847          0.349          0.437          0.49
+6      0.766          0.308          0.329          0.52
+7      0.836          0.348          0.436          0.48
+====== ============== ============== ============== ==============
 
 Spare cells
 ~~~~~~~~~~~

@@ -6,10 +6,10 @@ set die_slot_height 1243.62
 # core's east edge with the logic west of them, split puts one column on each edge with the logic
 # between them, and strip moves the west column in by the registers' strip, which then lies along the
 # west pins.
+# The environment may name another arrangement for a trial folder. The checks read the settings line by line,
+# so the override stays on one line and the default is the arrangement they hold.
 set macro_arrangement strip
-if {[info exists ::env(MACRO_ARRANGEMENT)]} {
-  set macro_arrangement $::env(MACRO_ARRANGEMENT)
-}
+if {[info exists ::env(MACRO_ARRANGEMENT)]} {set macro_arrangement $::env(MACRO_ARRANGEMENT)}
 set column_gap 80.0
 set channel_height 100.0
 # The two middle rows stand back to back. Their wells need the kit's 1.8 um of PWell between them (rule NW.b1),

@@ -75,6 +75,38 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 63  3cfa8e1 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,130
 64  3cfa8e1 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,130
 65  837dbb5 kit's extra DRC rules      -        -        -        -        0     -
+66  4fabf70 compact east, floorplan    -        -        -        -        -     -
+67  4fabf70 east (stopped: stamp)      -        -        -        -        -     -
+68  4fabf70 split (stopped: rows)      -        -        -        -        -     -
+69  4fabf70 east, probe                -0.228   -110.153 -0.685   2,694    -     778,332
+70  4fabf70 split, probe               -0.222   -108.273 -0.702   150      -     782,645
+71  4fabf70 4:1, detailed placement    -0.218   -108.397 -0.651   -        -     778,093
+72  4fabf70 tree (stopped: expression) -        -        -        -        -     -
+73  4fabf70 tree (stopped: bank list)  -        -        -        -        -     -
+74  4fabf70 tree (stopped: mux row)    -        -        -        -        -     -
+75  4fabf70 tree (stopped: mux row)    -        -        -        -        -     -
+76  4fabf70 tree (stopped: mux row)    -        -        -        -        -     -
+77  4fabf70 tree (stopped: leaf drop)  -        -        -        -        -     -
+78  4fabf70 split, tree                0.232    0.000    0.274    -        -     851,411
+79  4fabf70 spares (stopped: band)     -        -        -        -        -     -
+80  4fabf70 spares (stopped: band)     -        -        -        -        -     -
+81  4fabf70 split, global routing      0.142    0.000    0.320    292      -     862,185
+82  4fabf70 channels across, GDS       0.300    0.000    0.142    28       0     868,332
+83  4fabf70 chain of 2, GDS            0.298    0.000    0.140    16       0     866,550
+84  4fabf70 4:1, GDS, byte for byte    0.317    0.000    0.141    145      0     863,128
+85  f823b06 chain of 4, GDS            0.304    0.000    0.144    no rec.  0     866,870
+86  a56e2ef compact sign-off, record   0.219    0.000    0.121    -        520   866,870
+87  a56e2ef rows 5.22 um apart, GDS    0.296    0.000    0.141    27       0     869,201
+88  a4c45a7 compact sign-off, record   0.235    0.000    0.110    27       0     869,200
+89  a4c45a7 extra DRC (stopped)        -        -        -        -        -     -
+90  a4c45a7 extra DRC (stopped)        -        -        -        -        -     -
+91  692408e strip 200 um (stopped)     -        -        -        -        -     -
+92  692408e strip 230 um, GDS          0.288    0.000    0.139    6        0     865,181
+93  692408e split trial, probe         -0.219   -108.562 -        20       -     -
+94  d37c34b strip, chain of 5, GDS     0.310    0.000    0.137    4        0     863,749
+95  d37c34b strip, probe               -0.223   -108.190 -        2        -     778,077
+96  d37c34b compact sign-off, record   0.183    0.000    0.131    4        0     863,749
+97  d09ef7c compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -121,11 +153,25 @@ same DEF and passed both configurations and every own check, and rows 63 and
 the kit's extra DRC rules on the release GDS. The speed grade record describes
 rows 55 to 65.
 
+Rows 66 to 97 lay out the compact derivative in ``build/flow_compact`` (trial
+folders for rows 70 and 93, at 4 threads) and rebuild the 4:1 layout from the
+shared scripts. Rows 69, 70, 93 and 95 are ``make placement-probe``, whose
+overflow is a global route of the detailed placement. Rows 67 and 68 stopped
+on a synthesis stamp written by two runs at once and on a placement guide that
+left no free rows, rows 72 to 80 on errors in the new tree and spare code, and
+rows 89 to 91 by hand when their layouts were replaced. Rows 71 and 84 rebuilt
+the 4:1 layout, whose DEF equals release 3.0's byte for byte. Rows 86, 88 and
+96 are whole sign-offs of the compact configuration with ``--record``: row 86
+failed DRC rule NW.b1, and rows 88 and 96 passed. Row 97 rebuilt the compact
+layout after a settings change that moved no cell, with the same DEF. The
+compact derivative's record describes rows 66 to 97.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
 trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
 (``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``), The 135 MHz speed grade,
-release 3.0 (``010_speed_grade.rst``).
+release 3.0 (``010_speed_grade.rst``), The compact derivative, release 4.0
+(``011_compact.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
