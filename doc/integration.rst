@@ -345,3 +345,188 @@ changes the following.
 The chip replaces the GDS, both netlists, the SPEF files, the abstract, the
 timing models and the SDC files as ``make views`` writes them, and times the
 scan shift with the shift models.
+
+Compact derivative
+------------------
+
+Release 4.0 adds the compact derivative, a second layout of release 3.0's RTL
+and synthesized netlist for the chip of the compact sonar head (specification,
+section Compact derivative). Its function, registers, port budgets, drive and
+load rules, resets and scan mode are those of release 3.0. The derivative is
+sold and signed off at the 135 MHz grade only, with the 135 MHz constraints,
+and its sign-off at commit d37c34b passed all 30 checks that apply
+(``signoff/dorado_bf_compact.toml``). It has the same 8 scan chains of 838 or
+839 flops, but they are stitched in the compact placement, so scan patterns
+must be generated from the compact netlist.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2487.36 x 1243.62 um, with its origin at 0, 0, against 3931.20 x
+982.80 um for the 4:1 part. Every pin group keeps its edge and layer, but
+every pin has moved, so the compact part is not pin compatible with the 4:1
+part. The table gives the pin centres of the routed layout. A signal pin is
+0.2 by 1.0 um and reaches the die edge. ``clk`` lies at the height of the
+lower channel and ``axi_clk`` two rows below it, as in the 4:1 part.
+
+=================== ======= ========= ============================== ==============================
+Pins                Edge    Layer     Compact part (um)              4:1 part (um)
+=================== ======= ========= ============================== ==============================
+``chan_*``, 393     north   Metal2    x 1065.60 to 1661.28           x 867.84 to 3063.36
+``det_*``, 47       south   Metal2    x 1265.76 to 1461.12           x 1580.64 to 2350.56
+``scan_*``, 18      west    Metal3    y 14.70 to 126.42              y 17.64 to 233.10
+``axi_rst_n``       west    Metal3    y 358.68                       y 468.30
+``axi_clk``         west    Metal5    y 368.34                       y 481.74
+``clk``             west    Metal5    y 375.90                       y 489.30
+``rst_n``           west    Metal3    y 391.02                       y 500.64
+``s_axi_*``, 106    west    Metal3    y 725.76 to 1229.76            y 532.56 to 969.36
+``VDD``             core    TopMetal1 33 straps, x 23.68 to 2442.88  52 straps, x 23.68 to 3879.28
+``VSS``             core    TopMetal1 32 straps, x 61.48 to 2405.08  52 straps, x 61.48 to 3917.08
+=================== ======= ========= ============================== ==============================
+
+The supply straps are 2.2 um wide and run north to south over the core at a
+pitch of 75.6 um, each ``VSS`` strap 37.8 um east of a ``VDD`` strap. As in
+the 4:1 part, the abstract blocks Metal1 to TopMetal1 over the whole block,
+and TopMetal2 is left to the chip.
+
+Clocks
+~~~~~~
+
+The clock rules of section Clocks hold at 135 MHz. The chip's tree is
+balanced to the compact part's own insertion delays, since those of the 4:1
+part do not apply. The sign-off rows are the mean of the early and late
+arrival with the grade's derates in force (late 1.092 on clock cells and 1.05
+on nets, early 0.95). The layout flow's clock report leaves the derates out,
+as the release 3.0 table does, and it alone gives the SRAM branch, which the
+sign-off's clock figures leave out.
+
+========= ========== ========================= ========================== ====================
+Corner    Basis      ``clk`` registers, mean   ``axi_clk`` registers,     SRAM branch
+                                               mean
+========= ========== ========================= ========================== ====================
+slow      sign-off   1.614 ns (latest 1.801)   1.550 ns (1.213 to 1.637)  not timed
+slow      flow       1.568 ns (latest 1.728)   1.540 ns (1.199 to 1.617)  0.791 to 0.847 ns
+typical   sign-off   1.026 ns (latest 1.154)   0.975 ns (0.764 to 1.034)  not timed
+fast      sign-off   0.691 ns (latest 0.780)   0.655 ns (0.521 to 0.695)  not timed
+fast      flow       0.665 ns (latest 0.741)   0.656 ns (0.511 to 0.693)  0.345 to 0.372 ns
+========= ========== ========================= ========================== ====================
+
+``axi_clk`` reaches its registers ahead of ``clk`` on this layout, by 64 ps at
+the slow corner at sign-off (28 ps in the flow's report), where the 4:1 part
+has it behind. On the flow's reports of the two layouts, ``clk`` arrives
+0.143 ns earlier than on the 4:1 part at the slow corner and ``axi_clk``
+0.280 ns earlier. The SRAM branch is the earliest arrival of ``clk``, and in
+the flow's report it leads the registers of each bank by 0.759 to 0.848 ns at
+the slow corner. As for release 3.0, the timing models carry the earliest and
+latest arrival as their clock tree arcs.
+
+At sign-off the worst setup slack is 0.183 ns (slow corner) and the worst hold
+slack 0.131 ns (fast corner).
+
+Power
+~~~~~
+
+The sign-off power figure has the basis of section Power: the typical corner,
+functional mode, extracted wires and the zero-delay activity of the workload in
+the running window at 7.407 ns. The SRAM estimate is release 3.0's 468.8 nJ a
+snapshot at the same period, since the RTL and the workload are unchanged.
+
+=================================== ================== ==================
+Figure                              Compact, 135 MHz   3.0, 135 MHz
+=================================== ================== ==================
+sign-off, running window            41.610 mW          41.801 mW
+grade's power goal                  44.67 mW           44.67 mW
+SRAM accesses, estimate             1.93 mW            1.93 mW
+=================================== ================== ==================
+
+The compact part draws 0.19 mW less than release 3.0 and stays 3.06 mW within
+the goal. With the SRAM estimate it draws about 36.3 mA from 1.2 V in the
+running window at the typical corner. The corner estimates of section Power
+(``make compact-power-corners``) give 50.8 mW at the fast corner (the sign-off
+figure times the flow's fast-to-typical ratio of 1.222) and 0.070 mW of leakage
+at the slow corner, against 51.0 mW and 0.070 mW for release 3.0 at 135 MHz.
+
+The supplies enter on the TopMetal1 straps of the pin table. The block's share
+of the 2% static IR drop was measured at sign-off from those pins on the
+workload.
+
+====== ================== ====================================
+Rail   Block's drop       Left to the chip at the block's pins
+====== ================== ====================================
+VDD    2.96 mV (0.246%)   1.754% (21.0 mV)
+VSS    1.57 mV (0.131%)   1.869% (22.4 mV)
+====== ================== ====================================
+
+The block's drop on ``VDD`` is about three times release 3.0's 1.02 mV. Its
+worst point lies at the ``clk`` spine driver ``clk_spine_31`` (1674.68,
+824.49 um), and that of ``VSS`` at ``clk_branch_2`` (1058.16, 336.03 um).
+
+Metal fill
+~~~~~~~~~~
+
+The chip fills over the compact part as section Metal fill gives. The density
+tables are measured on the compact layout's routed GDS by ``make
+compact-density-table``.
+
+.. include:: generated/density_compact.rst
+
+With fill at 0.42 um from every wire, the insertion delays of the compact part
+grew as follows (``make compact-fill-margin``, on a copy of the routed
+database):
+
+=============================== ================ ================
+Figure                          Slow corner      Fast corner
+=============================== ================ ================
+``clk`` registers, mean         +55 ps           +18 ps
+``axi_clk`` registers, mean     +31 ps           +9 ps
+SRAM branch                     +28 to +46 ps    +11 to +16 ps
+``clk`` registers, spread       +13 ps           +5 ps
+=============================== ================ ================
+
+The allowance of 70 ps on the insertion delays that section Metal fill asks of
+the chip covers the compact part too. Inside the block the fill takes 77 ps of
+setup slack at the slow corner and 13 ps at the fast corner, and hold gains 1
+and 3 ps. The signed-off setup slack of 0.183 ns covers it, and the fill
+margin run leaves 0.055 ns of setup slack at the slow corner with the fill.
+``axi_clk`` then leads ``clk`` by 89 ps at the slow corner, within the 150 ps
+that the block allows between the two trees.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact part holds 440 spare cells in 55 groups, with the cells of section
+Spare cells. The groups stand along the middle of five bands, named ``south``,
+``lower``, ``middle``, ``upper`` and ``north`` in the instance names
+(``spare_lower_4_mux2``). The table below is built from the compact layout's
+routed DEF by ``make compact-spare-table``.
+
+.. include:: generated/spares_compact.rst
+
+Views
+~~~~~
+
+``make compact-views`` writes the views of the compact layout into
+``build/views_compact`` with the file names of section Views. There is one
+functional SDC, for the 135 MHz grade. The abstract and the six timing models
+are committed in ``views/compact/``, and those of the 4:1 part stay in
+``views/``. The two sets share their file names, so a chip must take every view
+from the set of the part it uses.
+
+==================================== ======================== =====================================
+File                                 Folder                   Contents
+==================================== ======================== =====================================
+``dorado_bf.lef``                    ``views/compact/``       abstract, outline 2487.36 x 1243.62 um
+``dorado_bf_slow.lib`` (and typ,     ``views/compact/``       timing model of the functional mode
+fast)                                                         at each corner
+``dorado_bf_shift_slow.lib`` (and    ``views/compact/``       timing model of the shift mode at
+typ, fast)                                                    each corner
+``dorado_bf_func_135.sdc``,          ``build/views_compact/`` functional and shift constraints,
+``dorado_bf_shift.sdc``                                       written whole by the timer
+``dorado_bf.gds``                    ``build/views_compact/`` the merged GDS
+``dorado_bf.v``, ``dorado_bf.lvs.v`` ``build/views_compact/`` netlists without and with fill cells
+``dorado_bf.slow.spef`` (and typ,    ``build/views_compact/`` parasitics at each corner
+fast)
+==================================== ======================== =====================================
+
+The notes of section Views on derates, port budgets, reset bounds and clock
+transitions hold for the compact models unchanged.

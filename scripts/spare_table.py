@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """The spare groups nearest to each unit of a routed DEF, as an rst table.
 
-Groups and their pitch are measured from the spare cells' positions. Each unit
-is placed by the standard cells that carry its instance name, and its x range
-holds the middle 90% of them. A missing file, spare, unit or cell size stops
-the run with an error.
+Groups and their pitch are measured from the spare cells' positions, band by
+band. Each unit is placed by the standard cells that carry its instance name,
+and its x range holds the middle 90% of them. A missing file, spare, unit, cell
+size or band, or macros that do not form the layout's rows, stop the run with an
+error.
 """
 import argparse
 import hashlib
@@ -24,13 +25,18 @@ UNITS = (
     ("elevation pass", "u_el"),
     ("output", "u_out"),
 )
-BANDS = ("south", "channel", "north")
-SPARE_NAME = re.compile(r"spare_(south|channel|north)_(\d+)_\w+$")
+LAYOUTS = {
+    "wide": {"south": "south band", "channel": "channel", "north": "north band"},
+    "compact": {"south": "south band", "lower": "lower channel", "middle": "middle band",
+                "upper": "upper channel", "north": "north band"},
+}
+# bands of the compact layout across the whole core
+FULL_WIDTH = ("south", "lower", "upper", "north")
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_\w+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
 # registers, clock gates and ties, the cells that keep their instance names
 NAMED = re.compile(r"^sg13g2_(s?dfr\w*|dll\w*|s?lgcp_\d+|tiehi|tielo)$")
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", re.DOTALL)
-BAND_NAMES = {"south": "south band", "channel": "channel", "north": "north band"}
 SHARE = 0.90
 
 
@@ -82,7 +88,8 @@ def read_def(path, sizes):
             width, height = height, width
         cells[name.replace("\\", "")] = (master, int(x) / scale + width / 2, int(y) / scale + height / 2,
                                          int(x) / scale, int(y) / scale + height)
-    return cells, hashlib.sha256(text.encode()).hexdigest()
+    rows = [int(x) / scale for x in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s", text, re.MULTILINE)]
+    return cells, hashlib.sha256(text.encode()).hexdigest(), min(rows, default=None)
 
 
 def middle(values, share):
@@ -104,15 +111,23 @@ def spans(numbers):
     return ", ".join(str(low) if low == high else f"{low} to {high}" for low, high in runs)
 
 
+def joined(items):
+    return ", ".join(items[:-1]) + (" and " if len(items) > 1 else "") + items[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", choices=sorted(LAYOUTS), default="wide")
     arguments = parser.parse_args()
+    layout = arguments.layout
+    band_names = LAYOUTS[layout]
+    bands_of_layout = tuple(band_names)
 
     sizes = read_sizes(arguments.lef)
-    cells, digest = read_def(arguments.def_file, sizes)
+    cells, digest, core_west = read_def(arguments.def_file, sizes)
 
     # spare groups
     members = defaultdict(list)
@@ -124,14 +139,24 @@ def main():
         fail(f"{arguments.def_file}: no spare cells")
     groups = {key: (statistics.mean(x for x, y in points), statistics.mean(y for x, y in points))
               for key, points in members.items()}
-    counts = {band: len([key for key in groups if key[0] == band]) for band in BANDS}
-    for band in BANDS:
+    strange = sorted({band for band, index in groups} - set(bands_of_layout))
+    if strange:
+        fail(f"{arguments.def_file}: spare groups in bands {', '.join(strange)}, the {layout} layout has "
+             f"{', '.join(bands_of_layout)}")
+    counts = {band: len([key for key in groups if key[0] == band]) for band in bands_of_layout}
+    for band in bands_of_layout:
         if counts[band] < 2 or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
             fail(f"{arguments.def_file}: the {band} band holds groups {sorted(index for name, index in groups if name == band)}")
-    if len(set(counts.values())) != 1:
+    if layout == "wide" and len(set(counts.values())) != 1:
         fail(f"{arguments.def_file}: bands hold {counts} groups")
-    per_band = counts[BANDS[0]]
-    pitch = statistics.mean((groups[(band, per_band - 1)][0] - groups[(band, 0)][0]) / (per_band - 1) for band in BANDS)
+    if layout == "compact" and (len({counts[band] for band in FULL_WIDTH}) != 1
+                                or counts["middle"] >= counts[FULL_WIDTH[0]]):
+        fail(f"{arguments.def_file}: bands hold {counts} groups, but the four full-width bands must hold alike "
+             "and more than the middle band")
+    band_pitch = {band: (groups[(band, counts[band] - 1)][0] - groups[(band, 0)][0]) / (counts[band] - 1)
+                  for band in bands_of_layout}
+    per_band = counts[bands_of_layout[0]]
+    pitch = statistics.mean(band_pitch[band] for band in bands_of_layout)
     sizes_of_groups = {len(points) for points in members.values()}
     if len(sizes_of_groups) != 1:
         fail(f"{arguments.def_file}: groups of {sorted(sizes_of_groups)} cells")
@@ -147,14 +172,41 @@ def main():
     if not macros:
         fail(f"{arguments.def_file}: no SRAM macros")
     rows = sorted({(bottom, top) for left, bottom, top in macros})
-    if len(rows) != 2:
-        fail(f"{arguments.def_file}: macros in {len(rows)} rows, the floorplan has 2")
+    if len(rows) != (2 if layout == "wide" else 4):
+        fail(f"{arguments.def_file}: macros in {len(rows)} rows, the {layout} floorplan has {2 if layout == 'wide' else 4}")
     macro_west = min(left for left, bottom, top in macros)
     regions = (("south band", rows[0][0]), ("south macro row", rows[0][1]), ("channel", rows[1][0]),
                ("north macro row", rows[1][1]), ("north band", math.inf))
 
     def region(y):
         return next(name for name, top in regions if y < top)
+
+    # registers' strip and logic region of the compact layout
+    if layout == "compact":
+        columns = sorted({left for left, bottom, top in macros})
+        if len(columns) != 2:
+            fail(f"{arguments.def_file}: macros in {len(columns)} columns, the compact floorplan has 2")
+        logic_west = columns[0] + max(sizes[cell[0]][0] for cell in cells.values() if MACRO.match(cell[0]))
+        logic_east = columns[1]
+        if logic_west >= logic_east:
+            fail(f"{arguments.def_file}: the macro columns at {columns[0]:.2f} and {columns[1]:.2f} um overlap")
+        if core_west is None:
+            fail(f"{arguments.def_file}: no ROW statements")
+
+    def compact_region(x, y):
+        if x < macro_west:
+            return "registers' strip"
+        if y < rows[0][0]:
+            return "south band"
+        if rows[0][1] <= y < rows[1][0]:
+            return "lower channel"
+        if rows[2][1] <= y < rows[3][0]:
+            return "upper channel"
+        if y >= rows[3][1]:
+            return "north band"
+        if logic_west <= x < logic_east:
+            return "logic region"
+        return "macro columns"
 
     standard = {name: cell for name, cell in cells.items() if not MACRO.match(cell[0]) and not SPARE_NAME.match(name)}
     table = []
@@ -164,44 +216,72 @@ def main():
         if not own:
             fail(f"{arguments.def_file}: no cells of {instance}")
         low, high = middle([cell[1] for cell in own], SHARE)
-        south, north = (region(y) for y in middle([cell[2] for cell in own], SHARE))
-        if south == north:
-            placed = south
-        elif (south, north) == (regions[0][0], regions[-1][0]):
-            placed = "every band and macro row"
+        if layout == "compact":
+            # the regions that hold at least 5% of the unit's cells, the most first
+            held = defaultdict(int)
+            for cell in own:
+                held[compact_region(cell[1], cell[2])] += 1
+            placed = joined([name for name, count in sorted(held.items(), key=lambda item: -item[1])
+                             if count >= len(own) * (1 - SHARE) / 2])
         else:
-            placed = f"{south} to {north}"
-        if high < macro_west:
-            placed = "west of the macros, " + placed
+            south, north = (region(y) for y in middle([cell[2] for cell in own], SHARE))
+            if south == north:
+                placed = south
+            elif (south, north) == (regions[0][0], regions[-1][0]):
+                placed = "every band and macro row"
+            else:
+                placed = f"{south} to {north}"
+            if high < macro_west:
+                placed = "west of the macros, " + placed
         near = defaultdict(set)
         for cell in own:
             band, index = nearest(cell[1], cell[2])
             near[band].add(index)
             used.add((band, index))
-        bands = [band for band in BANDS if near[band]]
-        if len(bands) == len(BANDS) and len({spans(near[band]) for band in bands}) == 1:
+        bands = [band for band in bands_of_layout if near[band]]
+        if len(bands) == len(bands_of_layout) and len({spans(near[band]) for band in bands}) == 1:
             groups_text = f"{spans(near[bands[0]])} of each band"
         else:
-            groups_text = ", ".join(f"{BAND_NAMES[band]} {spans(near[band])}" for band in bands)
+            groups_text = ", ".join(f"{band_names[band]} {spans(near[band])}" for band in bands)
         table.append((label, f"``{instance}``", placed, f"{low:.0f} to {high:.0f}", groups_text))
         print(f"{instance:9} {placed:45} x {low:6.0f} to {high:6.0f}  groups {groups_text}")
 
     reach = max(distance(nearest(cell[1], cell[2]), cell[1], cell[2]) for cell in standard.values())
-    unused = [f"{spans(index for name, index in groups if name == band and (name, index) not in used)} of the {BAND_NAMES[band]}"
-              for band in BANDS if any(name == band and (name, index) not in used for name, index in groups)]
-    print(f"{len(groups)} groups, {per_band} a band at {pitch:.1f} um; every standard cell within {math.ceil(reach)} um of a group")
+    unused = [f"{spans(index for name, index in groups if name == band and (name, index) not in used)} of the {band_names[band]}"
+              for band in bands_of_layout if any(name == band and (name, index) not in used for name, index in groups)]
+    if layout == "compact":
+        print(f"{len(groups)} groups, " + ", ".join(f"{counts[band]} {band} at {band_pitch[band]:.1f} um" for band in bands_of_layout)
+              + f"; every standard cell within {math.ceil(reach)} um of a group")
+    else:
+        print(f"{len(groups)} groups, {per_band} a band at {pitch:.1f} um; every standard cell within {math.ceil(reach)} um of a group")
     print("nearest to no unit cell: " + ("; ".join(unused) if unused else "none"))
 
     headings = ("Unit", "Instance", "Placed", "x (um)", "Nearest groups")
     widths = [max(len(headings[column]), max(len(row[column]) for row in table)) for column in range(len(headings))]
     border = " ".join("=" * width for width in widths)
-    summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
-               f"groups of {sizes_of_groups.pop()} cells, {per_band} in each band, whose centres stand {pitch:.1f} um "
-               "apart on average. The table places each unit by the registers, clock gates and tie cells that carry "
-               f"its instance name. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups "
-               "are those nearest to at least one of them, centre to centre.")
+    if layout == "compact":
+        full_pitch = statistics.mean(band_pitch[band] for band in FULL_WIDTH)
+        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
+                   f"groups of {sizes_of_groups.pop()} cells. The south and north bands and the lower and upper channels "
+                   f"cross the whole core with {counts[FULL_WIDTH[0]]} groups each, whose centres stand {full_pitch:.1f} um "
+                   f"apart on average, and the middle band holds {counts['middle']} groups {band_pitch['middle']:.1f} um "
+                   "apart in the logic region, at the height of the two middle macro rows. The registers' strip is the "
+                   f"core west of the west macro column (x {core_west:.1f} to {macro_west:.1f} um). The logic region lies "
+                   f"between the columns (x {logic_west:.1f} to {logic_east:.1f} um) at the height of the macro rows, and "
+                   "the channels cross it. The table places each unit by the registers, clock gates and tie cells that "
+                   f"carry its instance name. It names the regions that hold at least {100 * (1 - SHARE) / 2:.0f}% of "
+                   f"them, the most first. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest "
+                   "groups are those nearest to at least one of them, centre to centre.")
+        generated = ".. Generated by make compact-spare-table from the routed layout's DEF. Do not edit."
+    else:
+        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
+                   f"groups of {sizes_of_groups.pop()} cells, {per_band} in each band, whose centres stand {pitch:.1f} um "
+                   "apart on average. The table places each unit by the registers, clock gates and tie cells that carry "
+                   f"its instance name. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups "
+                   "are those nearest to at least one of them, centre to centre.")
+        generated = ".. Generated by make spare-table from the routed layout's DEF. Do not edit."
     lines = [
-        ".. Generated by make spare-table from the routed layout's DEF. Do not edit.",
+        generated,
         "",
         *textwrap.wrap(summary, 100),
         "",
@@ -213,8 +293,10 @@ def main():
         lines.append(" ".join(f"{cell:{width}}" for cell, width in zip(row, widths)).rstrip())
     lines += [border, ""]
     if unused:
-        listed = ", ".join(unused[:-1]) + (" and " if len(unused) > 1 else "") + unused[-1]
-        closing = f"Groups {listed} are nearest to none of these cells."
+        if sum(1 for key in groups if key not in used) == 1:
+            closing = f"Group {joined(unused)} is nearest to none of these cells."
+        else:
+            closing = f"Groups {joined(unused)} are nearest to none of these cells."
     else:
         closing = "Every group is the nearest to some of these cells."
     closing += f" Every standard cell of the layout lies within {math.ceil(reach)} um of the centre of a group."
