@@ -412,7 +412,7 @@ arrangement before sign-off. The identifiers are this section's own.
    * - V1
      - The first plan's slot of 2380.80 x 1190.70 um at 70% starting utilization left bands of about 102 um, below the flow's least band of 150 um, and about 1.35 mm2 of rows. Release 3.0's cells would fill those rows to 64% at sign-off, against 37% in the 4:1 layout and a placement density of 0.60.
      - high
-     - The slot is 2487.36 x 1243.62 um, at 64% starting utilization with about 1.57 mm2 of rows, which release 3.0's sign-off cell area fills to 55%. The specification derives the load of each region against its rows, and part of each pass is placed beside the macro columns.
+     - The slot is 2487.36 x 1243.62 um, at 64.04% starting utilization. It leaves 1.663 mm2 of rows outside the macro halos, which release 3.0's sign-off cell area fills to 51.9%. The specification derives the load of each region against its rows, and most of each pass is placed in the logic region beside the macro columns.
      - the specification, section Compact derivative, and the arrangements compared at global placement in the compact derivative's run record
    * - V2
      - Holding the clock edge to 150 ps at the tree stage would reject release 3.0's own tree (157.7 ps at the tree, 141.96 ps routed) and undo the clock-gate packing that saved 2.4 mW in release 2.0.
