@@ -192,8 +192,9 @@ notes, section Power), against the 0.154 mW that the sign-off figure counts.
 What was not run
 ----------------
 
-* The kit's extra DRC rules ran on the release GDS (row 98). The runs with the
-  two earlier GDS files were stopped when those layouts were replaced.
+* The kit's extra DRC rules ran on the release GDS: 862 rules, no marker, in
+  24 min (row 98). The runs on the two earlier GDS files were stopped when
+  those layouts were replaced.
 * The IR drop is 0.246% at VDD against the specification's area-scaled
   estimate of 0.119%: the compact block has 33 TopMetal1 supply pins against
   52, and the worst point lies at the east column's west edge beside the upper

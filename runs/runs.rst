@@ -107,6 +107,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 95  d37c34b strip, probe               -0.223   -108.190 -        2        -     778,077
 96  d37c34b compact sign-off, record   0.183    0.000    0.131    4        0     863,749
 97  d09ef7c compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
+98  d37c34b kit's extra DRC rules      -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -153,7 +154,7 @@ same DEF and passed both configurations and every own check, and rows 63 and
 the kit's extra DRC rules on the release GDS. The speed grade record describes
 rows 55 to 65.
 
-Rows 66 to 97 lay out the compact derivative in ``build/flow_compact`` (trial
+Rows 66 to 98 lay out the compact derivative in ``build/flow_compact`` (trial
 folders for rows 70 and 93, at 4 threads) and rebuild the 4:1 layout from the
 shared scripts. Rows 69, 70, 93 and 95 are ``make placement-probe``, whose
 overflow is a global route of the detailed placement. Rows 67 and 68 stopped
@@ -163,8 +164,9 @@ rows 89 to 91 by hand when their layouts were replaced. Rows 71 and 84 rebuilt
 the 4:1 layout, whose DEF equals release 3.0's byte for byte. Rows 86, 88 and
 96 are whole sign-offs of the compact configuration with ``--record``: row 86
 failed DRC rule NW.b1, and rows 88 and 96 passed. Row 97 rebuilt the compact
-layout after a settings change that moved no cell, with the same DEF. The
-compact derivative's record describes rows 66 to 97.
+layout after a settings change that moved no cell, with the same DEF, and row
+98 ran the kit's extra DRC rules on its GDS. The compact derivative's record
+describes rows 66 to 98.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
