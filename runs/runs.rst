@@ -108,6 +108,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 96  d37c34b compact sign-off, record   0.183    0.000    0.131    4        0     863,749
 97  d09ef7c compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
 98  d37c34b kit's extra DRC rules      -        -        -        -        0     -
+99  f23f956 clean checkout, both       0.183    0.000    0.073    -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -165,8 +166,11 @@ the 4:1 layout, whose DEF equals release 3.0's byte for byte. Rows 86, 88 and
 96 are whole sign-offs of the compact configuration with ``--record``: row 86
 failed DRC rule NW.b1, and rows 88 and 96 passed. Row 97 rebuilt the compact
 layout after a settings change that moved no cell, with the same DEF, and row
-98 ran the kit's extra DRC rules on its GDS. The compact derivative's record
-describes rows 66 to 98.
+98 ran the kit's extra DRC rules on its GDS. Row 99 is ``make signoff`` from a
+clean checkout with an empty ``HOME``, which built both layouts to the same DEF
+files and passed all three configurations and every own check in 49 min 42 s;
+its slack and hold are the lowest of the three configurations, setup the compact
+layout's and hold the 4:1 layout's. The compact derivative's record describes rows 66 to 99.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
