@@ -189,6 +189,22 @@ cells against 263 and longer SRAM and trunk lines, which cost 0.198 mW in the
 clock buffers. The SRAM access estimate at 7.407 ns stays 1.93 mW (integration
 notes, section Power), against the 0.154 mW that the sign-off figure counts.
 
+Release
+-------
+
+``make signoff`` from a clean checkout of f23f956 with an empty ``HOME`` took
+49 min 42 s, rebuilt both layouts to the DEF files above and ended (row 99)::
+
+    SIGNOFF PASS dorado_bf_135: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS dorado_bf: 30 passed; not applicable: lock, frozen, levels, faults
+    signoff: own checks of the wide layout 8 passed, 0 failed
+    SIGNOFF PASS dorado_bf_compact: 30 passed; not applicable: lock, frozen, levels, faults
+    signoff: own checks of the compact layout 8 passed, 0 failed
+
+after ``signoff: shared checks 5 passed, 0 failed``. The release runs (rows 100
+to 102) gave ``SIGNOFF PASS dorado_bf_135: 31 passed``, ``SIGNOFF PASS
+dorado_bf: 31 passed`` and ``SIGNOFF PASS dorado_bf_compact: 31 passed``.
+
 What was not run
 ----------------
 

@@ -109,6 +109,9 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 97  d09ef7c compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
 98  d37c34b kit's extra DRC rules      -        -        -        -        0     -
 99  f23f956 clean checkout, both       0.183    0.000    0.073    -        0     -
+100 b7d6569 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
+101 b7d6569 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
+102 b7d6569 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -170,7 +173,9 @@ layout after a settings change that moved no cell, with the same DEF, and row
 clean checkout with an empty ``HOME``, which built both layouts to the same DEF
 files and passed all three configurations and every own check in 49 min 42 s;
 its slack and hold are the lowest of the three configurations, setup the compact
-layout's and hold the 4:1 layout's. The compact derivative's record describes rows 66 to 99.
+layout's and hold the 4:1 layout's. Rows 100 to 102 are the release runs (``--release``) of the three
+configurations on the working tree of b7d6569, each with ``31 passed``. The
+compact derivative's record describes rows 66 to 102.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
