@@ -27,8 +27,8 @@ def kit_models(macros):
     return list(dict.fromkeys(models))
 
 
-def rtl_sources(replacements):
-    with open("design.json") as file:
+def rtl_sources(design_file, replacements):
+    with open(design_file) as file:
         design = json.load(file)
     sources = [replacements.pop(path, path) for path in design["files"]]
     if replacements:
@@ -44,14 +44,16 @@ def main():
     parser.add_argument("--netlist", help="gate netlist to run instead of the RTL")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="run COPY in place of one RTL file")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose RTL file list and macros are run (default design.json)")
     parser.add_argument("--cycles", type=int, default=400, help="clk cycles checked after reset")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
     if not args.sim or not args.sim.strip():
         fail("no simulator command (give --sim or set SIM)")
-    if not os.path.isfile("design.json"):
-        fail("run from the repository root, design.json is missing")
+    if not os.path.isfile(args.design):
+        fail(f"run from the repository root, {args.design} is missing")
 
     if args.netlist:
         if args.replace:
@@ -69,7 +71,7 @@ def main():
             if not copy:
                 fail(f"--replace {item}: expected RTL=COPY")
             replacements[original] = copy
-        sources, macros = rtl_sources(replacements)
+        sources, macros = rtl_sources(args.design, replacements)
         options = ["+define+FUNCTIONAL"]
 
     models = kit_models(macros)

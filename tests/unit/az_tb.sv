@@ -379,84 +379,177 @@ module az_tb;
     end
   endtask
 
+  // core resets across the first slots of a snapshot
+  localparam int RESET_OFFSETS = 3 * ELEMENTS;
+  localparam int RESET_CYCLES = 3;
+  localparam int IDLE_CYCLES = 40;
+
+  bit core_reset_run;
+  int resets = 0;
+  int resets_pending = 0;
+
+  // the corner turn is reset with the pass, so the scoreboard forgets its buffers
+  task automatic core_reset(int offset);
+    logic pending;
+    int busy_cycles;
+    int stray_cycles;
+    pending = dut.result_pending;
+    resets++;
+    resets_pending += int'(pending === 1'b1);
+    rst_n = 1'b0;
+    bin_valid = 1'b0;
+    busy_cycles = 0;
+    stray_cycles = 0;
+    for (int n = 0; n < RESET_CYCLES + IDLE_CYCLES; n++) begin
+      if (n == RESET_CYCLES) begin
+        buffer_state[0] = FREE;
+        buffer_state[1] = FREE;
+        write_order.delete();
+        written[0] = '{default: 1'b0};
+        rst_n = 1'b1;
+      end
+      @(negedge clk);
+      busy_cycles += int'(busy !== 1'b0);
+      stray_cycles += int'({wr_valid, az_release, az_take, bin_done} !== '0);
+    end
+    if (busy_cycles != 0) begin
+      $display("ERROR cycle %0d: busy in %0d of %0d cycles from a core reset %0d cycles after a take (slot result pending %0b)",
+               cycle, busy_cycles, RESET_CYCLES + IDLE_CYCLES, offset, pending);
+      errors++;
+    end
+    if (stray_cycles != 0) begin
+      $display("ERROR cycle %0d: write, release, take or bin done in %0d cycles from a core reset %0d cycles after a take",
+               cycle, stray_cycles, offset);
+      errors++;
+    end
+  endtask
+
+  // a reset at every offset from the take, then a whole snapshot
+  task automatic run_core_resets();
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
+      present('{0, 0, 0, 0, -1, 0, 0});
+      @(negedge clk);
+      if (takes != offset + 1) begin
+        $display("ERROR cycle %0d: no take of a snapshot start after core reset %0d", cycle, offset);
+        errors++;
+      end
+      repeat (offset) @(negedge clk);
+      core_reset(offset);
+    end
+
+    for (int n = 0; n < SNAPSHOT_BINS; n++) begin
+      present('{1, n / BINS, n % BINS, 0, -1, 0, 0});
+      done_seen = 1'b0;
+      do begin
+        @(negedge clk);
+      end while (!done_seen);
+    end
+    bin_valid = 1'b0;
+    repeat (200) @(negedge clk);
+
+    check_snapshot(1);
+    if (resets_pending == 0) begin
+      $display("ERROR: no core reset met a pending slot result");
+      errors++;
+    end
+    if (takes != RESET_OFFSETS + 1 || releases != 0 || last_writes != 1) begin
+      $display("ERROR: %0d takes, %0d releases, %0d last writes", takes, releases, last_writes);
+      errors++;
+    end
+  endtask
+
   initial begin
-    make_snapshot(0, 14, SNAPSHOT_BINS);
-    make_snapshot(1, 0, SNAPSHOT_BINS);
-    make_snapshot(2, 9, SNAPSHOT_BINS);
-    make_snapshot(3, 15, 38);
-    make_snapshot(4, 12, SNAPSHOT_BINS);
-    make_snapshot(5, 14, 0);
-    make_snapshot(6, 3, 4);
-    make_snapshot(7, 14, SNAPSHOT_BINS);
-    make_snapshot(8, 11, 2);
-    make_snapshot(9, 13, 2);
+    core_reset_run = $test$plusargs("core_reset");
+    if (core_reset_run) begin
+      make_snapshot(0, 14, SNAPSHOT_BINS);
+      make_snapshot(1, 12, SNAPSHOT_BINS);
+    end else begin
+      make_snapshot(0, 14, SNAPSHOT_BINS);
+      make_snapshot(1, 0, SNAPSHOT_BINS);
+      make_snapshot(2, 9, SNAPSHOT_BINS);
+      make_snapshot(3, 15, 38);
+      make_snapshot(4, 12, SNAPSHOT_BINS);
+      make_snapshot(5, 14, 0);
+      make_snapshot(6, 3, 4);
+      make_snapshot(7, 14, SNAPSHOT_BINS);
+      make_snapshot(8, 11, 2);
+      make_snapshot(9, 13, 2);
 
-    // back to back
-    queue_bins(0, SNAPSHOT_BINS, 0);
-    queue_bins(1, SNAPSHOT_BINS, 0);
+      // back to back
+      queue_bins(0, SNAPSHOT_BINS, 0);
+      queue_bins(1, SNAPSHOT_BINS, 0);
 
-    // gaps between bins, no buffer free at the start
-    queue_bins(2, SNAPSHOT_BINS, 6);
-    plan[2 * SNAPSHOT_BINS].hold_buffers = 50;
+      // gaps between bins, no buffer free at the start
+      queue_bins(2, SNAPSHOT_BINS, 6);
+      plan[2 * SNAPSHOT_BINS].hold_buffers = 50;
 
-    // abort during row 2 bin 5, and a later bin of that snapshot to drop
-    queue_bins(3, 39, 0);
-    plan[3 * SNAPSHOT_BINS + 37].abort_delay = 100;
-    plan[3 * SNAPSHOT_BINS + 37].abort_snapshot = 3;
-    queue_bins(4, SNAPSHOT_BINS, 0);
+      // abort during row 2 bin 5, and a later bin of that snapshot to drop
+      queue_bins(3, 39, 0);
+      plan[3 * SNAPSHOT_BINS + 37].abort_delay = 100;
+      plan[3 * SNAPSHOT_BINS + 37].abort_snapshot = 3;
+      queue_bins(4, SNAPSHOT_BINS, 0);
 
-    // abort of a snapshot start that waits for a buffer
-    queue_bins(5, 1, 0);
-    plan[plan.size() - 1].hold_buffers = 100;
-    plan[plan.size() - 1].abort_delay = 20;
-    plan[plan.size() - 1].abort_snapshot = 5;
+      // abort of a snapshot start that waits for a buffer
+      queue_bins(5, 1, 0);
+      plan[plan.size() - 1].hold_buffers = 100;
+      plan[plan.size() - 1].abort_delay = 20;
+      plan[plan.size() - 1].abort_snapshot = 5;
 
-    // abort between bins
-    queue_bins(6, 4, 0);
-    queue_bins(7, SNAPSHOT_BINS, 0);
-    plan[plan.size() - SNAPSHOT_BINS].gap = 40;
-    plan[plan.size() - SNAPSHOT_BINS].abort_delay = 10;
-    plan[plan.size() - SNAPSHOT_BINS].abort_snapshot = 6;
+      // abort between bins
+      queue_bins(6, 4, 0);
+      queue_bins(7, SNAPSHOT_BINS, 0);
+      plan[plan.size() - SNAPSHOT_BINS].gap = 40;
+      plan[plan.size() - SNAPSHOT_BINS].abort_delay = 10;
+      plan[plan.size() - SNAPSHOT_BINS].abort_snapshot = 6;
 
-    // abort in the last cycle of a bin, and in the cycle the next bin appears
-    queue_bins(8, 3, 0);
-    plan[plan.size() - 2].abort_delay = BIN_CYCLES - 1;
-    plan[plan.size() - 2].abort_snapshot = 8;
-    queue_bins(9, 3, 0);
-    plan[plan.size() - 1].abort_delay = 0;
-    plan[plan.size() - 1].abort_snapshot = 9;
+      // abort in the last cycle of a bin, and in the cycle the next bin appears
+      queue_bins(8, 3, 0);
+      plan[plan.size() - 2].abort_delay = BIN_CYCLES - 1;
+      plan[plan.size() - 2].abort_snapshot = 8;
+      queue_bins(9, 3, 0);
+      plan[plan.size() - 1].abort_delay = 0;
+      plan[plan.size() - 1].abort_snapshot = 9;
+    end
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-
     wait (ingest_done);
-    repeat (200) @(negedge clk);
 
-    for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
-      check_snapshot(snapshot);
+    if (core_reset_run) begin
+      run_core_resets();
+    end else begin
+      repeat (200) @(negedge clk);
+      for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
+        check_snapshot(snapshot);
+      end
+      if (take_cycle[1] - take_cycle[0] != longint'(SNAPSHOT_CYCLES)) begin
+        $display("ERROR: back-to-back snapshots start %0d cycles apart", take_cycle[1] - take_cycle[0]);
+        errors++;
+      end
+      if (takes != 9 || releases != 4 || last_writes != 5 || drops != 4) begin
+        $display("ERROR: %0d takes, %0d releases, %0d last writes, %0d drops", takes, releases, last_writes, drops);
+        errors++;
+      end
     end
-    if (take_cycle[1] - take_cycle[0] != longint'(SNAPSHOT_CYCLES)) begin
-      $display("ERROR: back-to-back snapshots start %0d cycles apart", take_cycle[1] - take_cycle[0]);
-      errors++;
-    end
-    if (takes != 9 || releases != 4 || last_writes != 5 || drops != 4) begin
-      $display("ERROR: %0d takes, %0d releases, %0d last writes, %0d drops", takes, releases, last_writes, drops);
-      errors++;
-    end
+
     if (busy) begin
       $display("ERROR: still busy at the end");
       errors++;
     end
-    if (errors != 0) begin
-      $fatal(1, "az_tb FAIL: %0d errors", errors);
+    $display("az_tb: %0d partial beams checked, %0d core resets, %0d of them with a slot result pending",
+             write_count.sum(), resets, resets_pending);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
     end
-    $display("az_tb PASS: %0d snapshots, %0d partial beams checked", SNAPSHOTS, write_count.sum());
     $finish;
   end
 
   initial begin
     #(20 * SNAPSHOT_CYCLES * 10);
-    $fatal(1, "az_tb FAIL: watchdog");
+    $display("BENCH FAIL watchdog");
+    $finish;
   end
 
 endmodule
