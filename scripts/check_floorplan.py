@@ -14,6 +14,8 @@ UTILIZATION_TOLERANCE = 0.005
 ASPECT = 4.0
 # The die width is four times the snapped height, so only the database unit can move the ratio.
 ASPECT_TOLERANCE = 0.001
+# the memory derivative's slot is held within half a point of 52%
+SLOT_UTILIZATION = (0.515, 0.525)
 CHAINS = 8
 CHAIN_SPREAD = 1.10
 BANKS = 8
@@ -175,6 +177,11 @@ def bank_of(name):
     return None
 
 
+def bank_count(settings, layout):
+    # the released layouts keep eight banks, the memory derivative the count its own file sets
+    return BANKS if layout in ("wide", "compact") else setting(settings, "sram_banks", int)
+
+
 def outline(component, macros):
     master, _, location, orient = component
     width, height = macros[master][:2]
@@ -230,14 +237,50 @@ def check_columns(banks, macros, core, dbu, channel_height, row_height, west_ins
           f"channels {' '.join(f'{channel:.2f}' for channel in channels)} um high, {channel_height:.2f} um within half a row")
 
 
+def check_macro_row(banks, macros, components, core, rows, dbu, least_gap, halo):
+    # one row, banks west to east by number, the last against the core's east edge
+    width, height = (round(size * dbu) for size in macros[banks[0][0]][:2])
+    order = sorted(banks)
+    x = [banks[bank][2][0] for bank in order]
+    y = banks[order[0]][2][1]
+    stepped = [f"bank {bank} at {banks[bank][2][1] / dbu:.2f} um" for bank in order if banks[bank][2][1] != y]
+    check(not stepped and core[1] <= y and y + height <= core[3], f"banks 0 to {order[-1]} in one row at {y / dbu:.2f} um, inside the core", stepped)
+    disordered = [f"bank {bank} at {east / dbu:.2f} um" for bank, west, east in zip(order[1:], x, x[1:]) if east <= west]
+    check(not disordered, "banks ordered west to east by number", disordered)
+    clearance = core[2] - x[-1] - width
+    check(0 <= clearance <= round(EDGE_CLEARANCE * dbu),
+          f"bank {order[-1]} {clearance / dbu:.2f} um from the core's east edge, flush within {EDGE_CLEARANCE:.0f} um")
+
+    gaps = [(east - west - width) / dbu for west, east in zip(x, x[1:])]
+    check(all(gap >= least_gap for gap in gaps), f"gaps between macros {' '.join(f'{gap:.2f}' for gap in gaps)} um, at least {least_gap:.0f}")
+    # the floorplan clears the gaps over the macros' height and halo
+    keep = round(halo * dbu)
+    filled = []
+    for bank, west, east in zip(order, x, x[1:]):
+        count = sum(1 for row in rows if overlaps(row, (west + width, y - keep, east, y + height + keep)))
+        if count:
+            filled.append(f"gap after bank {bank} ({count} rows)")
+    check(not filled, "no rows in the gaps beside the macros", filled)
+
+    # registers' strip
+    astray = []
+    for name, component in sorted(components.items()):
+        if name.startswith("u_regs.") and component[2]:
+            cell_x, _, cell_width, _ = outline(component, macros)
+            if cell_x + round(cell_width * dbu) > x[0]:
+                astray.append(name)
+    check(not astray, f"the west strip, {(x[0] - core[0]) / dbu:.2f} um from the core's west edge to bank {order[0]}, holds every cell of u_regs", astray)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--settings", required=True, help="the flow's settings")
-    parser.add_argument("--layout", choices=("wide", "compact"), default="wide", help="layout of the design")
+    parser.add_argument("--layout", choices=("wide", "compact", "1024x64"), default="wide", help="layout of the design")
     args = parser.parse_args()
     wide = args.layout == "wide"
+    memory = args.layout == "1024x64"
 
     settings = read_layout_settings(args.settings, args.layout)
     design = read_def(args.def_file)
@@ -292,7 +335,15 @@ def main():
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
-    if not wide:
+    if memory:
+        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
+        margin_east = round(setting(settings, "core_margin_east", float) * dbu)
+        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
+        margins = (x0 + margin_x, y0 + margin_y, x1 - margin_east, y1 - margin_y)
+        check(all(abs(edge - rule) <= 1 for edge, rule in zip(core, margins)),
+              f"core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, margins {margin_x / dbu:.2f} west, "
+              f"{margin_east / dbu:.2f} east and {margin_y / dbu:.2f} um north and south")
+    elif not wide:
         margin_x = round(setting(settings, "core_margin_x", float) * dbu)
         margin_y = round(setting(settings, "core_margin_y", float) * dbu)
         margins = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
@@ -315,7 +366,11 @@ def main():
         cell_area += macros[twin][0] * macros[twin][1]
     utilization = cell_area / core_area
     figures = f"{cell_area:.0f} um2 of cells and macros over {core_area:.0f} um2 of core"
-    if not wide:
+    if memory:
+        low, high = SLOT_UTILIZATION
+        check(low <= utilization <= high,
+              f"starting utilization {100 * utilization:.2f}% in the slot, {100 * low:.1f}% to {100 * high:.1f}% ({figures})")
+    elif not wide:
         check(utilization > 0, f"starting utilization {100 * utilization:.2f}%, reported without a target ({figures})")
     elif "die_outline_height" in settings:
         # The outline was set at 52% from the netlist frozen for release 1.0 and is held since. A later netlist
@@ -331,9 +386,19 @@ def main():
     blocks = {name: component for name, component in design["components"].items() if macros[component[0]][2] == "BLOCK"}
     banks = {bank_of(name): component for name, component in blocks.items()}
     loose = sorted(name for name, component in blocks.items() if component[1] != "FIXED")
-    check(len(blocks) == BANKS and set(banks) == set(range(BANKS)) and not loose,
+    count = bank_count(settings, args.layout)
+    check(len(blocks) == count and set(banks) == set(range(count)) and not loose,
           f"{len(blocks)} macros, banks {sorted(banks, key=str)}, all fixed", loose)
-    if set(banks) == set(range(BANKS)):
+    if memory and set(banks) == set(range(count)):
+        turned = [bank for bank, component in banks.items() if component[3] != "N"]
+        check(not turned, f"banks 0 to {count - 1} in R0 (N)", [f"bank {bank} in {banks[bank][3]}" for bank in sorted(turned)])
+        arrangement = setting(settings, "macro_arrangement")
+        if arrangement != "row":
+            stop(f"no macro rule for the {arrangement} arrangement")
+        if all(component[2] for component in banks.values()):
+            check_macro_row(banks, macros, design["components"], core, design["rows"], dbu,
+                            setting(settings, "column_gap", float), halo)
+    elif not memory and set(banks) == set(range(BANKS)):
         turned = [bank for bank, component in banks.items() if component[3] != ("N" if bank < 4 else "FS")]
         check(not turned, "banks 0 to 3 in R0 (N), banks 4 to 7 in MX (FS)", [f"bank {bank} in {banks[bank][3]}" for bank in turned])
         if wide:

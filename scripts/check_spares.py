@@ -5,9 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import read, read_def, read_lef, read_layout_settings, setting
+from check_floorplan import bank_count, outline, read, read_def, read_lef, read_layout_settings, setting
 
-BANDS = {"wide": ("south", "channel", "north"), "compact": ("south", "lower", "middle", "upper", "north")}
+BANDS = {"wide": ("south", "channel", "north"), "compact": ("south", "lower", "middle", "upper", "north"),
+         "1024x64": ("south", "middle", "north")}
 TIES = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
 KINDS = {"inv": "sg13g2_inv_", "buf": "sg13g2_buf_", "nand2": "sg13g2_nand2_", "nor2": "sg13g2_nor2_", "mux2": "sg13g2_mux2_",
          "flop": "sg13g2_sdfrbpq_"}
@@ -49,6 +50,7 @@ def main():
     parser.add_argument("--layout", choices=tuple(BANDS), default="wide", help="layout of the design")
     args = parser.parse_args()
     wide = args.layout == "wide"
+    memory = args.layout == "1024x64"
     bands = BANDS[args.layout]
     spare_name = re.compile(rf"spare_({'|'.join(bands)})_(\d+)_(\w+)$")
 
@@ -128,8 +130,9 @@ def main():
 
     # bands and spread
     blocks = [component for component in components.values() if macros.get(component[0], (0, 0, ""))[2] == "BLOCK"]
-    if len(blocks) != 8:
-        print(f"check_spares: {len(blocks)} macros in {args.def_file}, the floorplan has 8", file=sys.stderr)
+    banks = bank_count(settings, args.layout)
+    if len(blocks) != banks:
+        print(f"check_spares: {len(blocks)} macros in {args.def_file}, the floorplan has {banks}", file=sys.stderr)
         sys.exit(1)
     bottoms = sorted({block[2][1] for block in blocks})
     tops = sorted({block[2][1] + round(macros[block[0]][1] * dbu) for block in blocks})
@@ -143,6 +146,22 @@ def main():
         }
         logic = None
         placed_in = "every spare placed inside the band its name gives"
+    elif memory:
+        if len(bottoms) != 1 or len(tops) != 1:
+            print(f"check_spares: the macros of {args.def_file} do not form one row", file=sys.stderr)
+            sys.exit(1)
+        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
+        margin_east = round(setting(settings, "core_margin_east", float) * dbu)
+        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
+        core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_east, die_y1 - margin_y)
+        strip_east = min(block[2][0] for block in blocks) - keep
+        limits = {
+            "south": (core[0], core[1], core[2], bottoms[0] - keep),
+            "middle": (core[0], bottoms[0] - keep, strip_east, tops[0] + keep),
+            "north": (core[0], tops[0] + keep, core[2], core[3]),
+        }
+        logic = None
+        placed_in = "every spare placed inside the band its name gives, middle spares in the registers' strip beside the macro row"
     else:
         if len(bottoms) != 4 or len(tops) != 4:
             print(f"check_spares: the macros of {args.def_file} do not form four rows", file=sys.stderr)
@@ -182,6 +201,25 @@ def main():
     if wide:
         check(len(set(counts.values())) == 1 and counts["north"] > 0,
               "groups a band: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+    elif memory:
+        # Each band takes its share of the groups by the area of the start's cells whose centres lie in it, as
+        # the flow counts them, and rounding may move one group between bands.
+        load = dict.fromkeys(bands, 0.0)
+        for component in start["components"].values():
+            if macros[component[0]][2] != "CORE" or not component[2]:
+                continue
+            x, y, width, height = outline(component, macros)
+            centre = (x + round(width * dbu) / 2, y + round(height * dbu) / 2)
+            band = next((band for band in bands if limits[band][1] <= centre[1] < limits[band][3]
+                         and (band != "middle" or centre[0] < limits[band][2])), None)
+            if band:
+                load[band] += width * height
+        total = sum(len(groups[band]) for band in bands)
+        cells = sum(load.values())
+        due = {band: max(1, round(total * load[band] / cells)) for band in bands}
+        check(all(counts[band] > 0 and abs(counts[band] - due[band]) <= 1 for band in bands),
+              "groups a band by load, at least one and within one of the band's share of the cell area: "
+              + ", ".join(f"{band} {counts[band]} ({100 * load[band] / cells:.1f}%)" for band in bands))
     else:
         check(min(counts.values()) > 0, "groups a band, at least one in each: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
     incomplete = []

@@ -6,6 +6,7 @@ import tomllib
 
 FILL_GOAL = 'setup_slack_ns'
 LAYOUT_FILES = ('def', 'gds')
+NETLIST_FILES = ('synth',)
 MISSING = object()
 
 
@@ -60,6 +61,31 @@ def counted(value):
     return entries(len(value)) if isinstance(value, list) else shown(value)
 
 
+# Only the macro names may differ. The count and every other key are compared as usual.
+def compare_macros(first, second, add):
+    if not (is_table_list(first) and is_table_list(second) and len(first) == len(second)):
+        return first, second
+    first = [dict(macro) for macro in first]
+    second = [dict(macro) for macro in second]
+    for index, (one, other) in enumerate(zip(first, second)):
+        add(True, differences(one.pop('name', MISSING), other.pop('name', MISSING), f'macro[{index}].name'))
+    return first, second
+
+
+# The second file may keep modules out of the mutant draw, but only where the first keeps none.
+def compare_kept(first, second, add):
+    first_mutants = {} if first is MISSING else first
+    if not isinstance(first_mutants, dict) or 'keep' in first_mutants:
+        return first, second
+    if not isinstance(second, dict) or not is_table_list(second.get('keep')):
+        return first, second
+    add(True, [('mutants.keep', 'missing', counted(second['keep']))])
+    second = {key: value for key, value in second.items() if key != 'keep'}
+    if not second and first is MISSING:
+        second = MISSING
+    return first, second
+
+
 def compare(first, second, first_label, second_label):
     found = []
 
@@ -67,14 +93,27 @@ def compare(first, second, first_label, second_label):
         found.extend((allowed, path, one, other) for path, one, other in entries)
 
     add(True, differences(first.get('include', MISSING), second.get('include', MISSING), 'include'))
+    first = dict(first)
+    second = dict(second)
+
+    # A derivative that names a design description of its own has its own netlist and macros, and may keep
+    # modules out of its mutant draw. Configurations of one description get none of these allowances.
+    layout_files = LAYOUT_FILES
+    if first.get('design', MISSING) != second.get('design', MISSING):
+        layout_files = LAYOUT_FILES + NETLIST_FILES
+        add(True, differences(first.pop('design', MISSING), second.pop('design', MISSING), 'design'))
+        first['macro'], second['macro'] = compare_macros(first.get('macro', MISSING), second.get('macro', MISSING), add)
+        first['mutants'], second['mutants'] = compare_kept(first.get('mutants', MISSING), second.get('mutants', MISSING), add)
+        first = {key: value for key, value in first.items() if value is not MISSING}
+        second = {key: value for key, value in second.items() if value is not MISSING}
 
     first_files = first.get('files', MISSING)
     second_files = second.get('files', MISSING)
     if isinstance(first_files, dict) and isinstance(second_files, dict):
-        for key in LAYOUT_FILES:
+        for key in layout_files:
             add(True, differences(first_files.get(key, MISSING), second_files.get(key, MISSING), f'files.{key}'))
-        first_files = {key: value for key, value in first_files.items() if key not in LAYOUT_FILES}
-        second_files = {key: value for key, value in second_files.items() if key not in LAYOUT_FILES}
+        first_files = {key: value for key, value in first_files.items() if key not in layout_files}
+        second_files = {key: value for key, value in second_files.items() if key not in layout_files}
     add(False, differences(first_files, second_files, 'files'))
 
     # the fill goal may be missing from either file, and only its min may differ where both have it

@@ -11,6 +11,7 @@ in the flow's constraints, and nothing else changed.
 """
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -53,40 +54,86 @@ def graded(base, periods, clock_file):
     return design
 
 
+def derived(base, replacements, macros):
+    design = json.loads(json.dumps(base))
+    files = design['files']
+    for replacement in replacements:
+        old, separator, new = replacement.partition('=')
+        if not separator or not old or not new:
+            raise SystemExit(f'design grade: --replace {replacement} is not OLD=NEW')
+        if files.count(old) != 1:
+            raise SystemExit(f'design grade: the base names {old} {files.count(old)} times')
+        if not os.path.isfile(new):
+            raise SystemExit(f'design grade: no file {new}')
+        files[files.index(old)] = new
+    if not macros:
+        raise SystemExit('design grade: a derivative needs at least one --macro')
+    design['macros'] = list(macros)
+    return design
+
+
 def text(design):
     return json.dumps(design, indent=2) + '\n'
+
+
+def first_difference(found, expected):
+    expected_lines = expected.splitlines()
+    found_lines = found.splitlines()
+    for index in range(max(len(expected_lines), len(found_lines))):
+        want = expected_lines[index] if index < len(expected_lines) else '<end>'
+        got = found_lines[index] if index < len(found_lines) else '<end>'
+        if want != got:
+            return index + 1, got.strip(), want.strip()
+    return None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', default='design.json')
-    parser.add_argument('--clocks', required=True)
+    parser.add_argument('--clocks')
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument('--out')
     group.add_argument('--check')
+    group.add_argument('--derivative', help='a description that is the base with other RTL files and macros')
+    parser.add_argument('--replace', action='append', default=[], metavar='OLD=NEW')
+    parser.add_argument('--macro', action='append', default=[])
     args = parser.parse_args()
+    if args.derivative:
+        if args.clocks:
+            parser.error('--derivative takes the periods of its base, not --clocks')
+    elif not args.clocks:
+        parser.error('--out and --check need --clocks')
+    elif args.replace or args.macro:
+        parser.error('--replace and --macro go with --derivative')
     with open(args.base) as stream:
         base = json.load(stream)
-    expected = text(graded(base, clock_periods(args.clocks), args.clocks))
+
+    if args.derivative:
+        checked = args.derivative
+        expected = text(derived(base, args.replace, args.macro))
+        changes = ', '.join(args.replace + [f'macros {" ".join(args.macro)}'])
+        source = f'{args.base} with {changes}'
+    else:
+        checked = args.check
+        expected = text(graded(base, clock_periods(args.clocks), args.clocks))
+        source = f'{args.base} with the periods of {args.clocks}'
     if args.out:
         with open(args.out, 'w') as stream:
             stream.write(expected)
-        print(f'design grade: wrote {args.out} from {args.base} with the periods of {args.clocks}')
+        print(f'design grade: wrote {args.out} from {source}')
         return 0
-    with open(args.check) as stream:
+
+    with open(checked) as stream:
         found = stream.read()
     if found != expected:
-        expected_lines = expected.splitlines()
-        found_lines = found.splitlines()
-        for index in range(max(len(expected_lines), len(found_lines))):
-            want = expected_lines[index] if index < len(expected_lines) else '<end>'
-            got = found_lines[index] if index < len(found_lines) else '<end>'
-            if want != got:
-                print(f'design grade: FAIL {args.check} line {index + 1} is "{got.strip()}", expected "{want.strip()}" '
-                      f'({args.base} with the periods of {args.clocks})')
-                break
+        difference = first_difference(found, expected)
+        if difference:
+            number, got, want = difference
+            print(f'design grade: FAIL {checked} line {number} is "{got}", expected "{want}" ({source})')
+        else:
+            print(f'design grade: FAIL {checked} differs from {source} in line endings')
         return 1
-    print(f'design grade: {args.check} is {args.base} with the periods of {args.clocks}')
+    print(f'design grade: {checked} is {source}')
     return 0
 
 

@@ -29,7 +29,9 @@ LAYOUTS = {
     "wide": {"south": "south band", "channel": "channel", "north": "north band"},
     "compact": {"south": "south band", "lower": "lower channel", "middle": "middle band",
                 "upper": "upper channel", "north": "north band"},
+    "1024x64": {"south": "south band", "middle": "middle band", "north": "north band"},
 }
+MACRO_ROWS = {"wide": 2, "compact": 4, "1024x64": 1}
 # bands of the compact layout across the whole core
 FULL_WIDTH = ("south", "lower", "upper", "north")
 SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_\w+$")
@@ -144,8 +146,10 @@ def main():
         fail(f"{arguments.def_file}: spare groups in bands {', '.join(strange)}, the {layout} layout has "
              f"{', '.join(bands_of_layout)}")
     counts = {band: len([key for key in groups if key[0] == band]) for band in bands_of_layout}
+    # the memory derivative's groups follow the load, so a lightly loaded band may hold one
+    least = 1 if layout == "1024x64" else 2
     for band in bands_of_layout:
-        if counts[band] < 2 or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
+        if counts[band] < least or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
             fail(f"{arguments.def_file}: the {band} band holds groups {sorted(index for name, index in groups if name == band)}")
     if layout == "wide" and len(set(counts.values())) != 1:
         fail(f"{arguments.def_file}: bands hold {counts} groups")
@@ -154,9 +158,10 @@ def main():
         fail(f"{arguments.def_file}: bands hold {counts} groups, but the four full-width bands must hold alike "
              "and more than the middle band")
     band_pitch = {band: (groups[(band, counts[band] - 1)][0] - groups[(band, 0)][0]) / (counts[band] - 1)
-                  for band in bands_of_layout}
+                  for band in bands_of_layout if counts[band] > 1}
     per_band = counts[bands_of_layout[0]]
-    pitch = statistics.mean(band_pitch[band] for band in bands_of_layout)
+    if layout == "wide":
+        pitch = statistics.mean(band_pitch[band] for band in bands_of_layout)
     sizes_of_groups = {len(points) for points in members.values()}
     if len(sizes_of_groups) != 1:
         fail(f"{arguments.def_file}: groups of {sorted(sizes_of_groups)} cells")
@@ -172,11 +177,12 @@ def main():
     if not macros:
         fail(f"{arguments.def_file}: no SRAM macros")
     rows = sorted({(bottom, top) for left, bottom, top in macros})
-    if len(rows) != (2 if layout == "wide" else 4):
-        fail(f"{arguments.def_file}: macros in {len(rows)} rows, the {layout} floorplan has {2 if layout == 'wide' else 4}")
+    if len(rows) != MACRO_ROWS[layout]:
+        fail(f"{arguments.def_file}: macros in {len(rows)} rows, the {layout} floorplan has {MACRO_ROWS[layout]}")
     macro_west = min(left for left, bottom, top in macros)
-    regions = (("south band", rows[0][0]), ("south macro row", rows[0][1]), ("channel", rows[1][0]),
-               ("north macro row", rows[1][1]), ("north band", math.inf))
+    if layout == "wide":
+        regions = (("south band", rows[0][0]), ("south macro row", rows[0][1]), ("channel", rows[1][0]),
+                   ("north macro row", rows[1][1]), ("north band", math.inf))
 
     def region(y):
         return next(name for name, top in regions if y < top)
@@ -190,8 +196,8 @@ def main():
         logic_east = columns[1]
         if logic_west >= logic_east:
             fail(f"{arguments.def_file}: the macro columns at {columns[0]:.2f} and {columns[1]:.2f} um overlap")
-        if core_west is None:
-            fail(f"{arguments.def_file}: no ROW statements")
+    if layout != "wide" and core_west is None:
+        fail(f"{arguments.def_file}: no ROW statements")
 
     def compact_region(x, y):
         if x < macro_west:
@@ -208,6 +214,18 @@ def main():
             return "logic region"
         return "macro columns"
 
+    # the registers' strip runs the core's height west of the macro row
+    def row_region(x, y):
+        if x < macro_west:
+            return "registers' strip"
+        if y < rows[0][0]:
+            return "south band"
+        if y >= rows[0][1]:
+            return "north band"
+        return "macro row"
+
+    region_of = row_region if layout == "1024x64" else compact_region
+
     standard = {name: cell for name, cell in cells.items() if not MACRO.match(cell[0]) and not SPARE_NAME.match(name)}
     table = []
     used = set()
@@ -216,11 +234,11 @@ def main():
         if not own:
             fail(f"{arguments.def_file}: no cells of {instance}")
         low, high = middle([cell[1] for cell in own], SHARE)
-        if layout == "compact":
+        if layout != "wide":
             # the regions that hold at least 5% of the unit's cells, the most first
             held = defaultdict(int)
             for cell in own:
-                held[compact_region(cell[1], cell[2])] += 1
+                held[region_of(cell[1], cell[2])] += 1
             placed = joined([name for name, count in sorted(held.items(), key=lambda item: -item[1])
                              if count >= len(own) * (1 - SHARE) / 2])
         else:
@@ -252,6 +270,9 @@ def main():
     if layout == "compact":
         print(f"{len(groups)} groups, " + ", ".join(f"{counts[band]} {band} at {band_pitch[band]:.1f} um" for band in bands_of_layout)
               + f"; every standard cell within {math.ceil(reach)} um of a group")
+    elif layout == "1024x64":
+        print(f"{len(groups)} groups by load, " + ", ".join(f"{counts[band]} {band}" for band in bands_of_layout)
+              + f"; every standard cell within {math.ceil(reach)} um of a group")
     else:
         print(f"{len(groups)} groups, {per_band} a band at {pitch:.1f} um; every standard cell within {math.ceil(reach)} um of a group")
     print("nearest to no unit cell: " + ("; ".join(unused) if unused else "none"))
@@ -273,6 +294,18 @@ def main():
                    f"them, the most first. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest "
                    "groups are those nearest to at least one of them, centre to centre.")
         generated = ".. Generated by make compact-spare-table from the routed layout's DEF. Do not edit."
+    elif layout == "1024x64":
+        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
+                   f"groups of {sizes_of_groups.pop()} cells. The south band holds {counts['south']} groups, the middle "
+                   f"band {counts['middle']} and the north band {counts['north']}. Each band's count follows its share of "
+                   "the standard-cell area, and within a band the groups stand where equal shares of its cells lie. The "
+                   "south and north bands cross the whole core. The registers' strip is the core west of the macro row "
+                   f"(x {core_west:.1f} to {macro_west:.1f} um), and the middle band is the part of it beside the row. "
+                   "The table places each unit by the registers, clock gates and tie cells that carry its instance name. "
+                   f"It names the regions that hold at least {100 * (1 - SHARE) / 2:.0f}% of them, the most first. The x "
+                   f"range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups are those nearest to at "
+                   "least one of them, centre to centre.")
+        generated = ".. Generated by make LAYOUT=1024x64 spare-table from the routed layout's DEF. Do not edit."
     else:
         summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
                    f"groups of {sizes_of_groups.pop()} cells, {per_band} in each band, whose centres stand {pitch:.1f} um "
