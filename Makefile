@@ -1,9 +1,14 @@
 THREADS ?= 8
 TOP := dorado_bf
-SYNTH_DIR ?= build/synth
-# the released 4:1 layout, or LAYOUT=compact for the derivative, each with build folders of its own
-LAYOUTS := wide compact
+# the released 4:1 layout, LAYOUT=compact for the compact derivative and LAYOUT=1024x64 for the memory
+# derivative, each with build folders of its own
+LAYOUTS := wide compact 1024x64
 LAYOUT ?= wide
+# the 4:1 and compact layouts share release 3.0's netlist; the memory derivative has a description and
+# netlist of its own
+DESIGN_FILE := design.json
+SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_BANKS := 8
 ifeq ($(LAYOUT),wide)
 FLOW_DIR ?= build/flow
 VIEWS_DIR ?= build/views
@@ -15,7 +20,27 @@ SPARE_TABLE ?= doc/generated/spares.rst
 SIGNOFF_CONFIGS := dorado_bf_135 dorado_bf
 LAYOUT_GRADES := 135 117_5
 SRAM_LEAD := 0.8 1.2
+else ifeq ($(LAYOUT),compact)
+# the derivative is sold at 135 MHz only
+LAYOUT_GRADES := 135
+# Each bank's read keeps the 0.08 ns fill goal with a lead of 0.48 to 0.53 ns at the slow corner (the bank's
+# lead less its read slack at sign-off, plus the goal), so the lead must reach 0.55 ns.
+SRAM_LEAD := 0.55 1.2
+else ifeq ($(LAYOUT),1024x64)
+DESIGN_FILE := design_1024x64.json
+SRAM_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_BANKS := 4
+SYNTH_DIR ?= build/synth_1024x64
+LOCKSTEP_DIR ?= build/lockstep_1024x64
+XCHECK_DIR ?= build/xcheck_1024x64
+LAYOUT_GRADES := 135
+SRAM_LEAD := 1.2 2.0
 else
+$(error no layout $(LAYOUT); the layouts are $(LAYOUTS))
+endif
+SYNTH_DIR ?= build/synth
+# the memory derivative's macro is set in its layout file, which its synthesis reads
+SYNTH_LAYOUT_FILE := $(if $(filter 1024x64,$(LAYOUT)),flow/layout_1024x64.tcl)
 FLOW_DIR ?= build/flow_$(LAYOUT)
 VIEWS_DIR ?= build/views_$(LAYOUT)
 COMMITTED_VIEWS_DIR ?= views/$(LAYOUT)
@@ -23,13 +48,7 @@ FILL_DIR ?= build/fill_$(LAYOUT)
 POWER_DIR ?= build/power_$(LAYOUT)
 DENSITY_TABLE ?= doc/generated/density_$(LAYOUT).rst
 SPARE_TABLE ?= doc/generated/spares_$(LAYOUT).rst
-SIGNOFF_CONFIGS := dorado_bf_$(LAYOUT)
-# the derivative is sold at 135 MHz only
-LAYOUT_GRADES := 135
-# Each bank's read keeps the 0.08 ns fill goal with a lead of 0.48 to 0.53 ns at the slow corner (the bank's
-# lead less its read slack at sign-off, plus the goal), so the lead must reach 0.55 ns.
-SRAM_LEAD := 0.55 1.2
-endif
+SIGNOFF_CONFIGS ?= dorado_bf_$(LAYOUT)
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 STAMP := flow/stamp.sh
@@ -49,8 +68,8 @@ include grade/grade.mk
 .PHONY: lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
 
 # sources, from design.json once it exists
-RTL_FILES := $(shell if [ -f design.json ]; then \
-  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+RTL_FILES := $(shell if [ -f $(DESIGN_FILE) ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'; \
   else echo rtl/dorado_pkg.sv $(filter-out rtl/dorado_pkg.sv,$(sort $(wildcard rtl/*.sv))); fi)
 # the layout is built for the 135 MHz speed grade; each grade's periods are in its clock file
 SPEED_GRADE ?= 135
@@ -67,7 +86,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.sum: $(GRADE) FORCE
-	@$(STAMP) $@ "$(SYNTH_VERSION)" tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILES) $(GRADE)
+	@$(STAMP) $@ "$(SYNTH_VERSION)" tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILES) $(GRADE) $(SYNTH_LAYOUT_FILE)
 
 $(NETLIST): $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),$(FUNC_SDC))
@@ -185,9 +204,9 @@ scan-sim-selftest: $(FLOW_DIR)/6_dplace.v
 check-floorplan: $(FLOW_DIR)/6_dplace.def $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings flow/settings.tcl --layout $(LAYOUT)
 
-# A copy with bank 4 turned to R0 must fail the orientation check, and settings with another outline must
-# fail the outline check. The compact layout's slot is set in its own file, which the check reads from
-# beside the settings it is given.
+# A copy with bank 4 turned to R0 (bank 0 turned to MX in the memory derivative, whose banks all stand in R0)
+# must fail the orientation check, and settings with another outline must fail the outline check. A
+# derivative's slot is set in its own file, which the check reads from beside the settings it is given.
 ifeq ($(LAYOUT),wide)
 FLOORPLAN_TEST := $(SCAN_DIR)/selftest
 else
@@ -196,6 +215,17 @@ endif
 
 check-floorplan-selftest: $(FLOW_DIR)/6_dplace.def $(NETLIST)
 	mkdir -p $(FLOORPLAN_TEST)
+ifeq ($(LAYOUT),1024x64)
+	sed '0,/RM_IHPSG13.* N ;/s/\(RM_IHPSG13.*\) N ;/\1 FS ;/' $(FLOW_DIR)/6_dplace.def > $(FLOORPLAN_TEST)/turned.def
+	! cmp -s $(FLOW_DIR)/6_dplace.def $(FLOORPLAN_TEST)/turned.def
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_TEST)/turned.def --netlist $(NETLIST) --settings flow/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/turned.out 2>&1
+	grep '^FAIL  banks 0 to 3 in R0 (N): bank 0 in FS' $(FLOORPLAN_TEST)/turned.out
+	cp flow/settings.tcl $(FLOORPLAN_TEST)/settings.tcl
+	sed 's/^set die_slot_height .*/set die_slot_height 937.44/' flow/layout_$(LAYOUT).tcl > $(FLOORPLAN_TEST)/layout_$(LAYOUT).tcl
+	! cmp -s flow/layout_$(LAYOUT).tcl $(FLOORPLAN_TEST)/layout_$(LAYOUT).tcl
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(FLOORPLAN_TEST)/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/outline.out 2>&1
+	grep '^FAIL  die 3734.64 x 933.66 um, the slot 3734.64 x 937.44 um' $(FLOORPLAN_TEST)/outline.out
+else
 	sed '0,/RM_IHPSG13.* FS ;/s/\(RM_IHPSG13.*\) FS ;/\1 N ;/' $(FLOW_DIR)/6_dplace.def > $(FLOORPLAN_TEST)/turned.def
 	! cmp -s $(FLOW_DIR)/6_dplace.def $(FLOORPLAN_TEST)/turned.def
 	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_TEST)/turned.def --netlist $(NETLIST) --settings flow/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/turned.out 2>&1
@@ -211,6 +241,7 @@ else
 	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dplace.def --netlist $(NETLIST) --settings $(FLOORPLAN_TEST)/settings.tcl --layout $(LAYOUT) > $(FLOORPLAN_TEST)/outline.out 2>&1
 	grep '^FAIL  die 2487.36 x 1243.62 um, the slot 2487.36 x 1247.40 um' $(FLOORPLAN_TEST)/outline.out
 endif
+endif
 
 # clock-gating coverage of the synthesized netlist
 check-gating: $(NETLIST)
@@ -223,10 +254,10 @@ check-gating-selftest: $(NETLIST)
 	! python3 scripts/clock_gating.py $(SCAN_DIR)/selftest/ungated.v
 
 # four-state reset check
-XCHECK_DIR := build/xcheck
+XCHECK_DIR ?= build/xcheck
 
 xcheck:
-	python3 scripts/xcheck.py --sim "$(SIM)" --work $(XCHECK_DIR)/rtl
+	python3 scripts/xcheck.py --sim "$(SIM)" --work $(XCHECK_DIR)/rtl --design $(DESIGN_FILE)
 
 # a copy whose FIFO count loses its reset must fail on det_valid
 xcheck-selftest:
@@ -237,11 +268,11 @@ xcheck-selftest:
 	grep 'xcheck: det_valid unknown in' $(XCHECK_DIR)/selftest/sim.out
 
 xcheck-netlist: $(NETLIST)
-	python3 scripts/xcheck.py --sim "$(SIM)" --work $(XCHECK_DIR)/netlist --netlist $<
+	python3 scripts/xcheck.py --sim "$(SIM)" --work $(XCHECK_DIR)/netlist --netlist $< --design $(DESIGN_FILE)
 
 # clock tree targets after routing
 check-clocks: $(FLOW_DIR)/final.odb
-	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --lead $(SRAM_LEAD)
+	python3 scripts/check_clocks.py $(FLOW_DIR)/reports/10_final_clocks.rpt --lead $(SRAM_LEAD) --banks $(SRAM_BANKS)
 
 # a balance tighter than the trees reach must fail
 check-clocks-selftest: $(FLOW_DIR)/final.odb
@@ -250,7 +281,9 @@ check-clocks-selftest: $(FLOW_DIR)/final.odb
 # the whole level to GDS, the sign-off command and the project's own checks
 SIGNOFF_DIR ?= build/signoff
 # checks of the netlist and RTL, run once, and of each layout
-SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep
+SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
+  1024x64-check-gating 1024x64-xcheck 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest \
+  unit-az unit-az-reset unit-az-selftest
 LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin
 
 # a target of another layout, whose build folders follow from its name
@@ -258,6 +291,9 @@ in_layout = env -u FLOW_DIR $(MAKE) --no-print-directory LAYOUT=$(1) $(2)
 
 compact-%:
 	$(call in_layout,compact,$*)
+
+1024x64-%:
+	$(call in_layout,1024x64,$*)
 
 signoff:
 	@passed=0; failed=0; \
@@ -284,11 +320,16 @@ layout-signoff: $(FLOW_DIR)/final.gds views
 	test $$failed -eq 0
 
 # each speed grade's design description is design.json with the grade's clock periods
-.PHONY: design-grades design-grades-selftest config-pair config-pair-selftest
+.PHONY: design-grades design-grades-selftest config-pair config-pair-selftest function-1024x64
+
+# the memory derivative's description is the 135 MHz one with its own corner turn, SRAM wrapper and macro
+DERIVATIVE_1024 := --base design_135.json --replace rtl/dorado_ct.sv=rtl/mem1024/dorado_ct.sv \
+  --replace rtl/dorado_sram.sv=rtl/mem1024/dorado_sram.sv --macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 design-grades:
 	python3 scripts/design_grade.py --clocks constraints/clocks_117_5.sdc --check design.json
 	python3 scripts/design_grade.py --clocks constraints/clocks_135.sdc --check design_135.json
+	python3 scripts/design_grade.py $(DERIVATIVE_1024) --derivative design_1024x64.json
 
 # a 135 MHz description with one more bench run must fail
 design-grades-selftest:
@@ -297,18 +338,27 @@ design-grades-selftest:
 	! cmp -s design_135.json build/design_grades/drifted.json
 	! python3 scripts/design_grade.py --clocks constraints/clocks_135.sdc --check build/design_grades/drifted.json > build/design_grades/drifted.out
 	grep 'design grade: FAIL build/design_grades/drifted.json line' build/design_grades/drifted.out
+	sed 's#"+test=axi"#"+test=axi", "+test=workload"#' design_1024x64.json > build/design_grades/drifted_1024x64.json
+	! python3 scripts/design_grade.py $(DERIVATIVE_1024) --derivative build/design_grades/drifted_1024x64.json > build/design_grades/drifted_1024x64.out
+	grep 'design grade: FAIL build/design_grades/drifted_1024x64.json line' build/design_grades/drifted_1024x64.out
 
-# the compact layout's configuration is the 135 MHz one but for its layout files, fill goal and views
+# Each derivative's configuration is the 135 MHz one but for its layout files, fill goal and views, and the
+# memory derivative's also for its description, netlist, macro and mutant draw.
 config-pair:
 	python3 scripts/config_pair.py signoff/$(TOP)_135.toml signoff/$(TOP)_compact.toml
+	python3 scripts/config_pair.py signoff/$(TOP)_135.toml signoff/$(TOP)_1024x64.toml
 
-# a compact configuration whose power window ends one cycle later must fail
+# a derivative's configuration whose power window ends one cycle later must fail
 config-pair-selftest:
 	mkdir -p build/config_pair
 	sed 's/^to_ns = .*/to_ns = 1212122.887/' signoff/$(TOP)_compact.toml > build/config_pair/window.toml
 	! cmp -s signoff/$(TOP)_compact.toml build/config_pair/window.toml
 	! python3 scripts/config_pair.py signoff/$(TOP)_135.toml build/config_pair/window.toml > build/config_pair/window.out
 	grep 'config pair: differs power.to_ns' build/config_pair/window.out
+	sed 's/^to_ns = .*/to_ns = 1212122.887/' signoff/$(TOP)_1024x64.toml > build/config_pair/window_1024x64.toml
+	! cmp -s signoff/$(TOP)_1024x64.toml build/config_pair/window_1024x64.toml
+	! python3 scripts/config_pair.py signoff/$(TOP)_135.toml build/config_pair/window_1024x64.toml > build/config_pair/window_1024x64.out
+	grep 'config pair: differs power.to_ns' build/config_pair/window_1024x64.out
 
 # reference model
 model-test:
@@ -319,6 +369,10 @@ model-test:
 signoff-function:
 	signoff run signoff/$(TOP)_135.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function_135
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_117_5
+
+# the memory derivative's own RTL, with the draw of mutants over its configuration
+function-1024x64:
+	signoff run signoff/$(TOP)_1024x64.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function_1024x64
 
 # the RTL cycle for cycle against release 2.0's, whose modules take the suffix _old
 LOCKSTEP_REFERENCE ?= b9dd47e
@@ -333,7 +387,7 @@ lockstep:
 	done
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj -o lockstep_tb \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/power/cells.sv \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(sort $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/$(SRAM_MASTER).v) tests/power/cells.sv \
 	  $(RTL_FILES) $$(git show $(LOCKSTEP_REFERENCE):design.json | python3 -c 'import json, sys; print(*("$(LOCKSTEP_DIR)/old/" + f.split("/")[-1] for f in json.load(sys.stdin)["files"]))') \
 	  tests/power/lockstep_tb.sv > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/build.log; exit 1; }
 	for seed in $(LOCKSTEP_SEEDS); do \
@@ -355,7 +409,9 @@ lockstep-selftest:
 
 # everything a landing must pass, each step counted
 CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck \
-  compact-ci-flow compact-ci-equiv compact-ci-early compact-check-floorplan compact-scan-sim
+  compact-ci-flow compact-ci-equiv compact-ci-early compact-check-floorplan compact-scan-sim \
+  function-1024x64 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest unit-az-reset unit-az-selftest 1024x64-xcheck \
+  1024x64-ci-flow 1024x64-ci-equiv 1024x64-ci-early 1024x64-check-floorplan 1024x64-scan-sim
 
 ci test:
 	@passed=0; failed=0; \
@@ -369,6 +425,7 @@ ci test:
 	test $$failed -eq 0
 
 FORCE:
+include tests/unit/unit.mk
 include flow/route.mk
 include flow/density.mk
 include flow/spare_table.mk

@@ -14,8 +14,13 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # floorplan as built
+# the memory derivative's single macro row takes the 4:1 layout's tree
+set row_tree [expr {$layout eq "wide" || $layout eq "1024x64"}]
+if {$layout eq "1024x64" && $macro_arrangement ne "row"} {
+  error "cts: no clock tree for the $macro_arrangement arrangement"
+}
 set srams {}
-foreach bank {0 1 2 3 4 5 6 7} {
+for {set bank 0} {$bank < $sram_banks} {incr bank} {
   set sram [$block findInst [sram_name $bank]]
   if {$sram eq "NULL"} {
     error "cts: the SRAM of bank $bank is missing"
@@ -36,6 +41,23 @@ if {$layout eq "wide"} {
   }
   set south_limit [expr {([[lindex $bottom_row 0] yMin] + [[lindex $bottom_row 0] yMax]) / 2}]
   set north_limit [expr {([[lindex $top_row 0] yMin] + [[lindex $top_row 0] yMax]) / 2}]
+} elseif {$layout eq "1024x64"} {
+  # one row facing the south band, whose rows below the pins take the trunk
+  set top_row [lmap sram $srams {$sram getBBox}]
+  set row_box [lindex $top_row 0]
+  set south [list [$core yMin] [$row_box yMin]]
+  set north [list [$row_box yMax] [$core yMax]]
+  # the trunk's strip, as high as the 4:1 layout's channel, since its buffers take the lowest rows that suit
+  set channel [list [expr {[$row_box yMin] - round(($trunk_offset + $trunk_strip / 2) * 1000)}] \
+    [expr {[$row_box yMin] - round($macro_halo * 1000)}]]
+  set whole [list [$core yMin] [$core yMax]]
+  set channel_middle [expr {[$row_box yMin] - round($trunk_offset * 1000)}]
+  set gaps {}
+  foreach left [lrange $top_row 0 end-1] right [lrange $top_row 1 end] {
+    lappend gaps [expr {([$left xMax] + [$right xMin]) / 2}]
+  }
+  set south_limit [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+  set north_limit $south_limit
 } else {
   # macro rows south to north, each pair round a channel, with bands between the rows' middles
   set macro_rows [lsort -unique -integer -index 0 [lmap sram $srams {list [[$sram getBBox] yMin] [[$sram getBBox] yMax]}]]
@@ -75,7 +97,7 @@ set mux_net [[$mux findITerm X] getNet]
 
 # bands by height and sectors by the nearest gap
 proc band_of {y} {
-  if {$::layout ne "wide"} {
+  if {!$::row_tree} {
     foreach name $::band_names {
       lassign [dict get $::band_ranges $name] low high
       if {$y < $high} {
@@ -87,7 +109,7 @@ proc band_of {y} {
   expr {$y < $::south_limit ? "south" : ($y < $::north_limit ? "channel" : "north")}
 }
 proc band_range {band} {
-  if {$::layout ne "wide"} {
+  if {!$::row_tree} {
     return [dict get $::spine_ranges $band]
   }
   set ::$band
@@ -117,7 +139,7 @@ set input_offset [expr {[lindex [pin_stack_offset [[ord::get_db] findMaster $tru
 # A Metal4 column through each macro gap and beyond the west end of the macro rows, and one for the axi_clk
 # tree. The east end holds few cells, and a column there served a single leaf, so its leaves go to the column
 # through the east gap.
-if {$layout eq "wide"} {
+if {$row_tree} {
   set column_targets [concat [expr {round($west_column_x * 1000)}] $gaps]
 } else {
   # columns only cross the logic region between the macro columns, so the outer bands and channels take
@@ -136,7 +158,7 @@ foreach target $column_targets {
   lappend columns [free_column $target {*}$whole clk_branch_${index}_net $input_offset {*}$channel]
   incr index
 }
-if {$layout ne "wide" && $macro_arrangement ne "strip"} {
+if {!$row_tree && $macro_arrangement ne "strip"} {
   set axi_column_x [expr {$logic_x0 / 1000.0 + $axi_column_offset}]
 }
 set axi_column [free_column [expr {round($axi_column_x * 1000)}] {*}$whole axi_branch_net $input_offset {*}$channel]
@@ -186,7 +208,7 @@ if {![line_clear $axi_y $axi_x [lindex $mux_axi 1] axi_clk]} {
 line_keep $axi_y $axi_x [lindex $mux_axi 1] axi_clk
 plan_net $axi_net h $axi_y $axi_pins
 
-if {$layout eq "wide"} {
+if {$row_tree} {
   set sram_spine [new_cell sram_clock_spine $trunk_master]
   set sram_net [new_net sram_clock_spine_net]
   [$sram_spine findITerm A] connect $trunk_0
@@ -216,7 +238,9 @@ if {$layout eq "wide"} {
     [$tap findITerm A] connect $sram_net
     [$tap findITerm X] connect $tap_net
     foreach bank [list $column [expr {$column + 4}]] {
-      [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
+      if {$bank < [llength $srams]} {
+        [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
+      }
     }
     lappend sram_pins [place_near $tap $x $channel_middle $sram_y sram_clock_spine_net]
   }
@@ -268,7 +292,7 @@ if {$layout eq "wide"} {
 }
 
 # the delay chain sets the registers' insertion against the SRAM branch, which leaves the root ahead of it
-if {$layout eq "wide"} {
+if {$row_tree} {
   set centre_x [expr {[lindex $columns 2] - round($centre_offset * 1000)}]
 } else {
   set centre_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2 - round($centre_offset * 1000)}]

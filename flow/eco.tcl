@@ -23,6 +23,25 @@ foreach inst [$block getInsts] {
 hold_trunk_wires
 global_route -start_incremental
 repair_limits
+
+# Hold repair at the tree stage pads the crossings from clk to axi_clk, because axi_clk lags clk there by
+# about 0.5 ns more than on the routed tree. Where a layout sets a hold reach, delay cells on late paths
+# come out one at a time while the routed hold slack through them stays above that reach.
+if {[info exists eco_delay_reach]} {
+  set removed 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [$inst getName]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match input* $name] || [string match output* $name]} {
+      continue
+    }
+    set pin [get_pins $name/X]
+    if {[get_property $pin slack_max] < $eco_setup_margin && [get_property $pin slack_min] > $eco_delay_reach} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "eco: $removed delay cells taken off late paths"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 detailed_placement

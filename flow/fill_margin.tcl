@@ -209,7 +209,11 @@ proc case_figures {name} {
   report_clocks $fill_dir/${name}_clocks.rpt
   report_scenes $fill_dir/${name}_scenes.rpt
   set trees [list clk [register_clock_pins clk *] axi_clk [register_clock_pins axi_clk *]]
-  set sram_pins [lmap bank {0 1 2 3 4 5 6 7} {get_pins [sram_name $bank]/A_CLK}]
+  set sram_pins {}
+  set banks [sram_banks_in_design]
+  for {set bank 0} {$bank < $banks} {incr bank} {
+    lappend sram_pins [get_pins [sram_name $bank]/A_CLK]
+  }
   foreach scene {slow fast} {
     foreach {clock pins} $trees {
       lassign [tree_figures $pins $scene] count mean early late

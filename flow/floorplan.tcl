@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
   }
 }
 set cell_area [expr {$logic_area + $flop_count * $scan_area}]
-if {[llength $macros] != 8} {
-  error "floorplan: expected 8 macros, found [llength $macros]"
+if {[llength $macros] != $sram_banks} {
+  error "floorplan: expected $sram_banks macros, found [llength $macros]"
 }
 
 # die from the starting utilization, four times as wide as high
@@ -82,7 +82,7 @@ if {$layout eq "wide"} {
 } else {
   set die_width $die_slot_width
   set die_height $die_slot_height
-  set core_width [expr {$die_width - 2 * $mx}]
+  set core_width [expr {$die_width - $mx - $core_margin_east}]
   set core_height [expr {$die_height - 2 * $my}]
   set core_area [expr {$core_width * $core_height}]
   if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
@@ -169,6 +169,68 @@ if {$layout eq "wide"} {
     }
     lappend gaps $gap
   }
+} elseif {$layout eq "1024x64"} {
+  set core_east [expr {$mx + $core_width}]
+  set east_x [snap_down [expr {$core_east - $sram_width - 2 * $track_x_pitch}] $track_x_pitch]
+  switch $macro_arrangement {
+    row {
+      # one row, flush with the core's east edge and facing the south band, banks 0 to 3 from the west
+      set columns [list $east_x]
+      foreach column {2 1 0} {
+        set x [expr {[lindex $columns 0] - $sram_width - $column_gap - 2 * $track_x_pitch}]
+        set columns [linsert $columns 0 [snap_down $x $track_x_pitch]]
+      }
+      set free_height [expr {$core_height - $sram_height}]
+      set row_1 [expr {$my + [snap [expr {$south_share * $free_height}] $row_height]}]
+      set macro_rows [list $row_1]
+      set south_band [expr {$row_1 - $my}]
+      set north_band [expr {$my + $core_height - $row_1 - $sram_height}]
+    }
+    ends {
+      # a column of two at each end of the core round a channel, the west one beyond the registers' strip
+      set west_x [snap_up [expr {$mx + $west_strip + $macro_halo}] $track_x_pitch]
+      set columns [list $west_x $east_x]
+      set rest [expr {$core_height - 2 * $sram_height - $channel_height}]
+      set row_1 [expr {$my + [snap [expr {$rest / 2}] $row_height]}]
+      set row_2 [expr {$my + [snap [expr {$row_1 - $my + $sram_height + $channel_height}] $row_height]}]
+      set macro_rows [list $row_1 $row_2]
+      set south_band [expr {$row_1 - $my}]
+      set channel [expr {$row_2 - $row_1 - $sram_height}]
+      set north_band [expr {$my + $core_height - $row_2 - $sram_height}]
+    }
+    default {
+      error "floorplan: no macro arrangement $macro_arrangement"
+    }
+  }
+
+  set placed {}
+  foreach inst $macros {
+    set bank [bank_of $inst]
+    if {$bank < 0 || $bank >= $sram_banks || $bank in $placed} {
+      error "floorplan: bank $bank of [$inst getName] is out of range or taken twice"
+    }
+    lappend placed $bank
+    if {$macro_arrangement eq "row"} {
+      place_macro -macro_name [$inst getName] -location [list [lindex $columns $bank] $row_1] -orientation R0
+    } else {
+      # banks 0 and 1 above the channels, 2 and 3 below them
+      set x [lindex $columns [expr {$bank % 2}]]
+      if {$bank < 2} {
+        place_macro -macro_name [$inst getName] -location [list $x $row_2] -orientation R0
+      } else {
+        place_macro -macro_name [$inst getName] -location [list $x $row_1] -orientation MX
+      }
+    }
+    $inst setPlacementStatus FIRM
+  }
+  set placed_x [lsort -real -unique [lmap inst $macros {expr {double([[$inst getBBox] xMin]) / $dbu}}]]
+  set gaps {}
+  foreach left [lrange $placed_x 0 end-1] right [lrange $placed_x 1 end] {
+    lappend gaps [expr {$right - $left - $sram_width}]
+  }
+  if {$macro_arrangement eq "row" && [tcl::mathfunc::min {*}$gaps] < $column_gap} {
+    error "floorplan: a macro gap is under $column_gap um"
+  }
 } else {
   # two columns, banks 0, 1, 4 and 5 round the lower channel and 2, 3, 6 and 7 round the upper one, each bank
   # facing the bank four above or below it across its channel
@@ -246,7 +308,22 @@ if {$layout eq "wide"} {
       }
     }
   }
-} elseif {$macro_arrangement eq "east"} {
+} elseif {$layout eq "1024x64" && $macro_arrangement eq "row"} {
+  # no rows in the gaps, which are kept for the write bus and the clock columns
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach column {0 1 2} {
+      set x0 [expr {round(([lindex $placed_x $column] + $sram_width) * $dbu)}]
+      set x1 [expr {round([lindex $placed_x [expr {$column + 1}]] * $dbu)}]
+      set y0 [expr {round(($row_1 - $macro_halo) * $dbu)}]
+      set y1 [expr {round(($row_1 + $sram_height + $macro_halo) * $dbu)}]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbRow_destroy $row
+        break
+      }
+    }
+  }
+} elseif {$layout eq "compact" && $macro_arrangement eq "east"} {
   # no rows in the gap between the columns beside a macro row
   set x0 [expr {round(([lindex $placed_x 0] + $sram_width) * $dbu)}]
   set x1 [expr {round([lindex $placed_x 1] * $dbu)}]
@@ -335,6 +412,50 @@ if {$layout eq "wide"} {
   }
   set axi_pins [lsort -dictionary $axi_pins]
   spread_pins $axi_pins west [expr {$top_row - $macro_halo}] [expr {$my + $core_height}] $pin_layer_west
+} elseif {$layout eq "1024x64"} {
+  # the logic region: east of the registers' strip, or between the columns
+  if {$macro_arrangement eq "row"} {
+    set logic_x0 [expr {$mx + $west_strip}]
+    set logic_x1 [expr {$mx + $core_width}]
+    set channel_middle [expr {$row_1 - $trunk_offset}]
+    set scan_high [expr {$channel_middle - 40}]
+    set axi_low [expr {$row_1 + $sram_height / 2}]
+  } else {
+    set logic_x0 [expr {[lindex $placed_x 0] + $sram_width + $macro_halo}]
+    set logic_x1 [expr {[lindex $placed_x 1] - $macro_halo}]
+    set channel_middle [expr {$row_1 + $sram_height + $channel / 2}]
+    set scan_high [expr {$row_1 - $macro_halo}]
+    set axi_low [expr {$row_2 + $sram_height / 2}]
+  }
+  set chan_pins [concat chan_valid chan_ready [bus chan_row 2] [bus chan_bin 3]]
+  for {set element 0} {$element < 16} {incr element} {
+    set low [expr {12 * $element}]
+    lappend chan_pins {*}[bus chan_i [expr {$low + 11}] $low] {*}[bus chan_q [expr {$low + 11}] $low]
+  }
+  set logic_width [expr {$logic_x1 - $logic_x0}]
+  spread_pins $chan_pins north [expr {$logic_x0 + [lindex $chan_span 0] * $logic_width}] \
+    [expr {$logic_x0 + [lindex $chan_span 1] * $logic_width}] $pin_layer_north_south
+  set det_pins [concat det_valid det_ready [bus det_beam 8] [bus det_bin 3] [bus det_i 15] [bus det_q 15]]
+  spread_pins $det_pins south [expr {$logic_x0 + [lindex $det_span 0] * $logic_width}] \
+    [expr {$logic_x0 + [lindex $det_span 1] * $logic_width}] $pin_layer_north_south
+
+  # west edge: scan low, clocks and resets at the trunk's line, registers above
+  set scan_pins [concat scan_en scan_mode [bus scan_in 7] [bus scan_out 7]]
+  spread_pins $scan_pins west $my $scan_high $pin_layer_west
+  spread_pins {axi_rst_n} west [expr {$channel_middle - 30}] [expr {$channel_middle - 15}] $pin_layer_west
+  set clock_row [expr {$my + 2 * floor(($channel_middle - $my) / $row_height / 2) * $row_height}]
+  set clock_width [expr {double([[[ord::get_db_tech] findLayer $pin_layer_clock] getWidth]) / $dbu}]
+  foreach {name row} [list clk $clock_row axi_clk [expr {$clock_row - 2 * $row_height}]] {
+    place_pin -pin_name $name -layer $pin_layer_clock -location [list [expr {$pin_length / 2}] [expr {$row + 4 * $track_y_pitch}]] \
+      -pin_size [list $pin_length $clock_width] -force_to_die_boundary
+  }
+  spread_pins {rst_n} west [expr {$channel_middle + 5}] [expr {$channel_middle + 15}] $pin_layer_west
+  set axi_pins {}
+  foreach port [get_ports s_axi_*] {
+    lappend axi_pins [get_full_name $port]
+  }
+  set axi_pins [lsort -dictionary $axi_pins]
+  spread_pins $axi_pins west $axi_low [expr {$my + $core_height}] $pin_layer_west
 } else {
   # the logic region beside or between the columns
   if {$macro_arrangement eq "east"} {
@@ -413,6 +534,29 @@ if {$layout eq "wide"} {
   }
   if {$south_band < $band_least || $north_band < $band_least} {
     puts "floorplan: warning, a band is under $band_least um at $start_utilization utilization"
+  }
+} elseif {$layout eq "1024x64"} {
+  puts [format "floorplan: cells %.0f um2 (%d flops as %s at %.2f um2, logic %.0f um2), macros %.0f um2" \
+    $cell_area $flop_count $scan_flop_master $scan_area $logic_area $macro_area]
+  puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.4f mm2, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height [expr {$core_area / 1e6}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  if {$macro_arrangement eq "row"} {
+    puts [format "floorplan: row arrangement, south band %.2f um, north band %.2f um, gaps %s um" \
+      $south_band $north_band [join [lmap gap $gaps {format %.2f $gap}]]]
+  } else {
+    puts [format "floorplan: ends arrangement, south band %.2f um, channel %.2f um, north band %.2f um, columns at %.2f and %.2f um" \
+      $south_band $channel $north_band {*}$placed_x]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  puts [format "floorplan: rows %.4f mm2, cells at the start fill %.2f%% of them" [expr {$row_area / 1e6}] [expr {100 * $cell_area / $row_area}]]
+  foreach inst [lsort -command {apply {{a b} {expr {[bank_of $a] - [bank_of $b]}}}} $macros] {
+    set box [$inst getBBox]
+    puts [format "floorplan: bank %d %s at %.2f %.2f %s" [bank_of $inst] [$inst getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
   }
 } else {
   puts [format "floorplan: cells %.0f um2 (%d flops as %s at %.2f um2, logic %.0f um2), macros %.0f um2" \

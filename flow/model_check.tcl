@@ -137,8 +137,12 @@ if {$side eq "flat"} {
     }
     lappend times $early $late
   }
-  if {[llength $times] != 16} {
-    error "model check: found [expr {[llength $times] / 2}] SRAM clock pins, expected 8"
+  set banks 0
+  while {[[ord::get_db_block] findInst "u_ct.g_bank\\\[$banks\\\].u_sram.u_macro"] ne "NULL"} {
+    incr banks
+  }
+  if {!$banks || [llength $times] != 2 * $banks} {
+    error "model check: found [expr {[llength $times] / 2}] SRAM clock pins, expected $banks"
   }
   puts $out [join [list sram clk early [tcl::mathfunc::min {*}$times] late [tcl::mathfunc::max {*}$times]] \t]
 }

@@ -68,6 +68,19 @@ proc sram_name {bank} {
   return "u_ct.g_bank\\\[$bank\\\].u_sram.u_macro"
 }
 
+# SRAM banks in the block, counted up from bank 0
+proc sram_banks_in_design {} {
+  set block [ord::get_db_block]
+  set banks 0
+  while {[$block findInst [sram_name $banks]] ne "NULL"} {
+    incr banks
+  }
+  if {!$banks} {
+    error "no SRAM macro [sram_name 0] in the block"
+  }
+  return $banks
+}
+
 proc bank_pattern {bank} {
   return "u_ct.g_bank\\\[$bank\\\].*"
 }
@@ -77,7 +90,8 @@ proc sram_hold_cells {} {
   set block [ord::get_db_block]
   set seen {}
   set counts {}
-  foreach bank {0 1 2 3 4 5 6 7} {
+  set banks [sram_banks_in_design]
+  for {set bank 0} {$bank < $banks} {incr bank} {
     foreach iterm [[$block findInst [sram_name $bank]] getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} {
         continue
@@ -118,8 +132,9 @@ proc report_clocks {file} {
   }
   puts $out ""
   puts $out [format "%-5s %-5s %10s %10s %8s" bank scene registers sram_clock lead]
+  set banks [sram_banks_in_design]
   foreach scene {slow fast} {
-    foreach bank {0 1 2 3 4 5 6 7} {
+    for {set bank 0} {$bank < $banks} {incr bank} {
       set mean [mean_arrival [register_clock_pins clk [bank_pattern $bank]] $scene]
       set sram_clock [arrival [get_pins [sram_name $bank]/A_CLK] $scene]
       puts $out [format "%-5d %-5s %10.3f %10.3f %8.3f" $bank $scene $mean $sram_clock [expr {$mean - $sram_clock}]]

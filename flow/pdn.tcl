@@ -37,9 +37,14 @@ foreach inst [$block getInsts] {
 }
 set channel_middle [expr {double($channel_low + $channel_high) / 2 / $dbu}]
 
+# With a single macro row the trunk runs along the south band below the macros' pins.
+if {$layout eq "1024x64" && $macro_arrangement eq "row"} {
+  set channel_middle [expr {double($channel_high) / $dbu - $trunk_offset}]
+}
+
 # The compact layout has a channel round each pair of macro rows. The Metal5 pitch is stretched so
 # that both channel middles fall half a pitch from a strap pair.
-if {$layout ne "wide"} {
+if {$layout eq "compact"} {
   set rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {

@@ -11,7 +11,8 @@ def_file, png_file = sys.argv[1], sys.argv[2]
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", name) for name in
-                    ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+                    ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+                     "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")]
 config.read_lef_with_def = False
 config.produce_fills = False
 

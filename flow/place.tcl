@@ -100,6 +100,41 @@ if {$layout eq "wide"} {
   foreach band [dict keys $bands] {
     dict set bands $band [list [dict get $bands $band]]
   }
+} elseif {$layout eq "1024x64"} {
+  set rows [lsort -unique -integer -index 0 [lmap macro $macros {list [[$macro getBBox] yMin] [[$macro getBBox] yMax]}]]
+  set columns [lsort -unique -integer -index 0 [lmap macro $macros {list [[$macro getBBox] xMin] [[$macro getBBox] xMax]}]]
+  if {$macro_arrangement eq "row"} {
+    # the passes on either side of the row, the corner turn with the elevation pass at the macros' pins
+    # cells of no unit need rows outside every guide, so a strip across the north band stays free
+    lassign [lindex $rows 0] row_y0 row_y1
+    set middle_x [expr {($west + [$core xMax]) / 2}]
+    set free [expr {round($free_strip * $dbu / 2)}]
+    set bands [dict create \
+      north [list [list $west [expr {$row_y1 + $halo}] [expr {$middle_x - $free}] [$core yMax]] \
+        [list [expr {$middle_x + $free}] [expr {$row_y1 + $halo}] [$core xMax] [$core yMax]]] \
+      south [list [list $west [$core yMin] [$core xMax] [expr {$row_y0 - $halo}]]] \
+      west [list [list [$core xMin] [$core yMin] $west [$core yMax]]]]
+  } else {
+    # the passes between the columns, the corner turn along the channel from end to end
+    set logic_x0 [expr {[lindex $columns 0 1] + $halo}]
+    set logic_x1 [expr {[lindex $columns 1 0] - $halo}]
+    set channel_y0 [expr {[lindex $rows 0 1] + $halo}]
+    set channel_y1 [expr {[lindex $rows 1 0] - $halo}]
+    # cells of no unit need rows outside every guide, so the channel's middle stays free
+    set middle_x [expr {($logic_x0 + $logic_x1) / 2}]
+    set free [expr {round($free_strip * $dbu / 2)}]
+    set bands [dict create \
+      north [list [list $logic_x0 $channel_y1 $logic_x1 [$core yMax]]] \
+      channel [list [list $west $channel_y0 [expr {$middle_x - $free}] $channel_y1] \
+        [list [expr {$middle_x + $free}] $channel_y0 [$core xMax] $channel_y1]] \
+      south [list [list $logic_x0 [$core yMin] $logic_x1 $channel_y0]] \
+      west [list [list [$core xMin] [$core yMin] $west [$core yMax]]]]
+    foreach column $columns {
+      lassign $column column_x0 column_x1
+      dict lappend bands north [list [expr {$column_x0 - $halo}] [expr {[lindex $rows 1 1] + $halo}] [expr {$column_x1 + $halo}] [$core yMax]]
+      dict lappend bands south [list [expr {$column_x0 - $halo}] [$core yMin] [expr {$column_x1 + $halo}] [expr {[lindex $rows 0 0] - $halo}]]
+    }
+  }
 } else {
   # Each pass takes the logic region's half on its pins' side and the band beyond the macros. The
   # registers take a strip along the logic region's west edge, and the corner turn both channels.

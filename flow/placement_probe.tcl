@@ -61,6 +61,15 @@ report_worst_slack -max -digits 3 >> $reports/6_probe.rpt
 report_tns -digits 3 >> $reports/6_probe.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {cap slew} -digits 3 > $reports/6_probe_setup.rpt
 
+# The SRAM reads wait for the clock tree's lead, so the rest is judged without them as well.
+set_false_path -from [get_pins u_ct.g_bank*.u_sram.u_macro/A_CLK]
+set out [open $reports/6_probe.rpt a]
+puts $out "without the SRAM reads:"
+close $out
+report_worst_slack -max -digits 3 >> $reports/6_probe.rpt
+report_tns -digits 3 >> $reports/6_probe.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {cap slew} -digits 3 > $reports/6_probe_setup_logic.rpt
+
 # congestion of a global route on the placed design
 foreach {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

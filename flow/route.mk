@@ -1,6 +1,6 @@
 # clock trees, routing, fill and the GDS, from the detailed placement
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+# the SRAM macro is set with the layout in the Makefile
 ROUTE_INPUTS := flow/open_corners.tcl
 
 .PHONY: cts groute droute eco finish gds clock-trunk

@@ -4,6 +4,7 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
+set sram_banks 8
 # The platform's copy of the SRAM's timing view writes the A_DOUT load limit in farads (6.4e-14), which
 # reads as no load at all, so the kit's own view is taken.
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -11,8 +12,8 @@ set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_views/${sram_master}_slow_1p08V_125C.lib]
 set top dorado_bf
-# the layout: wide is the released 4:1 outline, compact the derivative's slot, whose settings follow the
-# wide layout's at the end of this file
+# the layout: wide is the released 4:1 outline, compact the compact derivative's slot and 1024x64 the memory
+# derivative's outline, whose settings follow the wide layout's at the end of this file
 set layout wide
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
@@ -52,6 +53,7 @@ set die_outline_height 982.80
 set die_aspect 4.0
 # margins on the track and row grids
 set core_margin_x 10.08
+set core_margin_east $core_margin_x
 set core_margin_y 11.34
 set site_name CoreSite
 set flop_pattern sg13g2_*df*
@@ -172,7 +174,7 @@ set eco_hold_margin 0.10
 # decap cells break rule M1.b, so the rows get plain fill only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# the compact layout's own values
+# a derivative's own values
 if {$layout ne "wide"} {
   if {![file exists flow/layout_$layout.tcl]} {
     error "settings: no settings for layout $layout"

@@ -83,8 +83,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
   incr cell_count
 }
-if {[llength $macros] != 8} {
-  error "spares: [llength $macros] macros in $start, the floorplan has 8"
+if {[llength $macros] != $sram_banks} {
+  error "spares: [llength $macros] macros in $start, the floorplan has $sram_banks"
 }
 
 # bands between the macro rows, inset by the macro halo
@@ -114,6 +114,56 @@ if {$layout eq "wide"} {
   foreach band [dict keys $bands] {
     dict set spans $band [list [$core xMin] [$core xMax] $groups_per_band]
   }
+} elseif {$layout eq "1024x64"} {
+  # One macro row leaves full-width bands south and north of it, and the registers' strip holds the middle.
+  # The groups follow the load: each band takes its share of the cell area, and its groups stand where
+  # equal shares of its cells lie along it.
+  if {[llength $row_bottoms] != 1 || [llength $row_tops] != 1} {
+    error "spares: the macros do not form one row"
+  }
+  set strip_x1 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]] - $halo}]
+  set bands [dict create \
+    south  [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
+    middle [list [expr {[lindex $row_bottoms 0] - $halo}] [expr {[lindex $row_tops 0] + $halo}]] \
+    north  [list [expr {[lindex $row_tops 0] + $halo}] [$core yMax]]]
+  set loads [dict create south {} middle {} north {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {band limits} $bands {
+      if {$y >= [lindex $limits 0] && $y < [lindex $limits 1] && ($band ne "middle" || $x < $strip_x1)} {
+        dict lappend loads $band [list $x [master_area $master]]
+        break
+      }
+    }
+  }
+  set groups [expr {max(1, round($spare_share * $cell_area / $group_area))}]
+  set spans {}
+  set positions {}
+  dict for {band cells} $loads {
+    set band_area [tcl::mathop::+ 0.0 {*}[lmap cell $cells {lindex $cell 1}]]
+    set count [expr {max(1, round($groups * $band_area / $cell_area))}]
+    set xs {}
+    set sum 0.0
+    set index 0
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x area
+      set sum [expr {$sum + $area}]
+      while {$index < $count && $sum >= ($index + 0.5) * $band_area / $count} {
+        lappend xs $x
+        incr index
+      }
+    }
+    dict set positions $band $xs
+    dict set spans $band [list [lindex $xs 0] [lindex $xs end] $count]
+    puts [format "spares: %s band %.0f um2, %d groups" $band $band_area $count]
+  }
+  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, [tcl::mathop::+ {*}[lmap item [dict values $spans] {lindex $item 2}]] groups by load"
 } else {
   # Four rows of macros leave full-width bands south and north and a channel round each pair of rows, and
   # the logic region between the macro columns holds the middle. The groups keep one pitch over all of them.
@@ -160,7 +210,11 @@ dict for {band limits} $bands {
   lassign [dict get $spans $band] span_x0 span_x1 count
   set band_pitch [expr {($span_x1 - $span_x0) / double($count)}]
   for {set index 0} {$index < $count} {incr index} {
-    set x [expr {round($span_x0 + ($index + 0.5) * $band_pitch)}]
+    if {[info exists positions]} {
+      set x [lindex [dict get $positions $band] $index]
+    } else {
+      set x [expr {round($span_x0 + ($index + 0.5) * $band_pitch)}]
+    }
     set prefix spare_${band}_$index
     set group {}
     set ties {}
@@ -250,7 +304,7 @@ foreach inst $spares {
   set worst [expr {max($worst, abs($placed_x - $x) + abs($placed_y - $y))}]
   lassign [dict get $bands $band] bottom top
   # a channel has no macro edge in the logic region, where its spares may settle a little beyond it
-  if {$layout ne "wide" && $band in {lower upper} && $placed_x >= $logic_x0 && $placed_x <= $logic_x1} {
+  if {$layout eq "compact" && $band in {lower upper} && $placed_x >= $logic_x0 && $placed_x <= $logic_x1} {
     set reach [expr {round($channel_spare_reach * $dbu)}]
     set bottom [expr {$bottom - $reach}]
     set top [expr {$top + $reach}]
