@@ -34,7 +34,10 @@ SYNTH_DIR ?= build/synth_1024x64
 LOCKSTEP_DIR ?= build/lockstep_1024x64
 XCHECK_DIR ?= build/xcheck_1024x64
 LAYOUT_GRADES := 135
-SRAM_LEAD := 1.2 2.0
+# Each bank's read keeps the 0.13 ns fill goal with a lead of 1.52 to 1.72 ns at the slow corner (the bank's
+# lead less its read slack at sign-off, plus the goal), and its SRAM inputs keep the goal up to a lead of
+# 2.9 ns (the lead plus their setup slack, less the goal).
+SRAM_LEAD := 1.72 2.9
 else
 $(error no layout $(LAYOUT); the layouts are $(LAYOUTS))
 endif

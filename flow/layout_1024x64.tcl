@@ -53,6 +53,13 @@ set axi_column_x 300
 set trunk_delay_offset 360
 set west_column_x 150
 
+# timing repair
+# The chip's fill cost this layout 0.17 ns of setup at the slow corner with the 4:1 layout's margins of 0.30 ns,
+# mostly on lane multipliers whose operands are rebuffered through small inverters, so repair aims further
+# after the tree and on the routed wires.
+set setup_margin 0.40
+set eco_setup_margin 0.45
+
 # routing
 # A delay cell adds up to 0.25 ns at the fast corner, so one comes off a late path only where the routed hold
 # slack through it exceeds that and the ECO's hold margin.

@@ -3,7 +3,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # the SRAM macro is set with the layout in the Makefile
 ROUTE_INPUTS := flow/open_corners.tcl
 
-.PHONY: cts groute droute eco finish gds clock-trunk
+.PHONY: cts groute droute eco finish gds clock-trunk bank-reads
 
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
@@ -62,3 +62,11 @@ TRUNK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 clock-trunk: $(FLOW_DIR)/final.odb
 	$(call layout,grade/clock_trunk_report.tcl,$(LOGS)/clock_trunk.log,CLOCK_TRUNK_DB=$< CLOCK_TRUNK_LIB="$(TRUNK_LIBS)" CLOCK_TRUNK_SDC="$(FUNC_SDC)")
 	@grep '^clock trunk:' $(LOGS)/clock_trunk.log
+
+# each bank's worst read and worst SRAM input path at the slow corner, on the sign-off's extraction
+BANK_SPEF ?= $(SIGNOFF_DIR)/$(firstword $(SIGNOFF_CONFIGS))/parasitics/slow_1p08V_125C.spef
+
+bank-reads: $(FLOW_DIR)/final.odb
+	@test -f $(BANK_SPEF) || { echo "$(BANK_SPEF) is missing, so run the sign-off first" >&2; exit 1; }
+	$(call layout,flow/bank_reads.tcl,$(LOGS)/bank_reads.log,SPEF=$(BANK_SPEF) BANK_READS=$(FLOW_DIR)/reports/bank_reads.rpt)
+	@cat $(FLOW_DIR)/reports/bank_reads.rpt

@@ -11,12 +11,13 @@ related_clocks = [["axi_clk", "clk"]]
 from_ns = 245178.872
 to_ns = 1212115.480
 
-# The chip fills its metal over the block after hand-off. Its cost on this layout is to be measured; the
-# 4:1 layout's fill took 73 ps and the compact layout's 77 ps, so the block keeps at least 0.08 ns of setup
-# slack at 135 MHz for it.
+# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 124 ps of
+# setup slack at the slow corner on this layout, against 73 ps on the 4:1 layout and 77 ps on the compact one,
+# because the fill slows this layout's longer clock tree and widens the spread of its register clocks by about
+# 20 ps. The block keeps at least 0.13 ns of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.08
+min = 0.13
 
 [files]
 synth = "build/synth_1024x64/dorado_bf.v"
