@@ -489,3 +489,131 @@ arrangement before sign-off. The identifiers are this section's own.
      - low
      - The compact layout's own running-window power is measured at sign-off, and the integration notes give the SRAM estimate at 7.407 ns (1.93 mW) beside it.
      - the power figure of the compact sign-off and the integration notes, section Compact derivative
+
+Revision 5.0 findings
+---------------------
+
+Release 5.0 adds the memory derivative (level ``dorado_bf_1024x64``), whose
+corner turn uses four 1024x64 SRAMs in an outline of its own, beside the 4:1
+and compact layouts, which stay as released. Z1 comes from the review of
+release 4.0, and Y1 to Y4 from the review of the derivative's plan. AA1 to AA6
+and AB1 to AB8 come from two reviews of the specification's section Memory
+derivative, written for its first clock tree, by reviewers who had the
+statement of work, the plan and the specification alone. AC1 and AC2 were found
+in the derivative's verification and layout. AA1, AB1 and AA2 changed the
+clock tree before sign-off. The identifiers are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The 4:1 views and the compact views both name their cell ``dorado_bf``, so a chip library that loads both abstracts holds two cells of one name.
+     - low
+     - The integration notes give each layout's cell name and views folder and say that a chip takes the views of one layout. The three layouts keep the name ``dorado_bf``, so that one netlist and one set of constraints serve them all.
+     - the integration notes, section Views
+   * - Y1
+     - The 1024x64's access at the slow corner, 7.82 to 8.28 ns with the grade's derate, is longer than the 7.407 ns period. With bank ``r/4`` the two lane writes of a slot hit one bank on consecutive cycles, and the Liberty gives no minimum cycle, so no timing check sees it.
+     - high
+     - Row ``r`` of beam ``a`` goes to bank ``(a + r/2) mod 2`` of its buffer at address ``a*32 + k*2 + r/4``, formed inside the corner turn, and the assertion ``a_bank_rest`` fails when a bank is enabled on the cycle after an access.
+     - the assertion in every testbench run and in ``make lockstep`` on the derivative, ``make unit-ct-1024x64``, and ``make unit-ct-1024x64-selftest``, whose run with two writes to one bank fails on the assertion
+   * - Y2
+     - The larger SRAM clock lead makes the SRAM clock earlier, so it covers hold at the SRAM inputs and costs setup there. The first plan had it the other way and offered bank registers on the SRAM's branch, which would have needed the full hold of 184 nets in delay cells.
+     - medium
+     - The lead comes from the registers' delay chain. The setup from the bank registers to the SRAM inputs and the delay cells left in front of the SRAM inputs are measured on the routed layout.
+     - the bank reads table and the hold cells in the derivative's run record
+   * - Y3
+     - Putting the four-bank option inside ``rtl/dorado_sram.sv`` or ``rtl/dorado_ct.sv`` changes the synthesis stamp over the released files, so release 4.0's netlist and both released layouts are rebuilt, and the clock check expects 8 bank leads.
+     - medium
+     - The differing units are files of the derivative's own in ``rtl/mem1024``, listed in ``design_1024x64.json`` and synthesized into ``build/synth_1024x64``. The clock, floorplan and spare checks take the bank count from the layout.
+     - the recorded run in which the 4:1 and compact layouts are rebuilt to release 4.0's DEF files byte for byte
+   * - Y4
+     - A 3734.64 um die with 10.08 um margins leaves a 3714.48 um core, 7738.5 sites, so the rows end 0.24 um short and a margin check with one unit of tolerance fails.
+     - low
+     - The core is 7738 sites, with 10.08 um west and 10.32 um east.
+     - ``make 1024x64-check-floorplan`` and its self-test
+   * - AA1
+     - The first tree's five chain stages gave a lead of 1.11 to 1.12 ns at the tree stage, and the routed tree adds about 0.35 ns, which is under the 1.44 to 1.62 ns the reads need. The extra lead also sits under the 5% early derate of the registers' clock, so the need grows with it.
+     - high
+     - The chain length is set from the routed layout and sign-off. Six stages left bank 2 with 1.46 ns of lead and 16 ps of read slack in the flow's timing, eight stages 59 ps at sign-off, and nine stages leave 1.75 to 1.91 ns and at least 0.160 ns at sign-off. The lead window of the clock check comes from each bank's read slack.
+     - the sign-off setup slack, the bank reads table in the derivative's run record and ``make 1024x64-check-clocks``
+   * - AA2
+     - The lead is bought by clocking every register later, so each output launches later and each input is captured later, and the abstract's clock-to-output grows.
+     - high
+     - The port budgets take the mean register arrival of their clock as reference (section Timing budgets), so the larger insertion moves the budget with the register. The routed insertion is given to the chip in the integration notes, whose tree is balanced to it. A later clock for the bank output registers alone was not taken, because it adds a clock branch, gates and lockup latches of its own.
+     - the sign-off port slacks and the insertion delays in the integration notes, section Memory derivative
+   * - AA3
+     - The rest argument covers steady traffic only. A held fetch step would issue a second read, and at a buffer's hand-off the last write (bank 0, address 1023) and the first read of the next pass can meet one bank.
+     - medium
+     - The elevation pass's fetch steps 1 to 4 advance on every cycle once started, and a stall holds only the fetch start. A buffer is marked full one edge after its last write loads the bank registers, so its first read reaches the SRAM three edges after the last write does. In shift mode the macros are clocked at 40 ns.
+     - ``a_bank_rest`` in the testbench runs with stalls, resets and abandoned snapshots, and the unit test's first snapshot after reset and abandoned snapshots
+   * - AA4
+     - The kit's SRAM model accepts an access on every cycle, and mutants are drawn without assertions, so a map that ignores the beam would still give correct beams in the block testbench and in netlist runs.
+     - medium
+     - The unit test checks each bank enable against its own map on every cycle, each macro's contents word by word, and the rest cycle with a check of its own, which does not rely on the assertion. An SRAM model that goes unknown after each access was not written.
+     - ``make unit-ct-1024x64``, which catches a dropped beam bit, a swapped address bit and swapped halves
+   * - AA5
+     - The statement of work names eight single-port 512x64 SRAMs, and the derivative's specification did not record the departure, its power with the 1024x64's energies, its IR drop or its fill cost.
+     - medium
+     - The specification's section Memory derivative states the departure and why. The derivative's power, IR drop and fill cost are measured at sign-off and recorded, and the integration notes give the SRAM access energy from its Liberty.
+     - the derivative's sign-off and run record, and the integration notes, section Memory derivative
+   * - AA6
+     - Floorplan text was carried over from the column layouts: the read select's two columns, gap tracks before the router's derates, and spare bands by pitch.
+     - low
+     - The crossings are counted on the routed layout by place and class against the derated tracks, the spare groups are given by band with their rule, and the read select is described as the RTL has it.
+     - ``scripts/row_crossings.py`` and ``make 1024x64-spare-table``
+   * - AB1
+     - As AA1, seen from the lead window, which the compact layout's 0.55 to 1.2 ns would reject.
+     - high
+     - As for AA1. ``make 1024x64-check-clocks`` has a window of its own.
+     - as for AA1
+   * - AB2
+     - As AA2, seen from the output budgets and the crossings between ``clk`` and ``axi_clk``, which carry derates on about 1 ns more of unshared insertion.
+     - high
+     - As for AA2. The ``axi_clk`` chain is set from the routed tree, which leaves it 0.067 ns behind ``clk`` at the slow corner.
+     - as for AA2, and ``make 1024x64-check-clocks``
+   * - AB3
+     - The placement probe gave -0.371 ns with the SRAM reads left out, at the edge of 5% of the period, and the reads were not modelled before the tree.
+     - medium
+     - The SRAM reads are judged at the tree stage and on the routed layout, where the lead exists. The rest is judged at placement.
+     - the placement probe and the tree-stage figures in the derivative's run record
+   * - AB4
+     - The SRAM access energy was given for the 512x64 at 8.51 ns, so the chip's supply budget could start from the wrong figure, and no IR drop was given.
+     - medium
+     - The integration notes give the 1024x64's access energy from its Liberty at 7.407 ns and the derivative's measured IR drop per rail.
+     - the integration notes, section Memory derivative
+   * - AB5
+     - Pin spans were given as shares of an edge, which leaves the chip's neighbours without positions.
+     - low
+     - The specification gives the routed pin spans and pitches in um.
+     - the pins table from ``scripts/row_crossings.py``
+   * - AB6
+     - The gaps were sized on raw tracks and on the write bus alone.
+     - low
+     - The routed crossings are counted per gap by class against the derated tracks. The busiest gap uses 50% of them.
+     - the crossings table in the specification, section Memory derivative
+   * - AB7
+     - The spare rule by load gave no count per region, no names and no line on which a region's groups stand.
+     - low
+     - The specification gives the groups by band, their rule and names, and the spare table gives the nearest groups by unit.
+     - ``make 1024x64-check-spares`` and ``make 1024x64-spare-table``
+   * - AB8
+     - Figures were unlabelled or repeated, such as the cell area without and with scan flops.
+     - low
+     - The areas are labelled and each rule is stated once.
+     - the specification, section Memory derivative
+   * - AC1
+     - Mutant 109 of the derivative's draw, ``result_pending`` left out of the azimuth pass's core reset, survives the locked testbench. A core reset in the five cycles between a slot's last element and its lane results leaves ``STATUS.BUSY`` at 1 until the next snapshot is taken.
+     - low
+     - Open in the locked testbench, which is not changed. The unit test resets the pass at every cycle of a snapshot's first three slots and checks ``busy`` after each reset.
+     - ``make unit-az-reset`` and ``make unit-az-selftest``, and the row ``mutant_109`` in ``signoff/pending``
+   * - AC2
+     - The spare groups stand where equal shares of each band's cells lie, which leaves the east end of the south band with none. Bank 3's output registers lie about 700 um from the nearest group, against 216 um in the 4:1 layout.
+     - low
+     - Open. A least spacing of the groups along each band would bound the reach at some area.
+     - the spare table of the derivative
