@@ -13,6 +13,20 @@ dorado_bf,setup_slack_ns,1.35459
 dorado_bf,synth_cells,38056
 dorado_bf,timed_endpoints,33762
 dorado_bf,wire_length_um,3.26532e+06
+dorado_bf_1024x64,bench_snapshot_cycles,32768
+dorado_bf_1024x64,cell_area_um2,814152
+dorado_bf_1024x64,core_area_um2,3.3836e+06
+dorado_bf_1024x64,die_area_um2,3.48688e+06
+dorado_bf_1024x64,excepted_endpoints,16
+dorado_bf_1024x64,exceptions,6
+dorado_bf_1024x64,hold_slack_ns,0.094238
+dorado_bf_1024x64,max_delays_ns,16.807
+dorado_bf_1024x64,period_ns,7.407
+dorado_bf_1024x64,power_mw,40.7854
+dorado_bf_1024x64,setup_slack_ns,0.159626
+dorado_bf_1024x64,synth_cells,37425
+dorado_bf_1024x64,timed_endpoints,30702
+dorado_bf_1024x64,wire_length_um,2.72381e+06
 dorado_bf_135,bench_snapshot_cycles,32768
 dorado_bf_135,cell_area_um2,863128
 dorado_bf_135,core_area_um2,3.75507e+06
