@@ -3,7 +3,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # the SRAM macro is set with the layout in the Makefile
 ROUTE_INPUTS := flow/open_corners.tcl
 
-.PHONY: cts groute droute eco finish gds clock-trunk bank-reads
+.PHONY: cts groute droute eco finish gds clock-trunk bank-reads row-crossings
 
 cts: $(FLOW_DIR)/7_cts.odb
 groute: $(FLOW_DIR)/8_groute.odb
@@ -70,3 +70,7 @@ bank-reads: $(FLOW_DIR)/final.odb
 	@test -f $(BANK_SPEF) || { echo "$(BANK_SPEF) is missing, so run the sign-off first" >&2; exit 1; }
 	$(call layout,flow/bank_reads.tcl,$(LOGS)/bank_reads.log,SPEF=$(BANK_SPEF) BANK_READS=$(FLOW_DIR)/reports/bank_reads.rpt)
 	@cat $(FLOW_DIR)/reports/bank_reads.rpt
+
+# crossings of a single macro row by place and class, region loads and pin spans, for the specification
+row-crossings: $(FLOW_DIR)/final.def $(FLOW_DIR)/4_place.def
+	python3 scripts/row_crossings.py --def $(FLOW_DIR)/final.def --start-def $(FLOW_DIR)/4_place.def
