@@ -1283,6 +1283,520 @@ bands of the names are ``south``, ``lower``, ``middle``, ``upper`` and
 ``north`` (``spare_lower_4_mux2``), and group ``g`` of a band lies near
 ``(g + 0.5)`` times its pitch from the band's west end.
 
+Memory derivative
+-----------------
+
+The memory derivative, level ``dorado_bf_1024x64``, is a third layout of
+release 3.0's function, sold and signed off at the 135 MHz grade (7.407 ns)
+only. Its corner turn is four single-port 1024x64 SRAMs (the kit's
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um) instead of eight
+512x64. The RTL differs in the corner turn and its SRAM wrapper only:
+``design_1024x64.json`` lists ``rtl/mem1024/dorado_ct.sv`` and
+``rtl/mem1024/dorado_sram.sv`` in place of ``rtl/dorado_ct.sv`` and
+``rtl/dorado_sram.sv``. The layout is selected with ``LAYOUT=1024x64``
+(``make 1024x64-<target>``) and signed off with
+``signoff/dorado_bf_1024x64.toml``. On this layout the chip's fill takes
+124 ps of setup slack at the slow corner (``make 1024x64-fill-margin``), and
+the configuration holds a setup goal of at least 0.13 ns for it. The
+neighbours keep their sides, with the channelizer to the north, the detector to
+the south, and the AXI4-Lite port, the clocks, the resets and scan on the west
+edge. The die is 3734.64 x 933.66 um.
+
+The interface specification (Dorado-BF interface) holds unchanged: the ports,
+the registers and every latency are release 3.0's. The memory is inside the
+corner turn, whose ports are unchanged. The passes present the same bank and
+address to it, and a read still takes five edges from its address to the row
+register. So no cycle of the passes, the output stage or the ports moves. The
+4:1 layout and the compact derivative stay as released, with the eight 512x64
+SRAMs of the statement of work. The derivative departs from that memory for the
+chip that takes it, which asks for the smaller macro area.
+
+.. image:: ../runs/layout_1024x64.png
+   :width: 100%
+   :alt: the memory derivative's layout with cells coloured by unit
+
+Macro
+~~~~~
+
+The 1024x64 halves the number of macros. Four take 1,055,785 um2 against the
+1,200,819 um2 of eight 512x64, which is 145,034 um2 or 12.1% less macro area.
+With half the banks the corner turn has 440 fewer bank registers. Each bank
+keeps 112: five controls, the 10-bit address, 32 data bits, the half and the
+64-bit output register. The 4:1 layout's eight banks keep 111 each. The first
+synthesis gives 6,271 flops against release 3.0's 6,711, and 607,927 um2 of
+standard cells against 631,097 um2, before the scan swap (37,425 cells, 35,946
+without buffers). Two
+banks to a buffer still let consecutive accesses alternate between banks
+(section Access schedule). The macro needs that, because at the slow corner its
+access is longer than the period (section SRAM timing).
+
+The 2048x64 (784.48 x 626.70 um) would halve the macros again. A buffer would
+then be one bank, so the two lane writes of a slot and the four reads of a row
+set would go to one macro on consecutive cycles, and could not alternate. Its
+access at the slow corner is 8.88 to 9.29 ns before any derate (9.70 to
+10.15 ns with the grade's), longer than the period. A two-cycle access would
+load the bank output register at edge 4 and the row register at edge 6, past
+the fifth edge after the read address, which would change the elevation
+pass's fetch and the block's cycle timing.
+
+Bank and address map
+~~~~~~~~~~~~~~~~~~~~
+
+Buffer 0 is banks 0 and 1, and buffer 1 is banks 2 and 3. Row ``r`` of azimuth
+beam ``a`` and bin ``k`` is in bank ``(a + r/2) mod 2`` of its buffer, at
+address ``a*32 + k*2 + r/4``, in half ``r mod 2``. The halves are those of
+section Corner turn, and a write still updates one half through the bit mask.
+The passes present the row pair ``r/2`` as the bank and ``a*16 + k`` as the
+address at the corner turn's ports, as in the 4:1 layout. The corner turn forms
+the map itself: the bank from the lowest bits of the beam and of the row pair,
+and the address from the presented address and the row pair's upper bit. The
+four row pairs of one row set lie as below, with banks counted within the
+buffer.
+
+========= ======= ========================== ==========================
+Row pair  Rows    Even ``a``: bank, address  Odd ``a``: bank, address
+========= ======= ========================== ==========================
+0         0, 1    0, ``a*32 + k*2``          1, ``a*32 + k*2``
+1         2, 3    1, ``a*32 + k*2``          0, ``a*32 + k*2``
+2         4, 5    0, ``a*32 + k*2 + 1``      1, ``a*32 + k*2 + 1``
+3         6, 7    1, ``a*32 + k*2 + 1``      0, ``a*32 + k*2 + 1``
+========= ======= ========================== ==========================
+
+Each bank holds two words of every row set, so 32 beams by 16 bins by 2 words
+fill its 1024 words.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The azimuth pass issues the two lane writes of a slot on consecutive cycles,
+lane 0 first. They carry beams ``a`` and ``a+1`` of the same row and bin, so
+they go to the two banks of the buffer in turn. A beam takes 16 elements, so
+the next slot's writes start at least 16 cycles after the first, with at least
+14 cycles between slots that write nothing.
+
+The elevation pass presents the reads of a row set's four row pairs at fetch
+steps 1 to 4, on four consecutive cycles, and by the map they alternate
+between the banks. The fetch runs to step 8 and starts the next row set at step
+0 at the earliest. The first reads of consecutive row sets are therefore at
+least 9 cycles apart, with at least 5 cycles between row sets that read
+nothing.
+
+The two passes always hold different buffers, and so different banks. No bank
+is therefore enabled on two consecutive cycles, and each access has two periods
+of the macro's own cycle. The assertion ``a_bank_rest`` in the corner turn
+checks this on every cycle, in every testbench run and in the unit test (design
+review, finding Y1).
+
+Read edges
+~~~~~~~~~~
+
+A read keeps the five edges of section Corner turn. Counting from the edge that
+loads the read address, the bank registers load at edge 1, the SRAM samples the
+address at edge 2, the bank output register loads ``A_DOUT`` at edge 3, the
+centre read register loads at edge 4, and the row register loads at edge 5. The
+centre read register takes the word of the one bank whose output is fresh. The
+RTL selects between bank 0 and bank 2 and between bank 1 and bank 3 and merges
+the two, so the select has four 64-bit inputs instead of eight. The banks lie
+along the macro row, so these inputs run along the south band from each bank's
+output registers to the centre read register.
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty files of both macros at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners.
+The clock-to-output table is indexed by the transition at ``A_CLK`` and the
+load on ``A_DOUT``. The design's figures take an ``A_CLK`` transition of 0.06
+to 0.30 ns and a load of 0.004 to 0.010 pF. On the 4:1 layout the SRAM clock
+pins see 0.063 to 0.086 ns at the slow corner, and each ``A_DOUT`` pin drives
+the D pin of one bank output register (``sg13g2_sdfrbpq_1``, 2.6 fF) over a
+short wire, 0.005 to 0.008 pF in all on each bank's worst read. Each figure is
+the range of the rise and fall entries interpolated over those ranges. At the
+slow corner the timer multiplies the macro's arc by the grade's derate of cell
+delays, 1.092 (section Timing budgets), and the table gives it both ways.
+
+=================================== ================ ================
+``A_CLK`` to ``A_DOUT`` (ns)        512x64           1024x64
+=================================== ================ ================
+slow, whole table                   6.31 to 6.73     7.16 to 7.58
+slow, design                        6.33 to 6.52     7.20 to 7.39
+slow, design, x 1.092               6.91 to 7.12     7.86 to 8.07
+slow, whole table, x 1.092          6.89 to 7.34     7.82 to 8.28
+typical, design                     3.79 to 3.92     4.31 to 4.44
+fast, design                        2.33 to 2.42     2.65 to 2.74
+=================================== ================ ================
+
+At the slow corner the 1024x64's access is 0.87 ns longer than the 512x64's,
+0.94 ns once derated, and longer than the 7.407 ns period.
+
+The setup and hold tables are indexed by the ``A_CLK`` transition and the input
+pin's transition, here 0.03 to 0.35 ns, and each figure is the larger of the
+rise and fall entries. The two macros' tables agree within 0.1 ps at the slow
+and fast corners. At the typical corner the 512x64's ``A_DIN`` and ``A_BM``
+differ by up to 5 ps, and the table gives the 1024x64's. Each check applies only
+while the macro is enabled, and ``A_ADDR`` only with a write or a read, as the
+second column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 12 12 12 12
+
+   * - Pin
+     - Checked when
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, typical (ns)
+     - Hold, typical (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``A_ADDR``
+     - ``A_MEN``, and ``A_WEN`` or ``A_REN``
+     - -0.84 to -0.33
+     - 0.57 to 1.09
+     - -0.56 to -0.09
+     - 0.26 to 0.76
+     - -0.40 to 0.04
+     - 0.11 to 0.56
+   * - ``A_DIN``, ``A_BM``
+     - ``A_MEN`` and ``A_WEN``
+     - -0.88 to -0.53
+     - 0.76 to 1.11
+     - -0.52 to -0.19
+     - 0.35 to 0.69
+     - -0.30 to -0.01
+     - 0.14 to 0.44
+   * - ``A_MEN``
+     - always
+     - 0.21 to 0.69
+     - 0.12 to 0.62
+     - 0.06 to 0.54
+     - 0.00 to 0.49
+     - -0.01 to 0.44
+     - -0.06 to 0.40
+   * - ``A_WEN``
+     - ``A_MEN``
+     - 0.20 to 0.69
+     - 0.12 to 0.61
+     - 0.06 to 0.53
+     - -0.01 to 0.48
+     - -0.01 to 0.43
+     - -0.06 to 0.40
+   * - ``A_REN``
+     - ``A_MEN``
+     - -0.13 to 0.37
+     - 0.15 to 0.66
+     - -0.14 to 0.34
+     - 0.02 to 0.50
+     - -0.14 to 0.31
+     - -0.05 to 0.41
+
+Both macros give ``A_CLK`` a minimum high pulse of 0.40 ns at the slow corner,
+0.21 ns at the typical and 0.12 ns at the fast corner, far under the half
+period of 3.70 ns. Neither gives a minimum low pulse or a minimum cycle time.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The read from the SRAM, which samples at edge 2 on the SRAM clock, into the
+bank output register at edge 3 on the registers' clock has one period plus the
+SRAM clock lead. Before the lead its budget at the slow corner is
+7.407 - 0.26 - 8.28 = -1.13 ns, against -0.19 ns with the 512x64 (section
+Timing budgets). The lead it needs is the derated access, the register's setup,
+the wire from the ``A_DOUT`` pins, the clock uncertainty, the derates on the
+two clock paths and the fill goal, less the period. The table takes each term
+from the 4:1 layout's worst read at sign-off (bank 2, ``A_DOUT[30]`` to its
+bank output register, ``A_CLK`` transition 0.086 ns, load 0.0067 pF) and puts
+the 1024x64's access at the same transition and load in place of the
+512x64's.
+
+================================================== ============== ==============
+Term at the slow corner (ns)                       4:1, bank 2    Memory
+                                                                  derivative
+================================================== ============== ==============
+``A_CLK`` to ``A_DOUT``, rising, x 1.092           7.057          8.001
+wire from ``A_DOUT`` to the register               0.000          0.000
+register setup (``sg13g2_sdfrbpq_1``, D)           0.318          0.318
+clock uncertainty                                  0.260          0.260
+clock paths' derates, less the common path credit  0.364          0.364
+period                                             -7.407         -7.407
+lead for zero slack                                0.592          1.537
+lead for the fill goal of 0.08 ns                  0.672          1.617
+================================================== ============== ==============
+
+The lead is measured as the flow reports it, the mean clock arrival at a bank's
+registers less the arrival at its SRAM clock pin, without derates. For bank 2
+that is 1.045 ns. The sign-off timing sees 0.659 ns of it, with the 5% early
+derate on the registers' clock path, the late derates of 1.092 on cells and
+1.05 on wires on the SRAM's branch, its own extraction and this register's own
+arrival, and it credits 0.022 ns of common path back. That is the 0.364 ns in
+the table.
+
+Bank by bank, the 4:1 layout's reads need 0.41 to 0.59 ns for zero slack
+(section Speed grades). At each bank's transition and load the 1024x64's
+derated access is 0.944 ns longer, so a tree like the 4:1 layout's needs a lead
+of 1.36 to 1.54 ns for zero slack and 1.44 to 1.62 ns for the fill goal. That
+is about 1.4 to 1.6 ns at the slow corner, 0.28 to 0.58 ns more by bank than
+the 4:1 tree's 1.04 to 1.16 ns.
+
+The lead delays the bank registers' launch against the SRAM's capture by as
+much, so it costs setup on the paths from the bank registers to the SRAM
+inputs. The two macros' input constraints are the same, so the cost is the
+lead's growth alone. Release 3.0 keeps 1.76 ns there (bank 0, the half register
+to ``A_BM[0]``, with a lead of 1.157 ns). A tree that raises every bank's lead
+by the 0.58 ns that the worst bank needs leaves about 1.2 ns, and one that
+gives each bank only its own need leaves about 1.5 ns.
+
+In turn the lead covers more of the macros' hold times, up to 1.11 ns at the
+slow corner and 0.56 ns at the fast corner, and hold repair makes up the rest
+with delay cells and buffers in front of the SRAM inputs. At the tree stage the
+compact layout's lead of 0.65 to 0.66 ns at the slow corner took 530 of them
+and the 4:1 layout's 0.72 to 0.75 ns took 350. On the routed layouts they
+number 631 and 502. The derivative's larger lead covers the macros' hold
+times, and one buffer stands in front of its SRAM inputs at the tree stage and
+on the routed layout (design review, finding Y2).
+
+The routed lead comes from the registers' delay chain of section Clock tree
+below. The table gives each bank's lead in the flow's report, its worst read
+and its worst SRAM input path at sign-off (slow corner, with the grade's
+derates), and the lead it needs for the fill goal of 0.13 ns, which is its lead
+less its read slack plus the goal. The east banks lead least, because the SRAM
+branch's line reaches them last. No bank needs more than 1.72 ns, and the SRAM
+inputs keep the goal up to a lead of 2.9 ns (the lead plus their setup slack,
+less the goal), so ``make 1024x64-check-clocks`` holds the routed lead at the
+slow corner to 1.72 to 2.9 ns. The table is printed by ``make
+1024x64-bank-reads`` from the sign-off's extraction.
+
+====== ============== ============== ============== ============== ==============
+Bank   Lead, slow     Lead, fast     Read slack     Input slack    Lead needed
+       (ns)           (ns)           (ns)           (ns)           (ns)
+====== ============== ============== ============== ============== ==============
+0      1.907          0.812          0.516          1.149          1.52
+1      1.795          0.723          0.240          3.282          1.69
+2      1.748          0.684          0.160          3.922          1.72
+3      1.757          0.686          0.209          2.691          1.68
+====== ============== ============== ============== ============== ==============
+
+The setup from the bank registers to the SRAM inputs is at least 1.149 ns, on
+bank 0, against 1.76 ns in release 3.0.
+
+No multicycle path is used. Each access keeps release 3.0's single-cycle paths,
+from the bank registers to the SRAM inputs at edge 2 and from the SRAM to the
+bank output register at edge 3, and the lead, not a second cycle, buys the
+access time. The rest cycle of section Access schedule serves the macro's own
+cycle, which its Liberty does not give.
+
+Outline
+~~~~~~~
+
+The outline is the derivative's own 4:1 die. The core keeps margins of
+10.08 um west, 10.32 um east and 11.34 um north and south, so that it is a
+whole number of rows and of sites. The cell area is measured as in section
+Floorplan, on the derivative's first synthesis with every flop counted as a
+scan flop.
+
+============================================ ==========================================
+Quantity                                     Value
+============================================ ==========================================
+die                                          3734.64 x 933.66 um (3.4869 mm2)
+core                                         3714.24 x 910.98 um, 241 rows of 7738 sites
+standard cells at the start, scan flops      698,778 um2 (6,271 flops at 63.50 um2)
+macros                                       1,055,785 um2
+starting utilization                         51.85% (held to 51.5% to 52.5%)
+rows left beside the macros' 10 um halos     2.2086 mm2, which the cells fill to 31.64%
+============================================ ==========================================
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The four macros stand in one row across the core, flush with its east edge,
+banks 0 to 3 from the west, all in R0 so that their pins face the south band.
+The row leaves a south band of 317.52 um and a north band of 257.00 um, and a
+strip of 452 um west of it over the full height for the registers and the
+configuration. The gaps between the macros are 41.12 um and hold no rows.
+
+The arrangement follows the data flow. The ingest and the azimuth pass stand in
+the north band below the channelizer pins. The bank registers, the bank output
+registers, the centre read register and the elevation pass stand in the south
+band at the macros' pins, with the output stage above the detector pins. The
+azimuth pass's write path crosses the row: the 32 write data bits, the write
+address and row pair, the half, and the valid and last flags. The read data and
+most of the read path stay south of the row. Facing the pins north would put
+the 64 read data bits across the row instead.
+
+Two arrangements were placed and compared on their detailed placements with
+``make placement-probe``. The second puts a column of two macros at each end of
+the core round a 98.24 um channel, the west column beyond a 230 um registers'
+strip, with the passes between the columns. Its bands beside the macros are
+68 to 72 um high. Worst slack is given without the SRAM reads, which wait for
+the clock tree's lead.
+
+=========================================== ============== ==============
+Placement probe                             one row        two end columns
+=========================================== ============== ==============
+global-route overflow                       3              60
+worst setup slack, SRAM reads aside (ns)    -0.371         -0.640
+total negative slack, SRAM reads aside (ns) -1.80          -6.52
+wire length of the probe's route (m)        3.31           3.39
+``A_DIN`` nets, mean and longest (um)       389, 514       376, 955
+``A_ADDR`` nets, mean and longest (um)      194, 428       215, 517
+channelizer port nets, mean (um)            87             50
+AXI4-Lite port nets, mean (um)              71             30
+=========================================== ============== ==============
+
+The end columns shorten the port nets, because the logic region is narrower,
+but split the corner turn over 2.7 mm and crowd the passes between the columns,
+where the probe's route overflows. The single row was taken.
+
+Row crossings
+~~~~~~~~~~~~~
+
+A net of the routed layout crosses the row when it has pins both north of the
+row's upper halo and south of its lower halo. Each crossing is placed by the x
+of its Metal2 or Metal4 wire across the row's middle, and each net is classed
+by the flops or SRAM pins that it reaches on the far side. A gap of 41.12 um
+holds 85 tracks on each of Metal2 and Metal4, 29 and 72 after the router's
+derates of 65% and 15%. The table is printed by ``make 1024x64-row-crossings``.
+
+================ ========== ============= ========= ======== ==== ===== ===== ===== ============
+Place            Width (um) Write data,   Addresses Controls Scan Clock Other Total Derated
+                            bit masks                                               tracks M2/M4
+================ ========== ============= ========= ======== ==== ===== ===== ===== ============
+west of the row  462.18     0             0         0        9    1     1     11    336 / 817
+gap 1, banks 0-1 41.12      1             31        6        2    1     10    51    29 / 72
+gap 2, banks 1-2 41.12      0             14        0        2    1     0     17    29 / 72
+gap 3, banks 2-3 41.12      32            0         0        3    1     1     37    29 / 72
+east of the row  11.18      0             0         0        0    0     0     0     8 / 19
+================ ========== ============= ========= ======== ==== ===== ===== ===== ============
+
+The 116 crossing nets use 17 Metal2 and 99 Metal4 tracks, none crosses the row
+more than once and none runs over a macro. The busiest gap, the first, carries
+51 nets on 101 derated tracks (50%). The write data crosses in the third gap.
+Of the 45 address nets, 31 are outputs of the bank address multiplexers, which
+placement put north of the row beside the write address, 8 carry the read
+address north to them and 6 the write address. Global routing left an overflow
+of 9 before detailed routing, none of it in a gap, and detailed routing left no
+violation.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+The units are guided as in the 4:1 layout. The ingest and the azimuth pass go
+to the north band, and the corner turn, the elevation pass and the output stage
+to the south band, both east of the registers' strip. The registers, the
+configuration, the reset synchronizers and the AXI clock multiplexer go to the
+strip. A strip of 120 um across the middle of the north band stays free for
+cells of no unit. A region's load is the area of the standard cells whose
+centres lie in it, over its row area, at global placement and on the routed
+layout without fill. The table is printed by ``make 1024x64-row-crossings``.
+
+================================ ========== =========== ===== ============ ======
+Region                           Rows (um2) Start (um2) Start Routed (um2) Routed
+================================ ========== =========== ===== ============ ======
+north band                       803,965    225,951     28.1% 257,471      32.0%
+south band                       1,001,864  321,334     32.1% 365,538      36.5%
+registers' strip                 402,737    151,675     37.7% 191,143      47.5%
+registers' strip, beside the row 158,751    88,180      55.5% 112,511      70.9%
+all rows                         2,208,566  698,959     31.6% 814,152      36.9%
+================================ ========== =========== ===== ============ ======
+
+The part of the registers' strip beside the macro row carries the highest load,
+because the AXI slave's output registers and the register file gather at the
+AXI pins there. The bands run at about a third of their rows.
+
+Pins
+~~~~
+
+The pins keep the sides and layers of the 4:1 layout. The table gives the
+routed pin centres, printed by ``make 1024x64-row-crossings``. ``clk`` lies on
+the clock trunk's line 60 um below the macros and ``axi_clk`` two rows below
+it, as in the 4:1 layout.
+
+=========== ===== ===== ====== ==================== ===============
+Pins        Count Edge  Layer  Span (um)            Mean pitch (um)
+=========== ===== ===== ====== ==================== ===============
+channelizer 393   north Metal2 x 1008.96 to 2955.36 4.97
+detector    47    south Metal2 x 1641.12 to 2323.20 14.83
+AXI4-Lite   106   west  Metal3 y 498.96 to 920.22   4.01
+scan        18    west  Metal3 y 17.22 to 223.02    12.11
+clocks      2     west  Metal5 y 262.50 to 270.06   7.56
+resets      2     west  Metal3 y 246.54 to 278.88   32.34
+=========== ===== ===== ====== ==================== ===============
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 4:1 layout's: Metal1 rails, Metal5 strap pairs at a pitch of
+113.4 um, TopMetal1 straps at 75.6 um, and a macro grid of Metal5 at 30 um
+across the SRAMs' Metal4 supply pins. The Metal5 pairs sit half a pitch from
+the clock trunk's line, so that the trunk keeps its Metal5 track. Each rail
+has 49 TopMetal1 pins against the 4:1 layout's 52, and the power is 2.4%
+lower, so the static drop was expected near the 4:1 layout's 0.085%. At
+sign-off it is 0.076% on ``VDD`` and 0.081% on ``VSS``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the 4:1 layout's on a single macro row. The trunk runs along a
+100 um strip of the south band below the macros' pins. The root at the clk pin
+feeds the SRAM branch, a line along the strip with one tap for each bank, and
+the registers' delay chain, which sets the SRAM clock lead. The centre driver
+feeds branch columns at 150 um in the registers' strip and through the three
+gaps, each with Metal5 spines to its leaves. The axi_clk tree has its own chain
+and a column at 300 um in the registers' strip.
+
+Each stage of the delay chain adds about 95 ps, and the routed tree adds about
+0.35 ns to the lead at the tree stage, as on the 4:1 layout. The chain lengths
+were set from the routed layouts.
+
+====================== ============== ============== ================= ==============
+Registers' chain       Lead, slow,    Lead, slow,    Read slack of     ``axi_clk``
+(``axi_clk`` chain)    tree stage     routed         bank 2            against ``clk``
+====================== ============== ============== ================= ==============
+1 (8), 4:1 layout      0.72 to 0.75   1.04 to 1.16   0.453 at sign-off +0.109
+6 (13)                 1.11 to 1.12   1.46 to 1.62   0.016 in the flow +0.159
+8 (14)                 not kept       1.65 to 1.81   0.059 at sign-off +0.065
+9 (15)                 1.49 to 1.50   1.75 to 1.91   0.160 at sign-off +0.067
+====================== ============== ============== ================= ==============
+
+With nine stages the registers' mean insertion at the slow corner is 2.48 ns at
+sign-off, against 1.78 ns on the 4:1 layout. The port budgets count from the
+mean register arrival of their clock (section Timing budgets), so the larger
+insertion moves each budget with its registers. The worst register clock edge
+is 152 ps at the tree stage (release 3.0 157.7 ps) and 142.05 ps on the routed
+layout at the typical corner. The trunk report finds 62 trunk nets, none off
+the rule and none mixed.
+
+Repair of the tree stage's hold on the crossings from ``clk`` to ``axi_clk``
+sees ``axi_clk`` about 0.5 ns later than the routed tree has it, so it leaves
+delay cells on paths that are late once routed. The ECO stage takes a delay
+cell off a late path where the routed hold slack through it exceeds 0.35 ns.
+With it the worst AXI read address path went from 23 ps of setup slack at
+sign-off to 0.262 ns, and to 0.426 ns with the repair margins of 0.40 and
+0.45 ns that this layout sets after the tree and on the routed wires.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups follow the load of each region (design review, finding W5 of
+release 4.0). The number of groups is taken over all bands together,
+``0.005 A / 76.2`` rounded, as for the compact derivative. The south band, the
+north band and the registers' strip beside the macro row (the middle band) each
+take their share of the cell area at the spare stage, and within a band the
+groups stand along its middle where equal shares of its cells lie. The groups
+are named ``spare_south_<n>``, ``spare_middle_<n>`` and ``spare_north_<n>``.
+
+====== ====== ======================= ==============
+Band   Groups Share of the cell area  Mean pitch (um)
+====== ====== ======================= ==============
+south  26     50.9%                   109.9
+middle 7      13.5%                   49.9
+north  18     35.5%                   156.5
+====== ====== ======================= ==============
+
+Every standard cell lies within 714 um of a group. The east end of the south
+band, beyond the elevation pass, holds no group, so a change at bank 3's
+output registers reaches about 700 um (design review, finding AC2).
+
 Power
 -----
 
