@@ -112,6 +112,36 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 100 b7d6569 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
 101 b7d6569 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
 102 b7d6569 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
+103 d537997 derivative synthesis         -        -        -        -        -     607,927
+104 d537997 ends placement (stopped)   -        -        -        -        -     -
+105 d537997 row placement (stopped)    -        -        -        -        -     -
+106 d537997 row placement (stopped)    -        -        -        -        -     -
+107 d537997 row detailed placement     -1.149   -294.254 -0.635   -        -     736,849
+108 d537997 ends detailed placement    -1.152   -298.989 -        -        -     not recorded
+109 d537997 row placement probe        -1.149   -294.254 -        9        -     -
+110 d537997 ends probe (stopped)       -        -        -        -        -     -
+111 d537997 ends placement probe       -1.152   -298.989 -        61       -     -
+112 d537997 row probe, reads aside     -0.371   -1.802   -        3        -     -
+113 d537997 ends probe, reads aside    -0.640   -6.516   -        60       -     -
+114 d537997 tree (stopped: axi line)   -        -        -        -        -     -
+115 d537997 tree (stopped: axi line)   -        -        -        -        -     -
+116 d537997 tree (stopped: axi line)   -        -        -        -        -     -
+117 d537997 tree, 5 chain stages       -0.232   -28.437  0.150    -        -     794,413
+118 d537997 GDS, 6 chain stages        0.016    0.000    0.106    13       0     811,635
+119 d537997 GDS, 8 chain stages        0.092    0.000    0.142    8        0     816,668
+120 d537997 sign-off slack, row 119    0.023    0.000    0.098    -        -     -
+121 d537997 fill margin, row 119       -0.085   -        0.403    -        -     -
+122 d537997 GDS, 9 stages, delays off  0.277    0.000    0.141    10       0     813,867
+123 d537997 sign-off slack, row 122    0.146    0.000    0.094    -        -     -
+124 241bdf2 GDS, repair margins 0.45   0.284    0.000    0.140    9        0     814,152
+125 241bdf2 sign-off slack, row 124    0.160    0.000    0.094    -        -     -
+126 241bdf2 fill margin, row 124       0.040    -        0.397    -        -     -
+127 241bdf2 4:1 GDS, same DEF          0.305    0.000    0.073    145      0     863,128
+128 241bdf2 compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
+129 7d13a84 whole sign-off, 1024x64    0.160    0.000    0.094    9        0     814,152
+130 d537997 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
+131 d537997 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
+132 d537997 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -177,6 +207,27 @@ layout's and hold the 4:1 layout's. Rows 100 to 102 are the release runs (``--re
 configurations on the working tree of b7d6569, each with ``31 passed``. The
 compact derivative's record describes rows 66 to 102.
 
+Rows 103 to 129 lay out the memory derivative in ``build/flow_1024x64`` (the
+end-column arrangement in a trial folder at 4 threads) and rebuild both
+released layouts from the shared scripts. Rows 104 to 106 stopped on placement
+guides that left no free rows and on a synthesis stamp written by two runs at
+once, row 110 on the same stamp, and rows 114 to 116 on clock lines of the new
+tree that met other lines in the lowest rows of the trunk's strip. Rows 109,
+111, 112 and 113 are ``make placement-probe``, whose overflow is a global route
+of the detailed placement, rows 112 and 113 with the SRAM reads left out of the
+slack. Rows 118, 119, 122 and 124 ran to GDS with the registers' delay chain at
+6, 8 and 9 stages, the last two with delay cells taken off late paths in the
+ECO and row 124 with higher repair margins. Rows 120, 123 and 125 are the
+sign-off command's slack (``--only slack,electrical``), and rows 121 and 126
+``make 1024x64-fill-margin``, whose slack includes the chip's fill. Rows 127
+and 128 rebuilt the 4:1 and compact layouts after the shared scripts changed,
+and both DEF files equal release 4.0's byte for byte. Row 129 is the whole
+sign-off of the derivative's configuration with ``--record``, on the layout of
+a932f57, with ``30 passed``. Rows 130 to 132 are the release runs
+(``--release``) of the three released configurations on release 4.0's layouts,
+at the start of this work, each with ``31 passed``. The memory derivative's
+record describes rows 103 to 132.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
@@ -184,5 +235,5 @@ trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
 (``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``), The 135 MHz speed grade,
 release 3.0 (``010_speed_grade.rst``), The compact derivative, release 4.0
-(``011_compact.rst``).
+(``011_compact.rst``), The memory derivative, release 5.0 (``012_memory.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
