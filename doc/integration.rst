@@ -202,6 +202,11 @@ Views
 six timing models are committed in ``views/``, and the sign-off compares them with each new
 build.
 
+Every layout names its cell ``dorado_bf`` in all its views. The 4:1 part's views are committed in
+``views/``, the compact part's in ``views/compact/`` and the memory derivative's in
+``views/1024x64/``. A chip library must therefore take the views of one layout only and never load
+two of these sets together.
+
 =================================== ==========================================================
 File                                Contents
 =================================== ==========================================================
@@ -508,9 +513,11 @@ Views
 ``make compact-views`` writes the views of the compact layout into
 ``build/views_compact`` with the file names of section Views. There is one
 functional SDC, for the 135 MHz grade. The abstract and the six timing models
-are committed in ``views/compact/``, and those of the 4:1 part stay in
-``views/``. The two sets share their file names, so a chip must take every view
-from the set of the part it uses.
+are committed in ``views/compact/``. Their cell is ``dorado_bf``, as in the
+views of the 4:1 part (``views/``) and of the memory derivative
+(``views/1024x64/``), so a chip library that uses the compact part must take
+every view from ``views/compact/`` and ``build/views_compact`` and load no
+other set with them.
 
 ==================================== ======================== =====================================
 File                                 Folder                   Contents
@@ -530,3 +537,258 @@ fast)
 
 The notes of section Views on derates, port budgets, reset bounds and clock
 transitions hold for the compact models unchanged.
+
+Memory derivative
+-----------------
+
+Release 5.0 adds the memory derivative, level ``dorado_bf_1024x64``, a third
+layout of release 3.0's function for a chip that asks for less macro area
+(specification, section Memory derivative). Its corner turn holds four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs in place of eight 512x64, and the
+layout is built with ``LAYOUT=1024x64`` (``make 1024x64-<target>``). The
+derivative has a synthesized netlist of its own, with 37,425 cells and 6,271
+flops. Its ports, registers, port budgets, latencies and scan mode are those of
+release 3.0. It is sold and signed off at the 135 MHz grade only, with the
+135 MHz constraints, and its sign-off at commit a932f57 passed all 30 checks
+that apply (``signoff/dorado_bf_1024x64.toml``). Every flop of its netlist is
+on one of 8 scan chains of 783 or 784 flops, stitched in the derivative's own
+placement, so scan patterns must be generated from the derivative's netlist.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3734.64 x 933.66 um, with its origin at 0, 0, against 3931.20 x
+982.80 um for the 4:1 part. Every pin group keeps its edge and layer, but every
+pin has moved, so the memory derivative is pin compatible with neither the 4:1
+part nor the compact part. The table gives the pin centres of the routed layout
+as ``views/1024x64/dorado_bf.lef`` places them, and ``scripts/row_crossings.py``
+prints the same spans. A signal pin is 0.2 by 1.0 um and reaches the die edge.
+The clock and reset pins lie at the height of the clock trunk in the south band,
+below the macro row, with ``axi_clk`` two rows below ``clk``.
+
+=================== ======= ========= ============================== ==============================
+Pins                Edge    Layer     Memory derivative (um)         4:1 part (um)
+=================== ======= ========= ============================== ==============================
+``chan_*``, 393     north   Metal2    x 1008.96 to 2955.36           x 867.84 to 3063.36
+``det_*``, 47       south   Metal2    x 1641.12 to 2323.20           x 1580.64 to 2350.56
+``scan_*``, 18      west    Metal3    y 17.22 to 223.02              y 17.64 to 233.10
+``axi_rst_n``       west    Metal3    y 246.54                       y 468.30
+``axi_clk``         west    Metal5    y 262.50                       y 481.74
+``clk``             west    Metal5    y 270.06                       y 489.30
+``rst_n``           west    Metal3    y 278.88                       y 500.64
+``s_axi_*``, 106    west    Metal3    y 498.96 to 920.22             y 532.56 to 969.36
+``VDD``             core    TopMetal1 49 straps, x 23.68 to 3652.48  52 straps, x 23.68 to 3879.28
+``VSS``             core    TopMetal1 49 straps, x 61.48 to 3690.28  52 straps, x 61.48 to 3917.08
+=================== ======= ========= ============================== ==============================
+
+The supply straps are 2.2 um wide and run north to south over the core at a
+pitch of 75.6 um, each ``VSS`` strap 37.8 um east of a ``VDD`` strap. As in
+the 4:1 part, the abstract blocks Metal1 to TopMetal1 over the whole block,
+and TopMetal2 is left to the chip.
+
+Clocks
+~~~~~~
+
+The clock rules of section Clocks hold at 135 MHz. The chip's tree is balanced
+to the derivative's own insertion delays, which are about 0.7 ns larger than
+those of the 4:1 part at the slow corner, because the registers' delay chain
+has nine stages to give the SRAM clock its lead. At sign-off the slow corner's
+means are 2.479 ns for ``clk`` and 2.499 ns for ``axi_clk``, against 1.779 and
+1.828 ns for release 3.0 at 135 MHz. As in the compact part's table, the
+sign-off rows carry the grade's derates, and the flow's clock report leaves
+them out and alone gives the SRAM branch.
+
+========= ========== ========================= ========================== ====================
+Corner    Basis      ``clk`` registers, mean   ``axi_clk`` registers,     SRAM branch
+                                               mean
+========= ========== ========================= ========================== ====================
+slow      sign-off   2.479 ns (latest 2.616)   2.499 ns (2.123 to 2.635)  not timed
+slow      flow       2.417 ns (latest 2.539)   2.483 ns (2.115 to 2.558)  0.579 to 0.701 ns
+typical   sign-off   1.591 ns (latest 1.699)   1.577 ns (1.336 to 1.683)  not timed
+fast      sign-off   1.092 ns (latest 1.178)   1.077 ns (0.919 to 1.126)  not timed
+fast      flow       1.048 ns (latest 1.112)   1.068 ns (0.907 to 1.102)  0.271 to 0.372 ns
+========= ========== ========================= ========================== ====================
+
+At sign-off ``axi_clk`` reaches its registers 20 ps behind ``clk`` at the slow
+corner (67 ps in the flow's report), as on the 4:1 part, and 14 and 16 ps
+ahead of it at the typical and fast corners. The port registers lie within
+0.360 ns of the mean arrival of ``clk`` and 0.300 ns of that of ``axi_clk`` at
+the slow corner, and the worst clock transition at a register is 142.05 ps at
+the typical corner. The SRAM branch is the earliest arrival of ``clk``, and as
+for release 3.0 the timing models carry the earliest and latest arrival as
+their clock tree arcs.
+
+At sign-off the worst setup slack is 0.160 ns (slow corner, on bank 2's read)
+and the worst functional hold slack 0.110 ns (fast corner). The removal check
+of ``rst_n`` in shift mode keeps 0.094 ns at the fast corner.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At the slow corner the 1024x64's access is longer than the period, so each
+bank's read into its bank output register takes one period plus the SRAM clock
+lead. The lead is the mean clock arrival at a bank's registers less the arrival
+at its SRAM clock pin, without derates, as the flow's clock report gives it.
+The table gives each bank's lead and its worst read and SRAM input slacks at
+sign-off at the slow corner (``make 1024x64-bank-reads``, on the sign-off's
+extraction). The lead needed for the fill goal of 0.13 ns is the bank's lead
+less its read slack, plus the goal.
+
+====== ============== ============== ============== ============== ==============
+Bank   Lead, slow     Lead, fast     Read slack     Input slack    Lead needed
+       (ns)           (ns)           (ns)           (ns)           (ns)
+====== ============== ============== ============== ============== ==============
+0      1.907          0.812          0.516          1.149          1.52
+1      1.795          0.723          0.240          3.282          1.69
+2      1.748          0.684          0.160          3.922          1.72
+3      1.757          0.686          0.209          2.691          1.68
+====== ============== ============== ============== ============== ==============
+
+The SRAM branch reaches the east banks last, so they lead least. No bank needs
+more than 1.72 ns, and the SRAM inputs keep the goal up to a lead of 2.9 ns
+(bank 0's lead plus its input slack, less the goal). ``make
+1024x64-check-clocks`` therefore holds the routed lead at the slow corner to
+1.72 to 2.9 ns. The lead lies wholly inside the block, and the chip sees it
+only through the insertion delays of subsection Clocks.
+
+Power
+~~~~~
+
+The sign-off power figure has the basis of section Power at 7.407 ns. The
+SRAM estimate is taken from the kit's typical Liberty of each macro
+(``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib`` and that of the
+512x64), for the 4,096 half-word writes and 2,048 reads of a snapshot of 32,768
+cycles. Each energy is the ``rise_power`` entry of the ``internal_power`` group
+of ``A_CLK`` under the condition in the table, whose ``fall_power`` entry is 0.
+
+===================================== ============================ ============ ============
+Figure                                ``A_CLK`` condition          512x64       1024x64
+===================================== ============================ ============ ============
+write                                 ``A_MEN & A_WEN & !A_REN``   80.0 pJ      110.9 pJ
+read                                  ``A_MEN & !A_WEN & A_REN``   68.9 pJ      91.8 pJ
+a snapshot                                                         468.8 nJ     642.4 nJ
+SRAM accesses, estimate at 7.407 ns                                1.93 mW      2.65 mW
+===================================== ============================ ============ ============
+
+The sign-off figure counts only 0.233 mW in the SRAM macros, so the estimate
+stands beside it as in section Power.
+
+=================================== ====================== ==================
+Figure                              Memory derivative,     3.0, 135 MHz
+                                    135 MHz
+=================================== ====================== ==================
+sign-off, running window            40.785 mW              41.801 mW
+registers                           15.136 mW              15.622 mW
+logic                               16.887 mW              17.050 mW
+clock tree and clock gates          8.529 mW               8.975 mW
+SRAM macros                         0.233 mW               0.154 mW
+grade's power goal                  44.67 mW               44.67 mW
+SRAM accesses, estimate             2.65 mW                1.93 mW
+fast corner, estimate               49.87 mW               51.0 mW
+slow corner, leakage, estimate      0.0672 mW              0.070 mW
+=================================== ====================== ==================
+
+The classes are those of the sign-off's power figures. The derivative draws
+1.02 mW less than release 3.0, mostly in the registers and their clock, since
+it has 440 fewer flops, and stays 3.89 mW within the goal. With the SRAM
+estimate, 0.72 mW larger than release 3.0's, it draws about 36.2 mA from 1.2 V
+in the running window at the typical corner. The corner estimates are those of
+section Power (``make 1024x64-power-corners``), and the fast corner's is the
+sign-off figure times the flow's fast-to-typical ratio of 1.223.
+
+The supplies enter on the TopMetal1 straps of the pin table, 49 pin shapes per
+rail. The block's share of the 2% static IR drop was measured at sign-off from
+those pins on the workload.
+
+====== ================== ====================================
+Rail   Block's drop       Left to the chip at the block's pins
+====== ================== ====================================
+VDD    0.91 mV (0.076%)   1.924% (23.1 mV)
+VSS    0.97 mV (0.081%)   1.919% (23.0 mV)
+====== ================== ====================================
+
+The worst point of ``VDD`` lies at the inverter ``_36243_`` in the south band
+(2031.25, 219.57 um), and that of ``VSS`` at the SRAM branch's buffer
+``sram_clock_spine`` (120.24, 223.41 um). Release 3.0's drops at 135 MHz are
+1.02 mV on ``VDD`` and 0.93 mV on ``VSS``.
+
+Metal fill
+~~~~~~~~~~
+
+The chip fills over the memory derivative as section Metal fill gives. The
+density tables are measured on the derivative's routed GDS by ``make
+1024x64-density-table``.
+
+.. include:: generated/density_1024x64.rst
+
+With fill at 0.42 um from every wire, the insertion delays of the memory
+derivative grew as follows (``make 1024x64-fill-margin``, on a copy of the
+routed database):
+
+=============================== ================ ================
+Figure                          Slow corner      Fast corner
+=============================== ================ ================
+``clk`` registers, mean         +83 ps           +27 ps
+``axi_clk`` registers, mean     +27 ps           +8 ps
+SRAM branch                     +34 to +41 ps    +13 to +19 ps
+``clk`` registers, spread       +20 ps           +13 ps
+=============================== ================ ================
+
+The ``clk`` mean grows by more than the allowance of 70 ps that section Metal
+fill asks of the chip, so for this part the chip must allow at least 83 ps on
+the block's insertion delays at the slow corner. Inside the block the fill
+takes 124 ps of setup slack at the slow corner and 18 ps at the fast corner,
+and hold gains 12 and 1 ps. That is more than the 73 ps of the 4:1 part and
+the 77 ps of the compact part, because the fill slows the longer clock tree and
+widens the spread of the ``clk`` registers. The configuration therefore holds a setup goal of 0.13 ns, which
+the signed-off 0.160 ns meets, and the fill margin run leaves 0.040 ns of setup
+slack at the slow corner with the fill. ``axi_clk`` then leads ``clk`` by 35 ps
+at the slow corner, within the 150 ps that the block allows between the two
+trees.
+
+Spare cells
+~~~~~~~~~~~
+
+The memory derivative holds 408 spare cells in 51 groups, with the cells of
+section Spare cells. The groups follow the load of each region, by its share of
+the standard-cell area. The south band has 26, the north band 18, and the
+middle band, which is the registers' strip beside the macro row, has 7. The
+instance names give the band, the group and the cell (``spare_south_25_mux2``).
+The table below is built from the derivative's routed DEF by ``make
+1024x64-spare-table``.
+
+.. include:: generated/spares_1024x64.rst
+
+Within a band the groups stand where equal shares of its cells lie, so the
+east end of the south band is about 700 um from the nearest group.
+
+Views
+~~~~~
+
+``make 1024x64-views`` writes the views of the memory derivative into
+``build/views_1024x64`` with the file names of section Views. There is one
+functional SDC, for the 135 MHz grade. The abstract and the six timing models
+are committed in ``views/1024x64/``. Their cell is ``dorado_bf``, as in the
+views of the 4:1 part (``views/``) and of the compact part
+(``views/compact/``), so a chip library that uses the memory derivative must
+take every view from ``views/1024x64/`` and ``build/views_1024x64`` and load no
+other set with them.
+
+==================================== ======================== =====================================
+File                                 Folder                   Contents
+==================================== ======================== =====================================
+``dorado_bf.lef``                    ``views/1024x64/``       abstract, outline 3734.64 x 933.66 um
+``dorado_bf_slow.lib`` (and typ,     ``views/1024x64/``       timing model of the functional mode
+fast)                                                         at each corner
+``dorado_bf_shift_slow.lib`` (and    ``views/1024x64/``       timing model of the shift mode at
+typ, fast)                                                    each corner
+``dorado_bf_func_135.sdc``,          ``build/views_1024x64/`` functional and shift constraints,
+``dorado_bf_shift.sdc``                                       written whole by the timer
+``dorado_bf.gds``                    ``build/views_1024x64/`` the merged GDS
+``dorado_bf.v``, ``dorado_bf.lvs.v`` ``build/views_1024x64/`` netlists without and with fill cells
+``dorado_bf.slow.spef`` (and typ,    ``build/views_1024x64/`` parasitics at each corner
+fast)
+==================================== ======================== =====================================
+
+The notes of section Views on derates, port budgets, reset bounds and clock
+transitions hold for the memory derivative's models unchanged.

@@ -130,9 +130,10 @@ azimuth results to the corner turn  0.684      0.599      ``u_az`` lane 0 result
 elevation to output                 0.692      0.616      ``u_el.tag_head`` to ``u_out``
 =================================== ========== ========== ===============================================
 
-The worst hold is 0.094 ns in shift mode at the fast corner, on the
-channelizer input ``chan_i[60]`` into the bin buffer, and 0.110 ns in
-functional mode.
+The worst hold path is 0.105 ns in shift mode at the fast corner
+(``scan_in[4]`` into the output FIFO's scan input) and 0.110 ns in functional
+mode (``chan_i[69]`` into the bin buffer). The sign-off's hold figure of
+0.094 ns is the removal check of ``rst_n`` in shift mode.
 
 Bank reads
 ----------
