@@ -158,8 +158,10 @@ the 4:1 layout.
 Not run or not met
 ------------------
 
-The kit's extra DRC rules were not run on the derivative's GDS (its
-configuration keeps ``extra_rules = false``, as the others do). The SRAM
+The kit's extra DRC rules ran on a copy of the derivative's configuration
+with ``extra_rules = true`` (``--only drc``, row 133): 862 rules and no marker
+in 52 min. The configuration itself keeps ``extra_rules = false``, as the
+others do. The SRAM
 macro's own cycle at 7.407 ns is held by the rest cycle and the assertion, not
 by a timing check, since its Liberty gives none. Glitch power is not counted,
 and the SRAM access energy is an estimate from the Liberty. The spare groups

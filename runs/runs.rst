@@ -142,6 +142,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 130 d537997 release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
 131 d537997 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
 132 d537997 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
+133 427ced2 kit's extra DRC, 1024x64    -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -225,8 +226,9 @@ and both DEF files equal release 4.0's byte for byte. Row 129 is the whole
 sign-off of the derivative's configuration with ``--record``, on the layout of
 a932f57, with ``30 passed``. Rows 130 to 132 are the release runs
 (``--release``) of the three released configurations on release 4.0's layouts,
-at the start of this work, each with ``31 passed``. The memory derivative's
-record describes rows 103 to 132.
+at the start of this work, each with ``31 passed``. Row 133 ran the kit's
+extra DRC rules on the derivative's GDS (862 rules, no marker, 52 min). The
+memory derivative's record describes rows 103 to 133.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
