@@ -143,6 +143,7 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 131 d537997 release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
 132 d537997 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
 133 427ced2 kit's extra DRC, 1024x64    -        -        -        -        0     -
+134 ed249cf clean checkout, three      0.160    0.000    0.073    -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
