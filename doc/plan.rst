@@ -1534,9 +1534,11 @@ the table.
 Bank by bank, the 4:1 layout's reads need 0.41 to 0.59 ns for zero slack
 (section Speed grades). At each bank's transition and load the 1024x64's
 derated access is 0.944 ns longer, so a tree like the 4:1 layout's needs a lead
-of 1.36 to 1.54 ns for zero slack and 1.44 to 1.62 ns for the fill goal. That
-is about 1.4 to 1.6 ns at the slow corner, 0.28 to 0.58 ns more by bank than
-the 4:1 tree's 1.04 to 1.16 ns.
+of 1.36 to 1.54 ns for zero slack and 1.44 to 1.62 ns for the 4:1 layout's
+fill goal of 0.08 ns. That is about 1.4 to 1.6 ns at the slow corner, 0.28 to
+0.58 ns more by bank than the 4:1 tree's 1.04 to 1.16 ns. The fill measured on
+the derivative's own layout raised its goal to 0.13 ns, and the routed table
+below takes that goal with this layout's own wires and derates.
 
 The lead delays the bank registers' launch against the SRAM's capture by as
 much, so it costs setup on the paths from the bank registers to the SRAM
