@@ -155,6 +155,25 @@ Bank Lead, slow     Read slack (ns)  Input slack
 The routed tree leaves one buffer in front of the SRAM inputs, against 502 on
 the 4:1 layout.
 
+Release runs
+------------
+
+The three layouts were rebuilt from committed files on a new machine (runs
+table rows 135 to 137), each DEF equal to the one of the clean-checkout run of
+row 134 byte for byte, and the four configurations then ran with ``signoff run
+--release``, one at a time, each into a folder of its own (rows 138 to 141):
+
+.. code-block:: text
+
+   SIGNOFF PASS dorado_bf_1024x64: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf_135: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf_compact: 31 passed; not applicable: frozen, levels, faults
+
+Their figures equal the recorded ones: setup 0.160, 0.252, 1.355 and 0.183 ns,
+hold 0.094, 0.073, 0.073 and 0.131 ns, power 40.785, 41.801, 36.390 and
+41.610 mW.
+
 Not run or not met
 ------------------
 

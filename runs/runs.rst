@@ -144,6 +144,13 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 132 d537997 release sign-off, compact  0.183    0.000    0.131    4        0     863,749
 133 427ced2 kit's extra DRC, 1024x64    -        -        -        -        0     -
 134 ed249cf clean checkout, three      0.160    0.000    0.073    -        0     -
+135 21687fc 1024x64 GDS, same DEF      0.284    0.000    0.140    9        0     814,152
+136 21687fc 4:1 GDS, same DEF          0.317    0.000    0.141    145      0     863,128
+137 21687fc compact GDS, same DEF      0.310    0.000    0.137    4        0     863,749
+138 21687fc release sign-off, 1024x64  0.160    0.000    0.094    9        0     814,152
+139 21687fc release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
+140 21687fc release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
+141 21687fc release sign-off, compact  0.183    0.000    0.131    4        0     863,749
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -230,6 +237,21 @@ a932f57, with ``30 passed``. Rows 130 to 132 are the release runs
 at the start of this work, each with ``31 passed``. Row 133 ran the kit's
 extra DRC rules on the derivative's GDS (862 rules, no marker, 52 min). The
 memory derivative's record describes rows 103 to 133.
+
+Row 134 is ``make signoff`` from a clean checkout of ed249cf with an empty
+``HOME``: it built the three layouts to the same DEF files and passed all four
+configurations, the 14 shared own checks and the 8 own checks of each layout in
+80 min 6 s; its slack and hold are the lowest of the four configurations.
+Rows 135 to 137 rebuilt the three layouts from committed files on a new
+machine, at 8 threads, to GDS and views (``make LAYOUT=NAME FLOW/final.gds
+views``), in 4 min, 3 min 31 s and 3 min 29 s; each DEF equals the one of row
+134 byte for byte (1024x64 44b9d508, 4:1 3f04d5a4, compact b2165cca). Their
+slack and hold are the flow's final report on that layout. Rows 138 to 141 are
+release 5.0's release runs (``signoff run --release``, each with its own
+``--out``) of the four configurations on those layouts and the working tree of
+21687fc, one at a time at 8 threads, in 26 min 28 s, 27 min 40 s, 22 min 29 s
+and 25 min 41 s, each with ``31 passed``; their slack, hold and area are the
+sign-off command's.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
