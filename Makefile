@@ -68,7 +68,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace placement-probe ci-flow ci-equiv ci-early FORCE
-.PHONY: lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test
+.PHONY: lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test ci-lane
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f $(DESIGN_FILE) ]; then \
@@ -416,16 +416,38 @@ CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-fl
   function-1024x64 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest unit-az-reset unit-az-selftest 1024x64-xcheck \
   1024x64-ci-flow 1024x64-ci-equiv 1024x64-ci-early 1024x64-check-floorplan 1024x64-scan-sim
 
+# Two lanes side by side: the sign-off command's simulation runs at 7 jobs, which place nothing, and the
+# rest at the pinned thread count, 15 threads in all. No step of one lane writes a folder of the other.
+CI_SIM_STEPS := model-test design-grades config-pair signoff-function
+CI_SIM_THREADS := 7
+CI_DIR := build/ci
+
 ci test:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=sim CI_LANE_STEPS="$(CI_SIM_STEPS)" THREADS=$(CI_SIM_THREADS) \
+	  > $(CI_DIR)/sim.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=rest CI_LANE_STEPS="$(filter-out $(CI_SIM_STEPS),$(CI_STEPS))" \
+	  > $(CI_DIR)/rest.log 2>&1; \
+	wait; \
+	cat $(CI_DIR)/sim.log $(CI_DIR)/rest.log; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	  if grep -qx "ci: $$step passed" $(CI_DIR)/sim.log $(CI_DIR)/rest.log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED or not run"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# one lane's steps in order, each timed
+ci-lane:
+	@test -n "$(CI_LANE_STEPS)"; \
+	echo "ci: lane $(CI_LANE) at $(THREADS) threads"; \
+	for step in $(CI_LANE_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then echo "ci: $$step passed"; \
+	  else echo "ci: $$step FAILED"; fi; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 FORCE:
 include tests/unit/unit.mk
