@@ -17,6 +17,7 @@
     "rtl/dorado_lane_feed.sv",
     "rtl/dorado_lane.sv",
     "rtl/dorado_az.sv",
+    "rtl/dorado_memtest.sv",
     "rtl/dorado_ct.sv",
     "rtl/dorado_el.sv",
     "rtl/dorado_out.sv",

@@ -5,7 +5,8 @@ This document specifies what is seen at the ports and registers of
 ``dorado_bf``. The function behind them, the arithmetic and the order of
 results are in the specification (Dorado-BF specification). Releases 1.0
 and 1.1 differ only in the registers CTRL and INFO, as given in section
-Revisions, and releases 2.0 and 3.0 keep the registers of release 1.1.
+Revisions. Releases 2.0 and 3.0 keep the registers of release 1.1, and
+release 6.0 adds the memory self-test register MEMTEST and reads REVISION 2.
 
 Ports
 -----
@@ -106,6 +107,8 @@ Offset      Name             Access Fields
 0x004       STATUS           ro/w1c [0] COMMIT_PENDING, [1] TAG_ERROR (write 1 to clear), [2] BUSY,
                                     [3] CORE_RESET, [6:4] ZONE
 0x008       INFO             ro     [1:0] LANES, [15:8] FIFO depth, [23:16] REVISION
+0x00C       MEMTEST          w/ro   [0] START (write 1, reads 0), [1] CHECK, [2] BUSY, [3] DONE,
+                                    [4] FAIL, [5] REFUSED, [15:8] BANK_FAIL
 0x010       ZONE             staged [15:0] ZONE_LENGTH, [18:16] ZONE_LAST
 0x014       SHIFT            staged [3:0] AZ_SHIFT, [12:8] OUT_SHIFT
 0x020       AZ_STEER_BASE    staged [15:0]
@@ -140,7 +143,17 @@ ZONE_LENGTH          snapshots per zone, minus 1
 ZONE_LAST            last zone in use (zones 0 to ZONE_LAST)
 AZ_SHIFT, OUT_SHIFT  right shifts before rounding (specification, section Rounding)
 steering, near-field the coefficients of the specification, section Phase
-REVISION             0 in release 1.0, 1 in release 1.1
+REVISION             0 in release 1.0, 1 in release 1.1, 2 in release 6.0
+START                starts the memory self-test, if it is taken
+CHECK                written with START: the test inverts one expected bit on
+                     the first read of each bank; reads the CHECK of the last
+                     test taken
+BUSY (MEMTEST)       the memory self-test is running
+DONE                 the last test taken has ended
+FAIL                 any BANK_FAIL bit is 1
+REFUSED              the last write with START set was refused
+BANK_FAIL            bit ``8+n`` is set when a read of bank ``n`` returned a
+                     word other than the expected one
 ==================== ===========================================================
 
 COMMIT and RESTART take effect on the edge that accepts the CTRL write,
@@ -164,6 +177,94 @@ A core reset returns the core's capture sequence number to 0. While the core is
 in reset, STATUS reads its reset value: COMMIT_PENDING is 1 unless the committed
 sequence number is 0, TAG_ERROR 0, BUSY 0, CORE_RESET 1 and ZONE 0.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+MEMTEST starts a test of every SRAM of the corner turn and gives its result.
+The test writes and reads each bank through its functional port while the
+passes are idle. It takes the two banks of one buffer together and makes one
+access a cycle, on alternate banks, so that each bank rests for a cycle after
+every access. The algorithm is in the specification, section Memory
+self-test.
+
+A write to MEMTEST with ``wstrb[0]`` = 1 and bit 0 (START) set is a start
+request. It is taken when, on the edge that accepts the write, all of the
+following hold, and refused otherwise:
+
+- ENABLE reads 0,
+- STATUS.BUSY reads 0 (no snapshot is held anywhere in the core),
+- STATUS.CORE_RESET reads 0,
+- MEMTEST.BUSY reads 0,
+- ``scan_mode`` is 0.
+
+A refused request sets REFUSED and changes nothing else. A taken request
+clears REFUSED, DONE, FAIL and BANK_FAIL, sets BUSY, and starts a test with
+CHECK taken from bit 1 of the write. The core keeps that CHECK for the whole
+test, and MEMTEST.CHECK reads it. A write with ``wstrb[0]`` = 0, or with START
+0, returns ``OKAY`` and changes nothing.
+
+STATUS.BUSY reads 1 in a read or START accepted on the second ``clk`` edge
+after the edge that accepts a snapshot's first beat, or later. After a CTRL
+write that clears ENABLE on edge E, the channelizer port can still accept a
+beat on edge E+1, and the slave accepts its next write no earlier than edge
+E+6, so a START that follows such a write is refused while that snapshot is
+held.
+
+BUSY reads 1 from the edge that takes START until the test ends, 122,886
+``clk`` cycles later. The test makes one SRAM access in every ``clk`` cycle
+in between, except for its first two and last five. The specification gives
+each edge (section Memory self-test). A BANK_FAIL bit is set as soon as its
+bank's failing read has been compared, while the test still runs. On the edge
+where the test ends, BUSY falls, DONE rises, and BANK_FAIL and FAIL hold the
+final result.
+
+Bit ``8+n`` of BANK_FAIL belongs to bank ``n`` as the specification numbers
+the banks (section Corner turn): banks 0 to 3 are buffer 0 and banks 4 to 7
+buffer 1. On the memory derivative, banks 0 and 1 are buffer 0 and banks 2
+and 3 buffer 1, and bits 15:12 read 0. A bit is set when a read of its bank
+returns a word that differs from the expected word in any bit, and stays set
+until the next taken START or a core reset. A test with CHECK set inverts bit
+0 of the expected word on the first read of each bank, so every BANK_FAIL bit
+of a block whose fail path works is 1 at its end, with FAIL 1.
+
+============================ ============= =============== ===============
+Layout                       Cycles        at 135 MHz      at 117.5 MHz
+============================ ============= =============== ===============
+4:1 and compact (8 x 512)    122,886       0.910 ms        1.046 ms
+memory derivative (4 x 1024) 122,886       0.910 ms        not sold
+============================ ============= =============== ===============
+
+While the test runs, STATUS.BUSY reads 0 and intake stays closed whatever
+ENABLE says, so ``chan_ready`` is 0 and no snapshot starts. ENABLE, COMMIT,
+RESTART and the TAG_ERROR clear are written and take effect as at any other
+time, except that intake opens only when the test ends. If ENABLE is 1 then,
+intake opens on the edge after the test ends, and that opening arms a zone
+restart as ENABLE rising does. Both memory buffers are free when the test ends.
+
+After a test, every word of every bank holds ``{~L, L}``, with the low half
+``L`` equal to ``0x55555555`` at an even address and ``0xAAAAAAAA`` at an odd
+one, whether or not CHECK was set. A test stopped by a core reset leaves the
+banks that it had reached with undefined contents. Neither matters to the
+function, because a snapshot writes every word of its buffer before it reads
+any.
+
+A core reset stops the test on its asserting edge, whatever cycle of the test
+it meets (its first, its last or any other), and no later access is made.
+MEMTEST reads BUSY, DONE, FAIL, CHECK and BANK_FAIL as 0 from the first read
+at which STATUS.CORE_RESET reads 1, and after the reset until the next taken
+START. DONE is not set by a stopped test.
+
+``rst_n`` reaches the AXI domain through a two-flop synchronizer, so
+STATUS.CORE_RESET reads 1 in a read accepted on the third ``axi_clk`` edge
+after ``rst_n`` falls, or later. A START accepted on the first or second of
+those edges is decided on the values before the reset. If it is taken, REFUSED
+is cleared, but the core, already in reset, loads the toggle without a start
+event, so no test runs and MEMTEST reads 0 as after a stopped test. REFUSED keeps its value, because it belongs to
+the AXI domain. An AXI reset alone neither starts, stops nor changes a test. It
+clears REFUSED, and BUSY, DONE, CHECK, FAIL and BANK_FAIL read their core
+values as soon as the slave accepts reads again. Both resets together act as
+a core reset, and REFUSED is cleared.
+
 Revisions
 ~~~~~~~~~
 
@@ -174,7 +275,15 @@ the rule of release 1.1 in its RTL and changes no port, register or cycle, so
 it reads REVISION 1 as well. REVISION tells a driver which register behaviour
 it gets, and 2.0 gives that of 1.1. Release 3.0 is a base-layer revision that
 runs ``clk`` at up to 135 MHz with the RTL, ports, registers and cycle timing
-of release 2.0, so it reads REVISION 1.
+of release 2.0, so it reads REVISION 1. Releases 4.0 and 5.0 are the
+derivatives' layouts of release 3.0's RTL and read REVISION 1 too. Release
+6.0 is a base-layer revision of every layout that adds MEMTEST (section
+Memory self-test) and reads REVISION 2. While no START is taken, every port
+and every other register of release 6.0 behaves on every cycle as in release
+2.0, except that INFO reads REVISION 2 and an access to offset 0x00C returns
+``OKAY`` where release 2.0 returns ``SLVERR``. A comparison of release 6.0
+against release 2.0 therefore compares every read of INFO with bits 23:16
+masked, and makes no access to offset 0x00C.
 
 ======== ========= ==========================================
 Release  REVISION  CTRL rule
@@ -183,6 +292,8 @@ Release  REVISION  CTRL rule
 1.1      1         only a write with bits 1 and 2 both 0
 2.0      1         as release 1.1
 3.0      1         as release 1.1
+4.0, 5.0 1         as release 1.1
+6.0      2         as release 1.1, and MEMTEST
 ======== ========= ==========================================
 
 ======== ============================================ ============================================
@@ -195,8 +306,11 @@ INFO     [23:16] read 0                               [23:16] REVISION reads 1
 ======== ============================================ ============================================
 
 COMMIT and RESTART behave alike in both releases. INFO reads ``0x00000802``
-in release 1.0 and ``0x00010802`` in release 1.1 (LANES = 2, FIFO depth 8), so
-a driver reads REVISION to tell the two apart.
+in release 1.0, ``0x00010802`` from release 1.1 to release 5.0, and
+``0x00020802`` in release 6.0 (LANES = 2, FIFO depth 8), so a driver reads
+REVISION to tell them apart. Before release 6.0, offset 0x00C is not in the
+register map and returns ``SLVERR``, so a driver uses MEMTEST only where
+REVISION is 2 or more.
 
 In release 1.0 a write of 2 commits and clears ENABLE, so a driver that
 commits while intake runs must write 3. In release 1.1 writes of 2 and 3
@@ -292,4 +406,30 @@ tag error while the azimuth pass stalls    the beat is handled as in the specifi
 ``chan_valid`` during ``rst_n`` low        not accepted, no effect
 TAG_ERROR set and cleared on one edge      stays set
 toggle event during either reset           no event; the receiver loads the sender's toggle
+START while ENABLE reads 1                 refused
+START while a snapshot is held             refused (STATUS.BUSY reads 1)
+START while the core is in reset           refused (STATUS.CORE_RESET reads 1)
+START while MEMTEST.BUSY reads 1           refused; the running test goes on unchanged
+START with ``scan_mode`` at 1              refused
+START on the edge where a test ends        refused, because BUSY reads 1 before that edge
+START, first edge after a core reset       refused while CORE_RESET reads 1; from the first
+                                           edge at which it reads 0, taken if ENABLE,
+                                           STATUS.BUSY, MEMTEST.BUSY and ``scan_mode`` allow it
+START, first write after an AXI reset      taken if STATUS.BUSY, MEMTEST.BUSY, CORE_RESET and
+                                           ``scan_mode`` allow it (ENABLE is 0 after the reset);
+                                           refused while a test goes on
+START just after ``rst_n`` falls           decided on the values before the reset for two
+                                           ``axi_clk`` edges; if taken, no test runs and
+                                           MEMTEST reads 0
+START while a snapshot is being abandoned  refused: STATUS.BUSY stays 1 until every unit has
+                                           let the abandoned snapshot go
+ENABLE written 1 during a test             ENABLE reads 1; intake opens on the edge after the
+                                           test ends and arms a zone restart
+COMMIT, RESTART, TAG_ERROR clear in a test take effect as at any other time; COMMIT_PENDING
+                                           stays 1 until the first snapshot start after the test
+core reset in any cycle of a test          the test stops; BUSY, DONE, CHECK, FAIL and
+                                           BANK_FAIL read 0; REFUSED keeps its value
+AXI reset in any cycle of a test           the test runs on and ends as without it; REFUSED and
+                                           ENABLE read 0 after the reset
+both resets in any cycle of a test         the test stops; MEMTEST reads 0
 ========================================== ====================================================

@@ -24,6 +24,7 @@ Unit            Instance       Function
 ingest          ``u_ingest``   channelizer port, tag check, two bin buffers
 azimuth pass    ``u_az``       sequencer, element select, LANES lanes
 corner turn     ``u_ct``       buffer state, write path, bank registers, read path, 8 SRAMs
+memory test     ``u_memtest``  March C- test of the SRAMs, in the corner turn (``u_ct.u_memtest``)
 elevation pass  ``u_el``       sequencer, double row register, LANES lanes
 output          ``u_out``      rounding, saturation, FIFO, detector port
 registers       ``u_regs``     AXI4-Lite slave, staging and committed sets (``axi_clk``)
@@ -1798,6 +1799,185 @@ north  18     35.5%                   156.5
 Every standard cell lies within 714 um of a group. The east end of the south
 band, beyond the elevation pass, holds no group, so a change at bank 3's
 output registers reaches about 700 um (design review, finding AC2).
+
+Memory self-test
+----------------
+
+Release 6.0 adds a self-test of the corner turn's SRAMs on every layout. It is
+started and read through MEMTEST (interface specification, section Memory
+self-test) and runs in the core domain while the passes are idle. The unit is
+``dorado_memtest`` (``u_ct.u_memtest``), one file used by both corner turns
+with the parameters ``BANKS``, ``WORD_BITS`` and ``REST``.
+
+========================== ================ ===========================
+Parameter                  4:1 and compact  memory derivative
+========================== ================ ===========================
+``BANKS``                  8                4
+``WORD_BITS``              9                10
+``REST``                   1                1
+banks taken together       2, one buffer's  2, one buffer's
+========================== ================ ===========================
+
+With ``REST`` at 1 the test takes two banks of one buffer together and
+alternates between them on every cycle, so each bank rests for a cycle after
+every access. On the memory derivative this keeps the rest cycle that its
+macro needs (section Memory derivative), and the assertion ``a_bank_rest``
+holds in the test as in function. On the 4:1 and compact layouts it keeps the
+512x64 macros from back-to-back reads, which function never makes, because the
+derated access at the slow corner (6.89 to 7.34 ns) leaves under 0.1 ns of the
+7.407 ns period and the Liberty gives no minimum cycle. It also halves each
+macro's test power. ``REST`` at 0 tests one bank at a time.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- over every word of a bank, run once with an all-zero
+background and once with a checkerboard:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+A word that holds the value ``v`` at address ``a`` is ``{~L, L}`` with
+``L = P ^ {32{v}}``. The background ``P`` is 0 in the first pass and
+``0x55555555 ^ {32{a[0]}}`` in the second, a logical checkerboard. The high
+half is always the inverse of the low half.
+
+Every write is a half-word write through the bit mask, as in function: the
+bank's data register holds 32 bits, ``A_DIN`` is that word twice, and
+``A_BM`` selects one half. Each write of an element is therefore two accesses.
+Ascending elements write the low half first and descending elements the high
+half first. A mask bit stuck at 1 then writes the inverse value into the other
+half in one of the two orders, and two swapped mask halves leave ``{L, ~L}``,
+so both change a word that the next read checks. A word takes 5 reads and 10
+half-word writes in each background.
+
+The banks are taken a buffer's pair at a time, both backgrounds on a pair
+before the next, and within a pair the accesses alternate between the two
+banks. Both tests take 122,880 access cycles:
+
+============================ ================ ==============================
+Quantity                     4:1 and compact  memory derivative
+============================ ================ ==============================
+words                        8 x 512          4 x 1024
+accesses per word            30               30
+access cycles                122,880          122,880
+START to DONE (clk cycles)   122,886          122,886
+at 135 MHz                   0.910 ms         0.910 ms
+at 117.5 MHz                 1.046 ms         not sold
+============================ ================ ==============================
+
+Counting from the edge E that accepts START, the core loads the start toggle
+at E+1, the first request is registered at E+2, and request ``k`` at
+E+2+``k``. A read registered at edge R loads the bank registers at R+1, the
+SRAM samples it at R+2, the bank output register loads at R+3 and the centre
+read register at R+4, and its comparison sets the fail bit at R+5. The last
+request is registered at E+122,881, so the fail bits are final, BUSY falls
+and DONE rises at E+122,886.
+
+Faults detected
+~~~~~~~~~~~~~~~
+
+==================================== ===================================================
+Fault                                Detected by
+==================================== ===================================================
+cell stuck at 0 or 1                 r0 or r1 of the element after the write
+transition fault (0 to 1, 1 to 0)    r1 after w1 and r0 after w0
+address decoder: no word, two words, March C- order, since every word is read after
+two addresses on one word            each write of its neighbours in both directions
+address bit stuck                    two addresses on one word, as above
+inversion and idempotent coupling    the up and down elements in both values
+between cells of different words
+state coupling between cells of      both backgrounds and both values
+different words
+mask bit stuck at 1                  the half-word write order of ascending elements
+                                     (low half) and descending elements (high half)
+mask bit stuck at 0                  the bit is never written: a stuck cell
+mask halves swapped                  the high half reads as the low half's value
+read data halves swapped             as above
+read data bit stuck                  every word, in one of the two values at least
+==================================== ===================================================
+
+The test does not detect data retention faults (it has no pause), coupling
+between two cells of one word (the backgrounds fix the relation of every pair
+of bits in a word, and the two halves are always opposite), pattern sensitive
+faults of more than two cells, faults that appear only at another supply,
+temperature or cycle time than the test runs at, faults of the macro's BIST
+port (tied off and unused), or bridges between cells that are neighbours in
+the array but not in the logical checkerboard, since the macro's scramble is
+not known. Swapped halves of ``A_DIN`` have no effect, because both halves
+carry the same word. The bank registers and the read pipeline are covered by
+scan as well.
+
+Bank selection
+~~~~~~~~~~~~~~
+
+In function the bank hits come from the write and read requests together with
+the buffer registers, which reach only one buffer of the two. The test
+therefore selects each bank from its own bank counter, ahead of the bank
+registers. Each bank's write and read hits are the functional hits or the
+test's, which come from its request register and bank counter. While the test
+is active (``test_active``, a core register set at the start event and cleared
+when the last read has been compared), the shared write and read addresses,
+the write data and the half are taken from the test's request register, with
+one multiplexer on each of these nets where the bus leaves its source, ahead
+of the bank registers. The bank registers' enables and clock gate
+enables follow the selected hits, and the read's return (the bank output
+register's load, the column select and the centre read register's load)
+follows the bank registers' read hits as in function, so a test read returns
+from the bank it addressed whatever the buffer registers hold. Nothing is
+added between the bank registers and the macro or on the read path's five
+edges, so the SRAM input timing, the SRAM clock lead and the five-edge read
+stay as closed. The corner turn's protocol assertions stay on the functional
+requests, and the macros' BIST ports stay tied off. The passes make no request
+while the test is active, because intake is closed and no snapshot is held,
+and the assertion ``a_idle_in_test`` holds it, so the functional hits are 0
+then and need no select.
+
+Comparison
+~~~~~~~~~~
+
+A read's expected word travels with it for four cycles, as the even and odd
+bit values of its low half, a flag that inverts bit 0, and its bank index. At
+the centre read register the 64-bit word is compared with the expected one,
+and any difference sets the sticky fail bit of that bank on the next edge, so
+BANK_FAIL and FAIL show a failing bank while the test still runs. One
+comparator serves all banks, because reads reach the centre register one per
+cycle in request order.
+
+Check of the checker
+~~~~~~~~~~~~~~~~~~~~
+
+START with CHECK runs the same test with bit 0 of the expected word inverted on
+the first read of each bank (the first read of element ``up(r0, w1)`` in the
+all-zero background, at address 0). Every BANK_FAIL bit of the layout must
+then be set. This shows, for every bank, that the test's selection reaches it,
+that its reads return through the centre read register with its bank index,
+and that the comparison of bit 0 and the bank's fail bit work. It does not
+show that the comparison of the other 63 bits works, which the unit tests
+cover with faults in both halves. A chip can run it at power-on ahead of the
+real test, and the block testbench, which sees only the ports, sees each
+bank's fail path through it. The SRAMs are written exactly as in a test
+without CHECK.
+
+Control and resets
+~~~~~~~~~~~~~~~~~~
+
+START is decided in the AXI domain on the edge that accepts the write, from
+ENABLE, STATUS.BUSY, STATUS.CORE_RESET, MEMTEST.BUSY and ``scan_mode``. A
+taken START flips a toggle that the configuration unit turns into a start
+event in the core, like RESTART, and CHECK is held beside the toggle. The
+core captures CHECK with the start event, and MEMTEST.CHECK reads the core's
+copy. MEMTEST.BUSY reads ``test_active``, or the toggle's difference until the
+core has loaded it, so a second START in that cycle is refused as well. While
+the test runs, the configuration unit holds the effective ENABLE at 0, so
+intake stays closed.
+
+The sequence counters and the read pipeline are cleared by the core reset.
+The results that the AXI domain reads (``test_active``, DONE, CHECK and the
+fail bits) are cleared through the acknowledged core reset hold, as the other
+status registers are (section Resets), so the AXI domain never samples a
+register that the core reset changes asynchronously. Each reset's minimum
+length is unchanged at 16 cycles of ``clk`` (8 cycles of ``axi_clk``), since
+the test adds no handshake and its results clear within the existing hold.
 
 Power
 -----

@@ -86,6 +86,14 @@ module dorado_bf
   logic         core_block_ack;
   logic         axi_block_ack;
   core_status_t core_status;
+  logic         memtest_toggle;
+  logic         memtest_check;
+  logic         memtest_seen;
+
+  // memory self-test in the corner turn
+  logic            memtest_start;
+  logic            memtest_clear;
+  memtest_status_t memtest_status;
 
   // ingest to azimuth
   logic         enable;
@@ -170,7 +178,11 @@ module dorado_bf
     .clear_toggle   (clear_toggle),
     .core_block_ack (core_block_ack),
     .axi_block_ack  (axi_block_ack),
-    .core_status    (core_status)
+    .core_status    (core_status),
+    .memtest_toggle (memtest_toggle),
+    .memtest_check  (memtest_check),
+    .memtest_seen   (memtest_seen),
+    .memtest_status (memtest_status)
   );
 
   dorado_cfg u_cfg (
@@ -185,6 +197,11 @@ module dorado_bf
     .axi_block_ack  (axi_block_ack),
     .core_block_ack (core_block_ack),
     .core_status    (core_status),
+    .memtest_toggle (memtest_toggle),
+    .memtest_seen   (memtest_seen),
+    .memtest_start  (memtest_start),
+    .memtest_clear  (memtest_clear),
+    .memtest_busy   (memtest_status.busy),
     .enable         (enable),
     .snap_count     (snap_count),
     .snap_open      (snap_open),
@@ -274,6 +291,10 @@ module dorado_bf
     .rd_bank    (rd_bank),
     .rd_addr    (rd_addr),
     .rd_data    (rd_data),
+    .test_start  (memtest_start),
+    .test_check  (memtest_check),
+    .test_clear  (memtest_clear),
+    .test_status (memtest_status),
     .busy       (ct_busy)
   );
 

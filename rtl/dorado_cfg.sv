@@ -14,6 +14,13 @@ module dorado_cfg
   input  logic            axi_block_ack,
   output logic            core_block_ack,
   output core_status_t    core_status,
+  input  logic            memtest_toggle,
+  output logic            memtest_seen,
+
+  // memory self-test
+  output logic            memtest_start,
+  output logic            memtest_clear,
+  input  logic            memtest_busy,
 
   // ingest
   output logic            enable,
@@ -76,17 +83,21 @@ module dorado_cfg
   always_ff @(posedge clk) begin
     restart_seen <= restart_toggle;
     clear_seen <= clear_toggle;
+    memtest_seen <= memtest_toggle;
   end
 
   assign events_on = awake & ~axi_quiet & ~core_hold;
   assign restart_event = events_on & (restart_toggle ^ restart_seen);
   assign clear_event = events_on & (clear_toggle ^ clear_seen);
+  assign memtest_start = events_on & (memtest_toggle ^ memtest_seen);
+  assign memtest_clear = core_hold;
 
   // effective enable
   logic enable_seen;
   logic enable_rise;
 
-  assign enable = enable_axi & ~axi_quiet & ~core_hold;
+  // intake stays closed while the memory self-test runs
+  assign enable = enable_axi & ~axi_quiet & ~core_hold & ~memtest_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -27,6 +27,12 @@ module dorado_ct
   input  logic [8:0]  rd_addr,
   output logic [63:0] rd_data,
 
+  // memory self-test
+  input  logic            test_start,
+  input  logic            test_check,
+  input  logic            test_clear,
+  output memtest_status_t test_status,
+
   output logic        busy
 );
 
@@ -96,6 +102,58 @@ module dorado_ct
     end
   end
 
+  // memory self-test
+  logic                 test_active;
+  logic                 test_valid;
+  logic                 test_write;
+  logic [2:0]           test_bank;
+  logic [8:0]           test_addr;
+  logic                 test_half;
+  logic [31:0]          test_data;
+
+  dorado_memtest #(
+    .BANKS     (8),
+    .WORD_BITS (9),
+    .REST      (1)
+  ) u_memtest (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (test_start),
+    .check     (test_check),
+    .clear     (test_clear),
+    .status    (test_status),
+    .active    (test_active),
+    .req_valid (test_valid),
+    .req_write (test_write),
+    .req_bank  (test_bank),
+    .req_addr  (test_addr),
+    .req_half  (test_half),
+    .req_data  (test_data),
+    .rd_data   (rd_data)
+  );
+
+  // bank requests, from the test while it runs
+  logic [7:0]  write_select;
+  logic [7:0]  read_select;
+  logic [8:0]  write_address;
+  logic [8:0]  read_address;
+  logic [31:0] write_data;
+  logic        write_half;
+
+  // The passes make no request while the test runs (a_idle_in_test), so a bank's hits are the
+  // functional ones or the test's, and only the shared buses need a select.
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      write_select[n] = write_hit[n] || (test_valid && test_write && (test_bank == 3'(n)));
+      read_select[n] = read_hit[n] || (test_valid && !test_write && (test_bank == 3'(n)));
+    end
+  end
+
+  assign write_address = test_active ? test_addr : wr_addr;
+  assign read_address = test_active ? test_addr : rd_addr;
+  assign write_data = test_active ? test_data : wr_data;
+  assign write_half = test_active ? test_half : wr_half;
+
   // buffer ends, applied when the bank has performed the access
   logic end_full;
   logic end_full_buffer;
@@ -126,6 +184,7 @@ module dorado_ct
       a_write_filling : assert (!wr_valid || (write_open && state[write_buffer] == BUF_FILLING));
       a_release_alone : assert (!az_release || (write_open && !wr_valid));
       a_read_draining : assert (!rd_valid || state[read_buffer] == BUF_DRAINING);
+      a_idle_in_test : assert (!test_active || !(wr_valid || rd_valid || az_take || el_take));
       a_one_access : assert ((write_hit & read_hit) == 8'h00);
     end
   end
@@ -179,7 +238,7 @@ module dorado_ct
     logic [63:0] sram_dout;
     logic [63:0] dout_reg;
 
-    assign access = write_hit[n] || read_hit[n];
+    assign access = write_select[n] || read_select[n];
 
     // bank registers at the pins, edge 1
     always_ff @(posedge clk or negedge rst_n) begin
@@ -191,8 +250,8 @@ module dorado_ct
         fresh <= 1'b0;
       end else begin
         bank_enable <= access;
-        bank_write <= write_hit[n];
-        bank_read <= read_hit[n];
+        bank_write <= write_select[n];
+        bank_read <= read_select[n];
         dout_due <= bank_read;
         fresh <= dout_due;
       end
@@ -206,19 +265,19 @@ module dorado_ct
     );
 
     always_ff @(posedge addr_clk) begin
-      bank_addr <= write_hit[n] ? wr_addr : rd_addr;
+      bank_addr <= write_select[n] ? write_address : read_address;
     end
 
     dorado_cg u_data_cg (
       .clk         (clk),
-      .enable      (write_hit[n]),
+      .enable      (write_select[n]),
       .test_enable (scan_mode),
       .gclk        (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      bank_data <= wr_data;
-      bank_half <= wr_half;
+      bank_data <= write_data;
+      bank_half <= write_half;
     end
 
     // macro, sampling at edge 2

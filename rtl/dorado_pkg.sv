@@ -63,4 +63,12 @@ package dorado_pkg;
     logic [2:0] zone;
   } core_status_t;
 
+  // memory self-test result, as seen by the register domain
+  typedef struct packed {
+    logic       busy;
+    logic       done;
+    logic       check;
+    logic [7:0] bank_fail;
+  } memtest_status_t;
+
 endpackage

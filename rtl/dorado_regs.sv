@@ -32,21 +32,28 @@ module dorado_regs
   output logic         clear_toggle,
   input  logic         core_block_ack,
   output logic         axi_block_ack,
-  input  core_status_t core_status
+  input  core_status_t core_status,
+
+  // memory self-test
+  output logic         memtest_toggle,
+  output logic         memtest_check,
+  input  logic         memtest_seen,
+  input  memtest_status_t memtest_status
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [3:0] AZ_SHIFT_RESET = 4'd14;
   localparam logic [4:0] OUT_SHIFT_RESET = 5'd16;
-  // INFO.REVISION: 0 for release 1.0, 1 from release 1.1
-  localparam logic [7:0] REVISION = 8'd1;
+  // INFO.REVISION: 0 for release 1.0, 1 from release 1.1, 2 from release 6.0
+  localparam logic [7:0] REVISION = 8'd2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     REG_NONE,
     REG_CTRL,
     REG_STATUS,
     REG_INFO,
+    REG_MEMTEST,
     REG_ZONE,
     REG_SHIFT,
     REG_STEER,
@@ -66,6 +73,7 @@ module dorado_regs
           10'h000: region = REG_CTRL;
           10'h001: region = REG_STATUS;
           10'h002: region = REG_INFO;
+          10'h003: region = REG_MEMTEST;
           10'h004: region = REG_ZONE;
           10'h005: region = REG_SHIFT;
           default: region = REG_NONE;
@@ -150,6 +158,7 @@ module dorado_regs
   // write strobes
   logic       ctrl_write;
   logic       status_write;
+  logic       memtest_write;
   logic       zone_write;
   logic       shift_write;
   logic [7:0] steer_write;
@@ -158,6 +167,7 @@ module dorado_regs
 
   assign ctrl_write = write_accept && (write_region == REG_CTRL) && s_axi_wstrb[0];
   assign status_write = write_accept && (write_region == REG_STATUS) && s_axi_wstrb[0];
+  assign memtest_write = write_accept && (write_region == REG_MEMTEST) && s_axi_wstrb[0];
   assign zone_write = write_accept && (write_region == REG_ZONE);
   assign shift_write = write_accept && (write_region == REG_SHIFT);
   assign steer_write = (write_accept && (write_region == REG_STEER)) ? 8'(1) << s_axi_awaddr[4:2] : 8'd0;
@@ -305,9 +315,43 @@ module dorado_regs
     end
   end
 
+  // memory self-test start
+  logic memtest_pending;
+  logic memtest_busy;
+  logic start_request;
+  logic start_refused;
+  logic start_taken;
+  logic refused;
+
+  // a start stays pending for the cycle until the core has seen its toggle
+  assign memtest_pending = memtest_toggle ^ memtest_seen;
+  assign memtest_busy = memtest_pending | memtest_status.busy;
+  assign start_request = memtest_write & s_axi_wdata[0];
+  assign start_refused = enable | core_status.busy | status_reset | memtest_busy | scan_mode;
+  assign start_taken = start_request & ~start_refused;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      memtest_toggle <= 1'b0;
+      memtest_check <= 1'b0;
+    end else if (start_taken) begin
+      memtest_toggle <= ~memtest_toggle;
+      memtest_check <= s_axi_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if (start_request) begin
+      refused <= start_refused;
+    end
+  end
+
   // read data
   logic [31:0] read_data;
   logic [6:0]  status_word;
+  logic [15:0] memtest_word;
   logic        read_gclk;
 
   always_comb begin
@@ -319,11 +363,21 @@ module dorado_regs
   end
 
   always_comb begin
+    if (status_reset) begin
+      memtest_word = {10'd0, refused, 5'd0};
+    end else begin
+      memtest_word = {memtest_status.bank_fail, 2'd0, refused, memtest_status.bank_fail != 8'd0,
+                      memtest_status.done, memtest_busy, memtest_status.check, 1'b0};
+    end
+  end
+
+  always_comb begin
     read_data = 32'd0;
     case (read_region)
       REG_CTRL: read_data[0] = enable;
       REG_STATUS: read_data[6:0] = status_word;
       REG_INFO: read_data = {8'd0, REVISION, 8'(FIFO_DEPTH), 6'd0, 2'(LANES)};
+      REG_MEMTEST: read_data[15:0] = memtest_word;
       REG_ZONE: read_data = {13'd0, zone_last, zone_length};
       REG_SHIFT: read_data = {19'd0, out_shift, 4'd0, az_shift};
       REG_STEER: read_data[15:0] = steer_stage[s_axi_araddr[4:2]];
