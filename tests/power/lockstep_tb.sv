@@ -151,9 +151,34 @@ module lockstep_tb;
     .scan_out      (old.scan_out)
   );
 
+  // A read of INFO differs in REVISION (bits 23:16) only, 2 against release 2.0's 1. s_axi_rdata holds a
+  // read's value from the edge that accepts it until the next read is accepted, so the mask follows that edge.
+  logic   info_read = 1'b0;
+  longint info_reads = 0;
+
+  always @(posedge axi_clk) begin
+    if (arvalid && now.arready) begin
+      info_read <= (araddr[11:2] == 10'h002);
+      info_reads += longint'(araddr[11:2] == 10'h002);
+    end
+  end
+
   // every output on every cycle, between the edges, where all of them have settled
   task automatic compare(string where);
-    if (now !== old) begin
+    outputs_t masked_now;
+    outputs_t masked_old;
+    masked_now = now;
+    masked_old = old;
+    if (info_read) begin
+      if (now.rdata[23:16] !== 8'd2 || old.rdata[23:16] !== 8'd1) begin
+        $error("LOCKSTEP FAIL cycle %0d (%s): INFO read REVISION %0d, release %0d, expected 2 and 1", cycle, where,
+               now.rdata[23:16], old.rdata[23:16]);
+        $fatal(1, "LOCKSTEP FAIL");
+      end
+      masked_now.rdata[23:16] = 8'd0;
+      masked_old.rdata[23:16] = 8'd0;
+    end
+    if (masked_now !== masked_old) begin
       $error("LOCKSTEP FAIL cycle %0d (%s): new %h, release %h; chan_ready %b/%b det_valid %b/%b det_beam %0d/%0d det_bin %0d/%0d det_i %h/%h det_q %h/%h awready %b/%b wready %b/%b bvalid %b/%b bresp %b/%b arready %b/%b rvalid %b/%b rdata %h/%h rresp %b/%b scan_out %h/%h",
              cycle, where, now, old, now.chan_ready, old.chan_ready, now.det_valid, old.det_valid,
              now.det_beam, old.det_beam, now.det_bin, old.det_bin, now.det_i, old.det_i, now.det_q, old.det_q,
@@ -165,6 +190,13 @@ module lockstep_tb;
   endtask
 
   always @(negedge clk) compare("falling edge");
+
+  // the stimulus never starts the memory self-test
+  always @(negedge clk) begin
+    if (u_new.u_ct.test_status.busy === 1'b1) begin
+      $fatal(1, "LOCKSTEP FAIL cycle %0d: the memory self-test started", cycle);
+    end
+  end
 
   // random numbers of the stimulus, from one seed
   longint unsigned state;
@@ -230,6 +262,16 @@ module lockstep_tb;
     reads++;
   endtask
 
+  // Any address but MEMTEST (0x00C), which release 2.0 answers with SLVERR and where START would begin the
+  // memory self-test.
+  function automatic logic [11:0] any_addr();
+    logic [11:0] addr;
+    do begin
+      addr = 12'(next());
+    end while (addr[11:2] == 10'h003);
+    return addr;
+  endfunction
+
   // staged registers
   function automatic logic [11:0] staged_addr();
     case (below(4))
@@ -266,7 +308,7 @@ module lockstep_tb;
         3: axi_write(12'h000, 32'(2 + below(6)), 4'hf);
         4: axi_write(12'h004, 32'd2, 4'hf);
         5: begin
-          addr = 12'(next());
+          addr = any_addr();
           data = next();
           data[0] = data[0] || addr[11:2] == '0;
           axi_write(addr, data, 4'(next()));
@@ -287,7 +329,7 @@ module lockstep_tb;
         0: addr = 12'h004;
         1: addr = 12'(4 * below(3));
         2: addr = staged_addr();
-        default: addr = 12'(next());
+        default: addr = any_addr();
       endcase
       axi_read(addr);
     end
@@ -403,8 +445,8 @@ module lockstep_tb;
     if (results != longint'(snapshots) * RESULTS) begin
       $fatal(1, "LOCKSTEP FAIL: %0d results, expected %0d", results, snapshots * RESULTS);
     end
-    $display("LOCKSTEP PASS seed %0d: %0d whole snapshots and one abandoned, %0d results, %0d cycles compared",
-             seed, snapshots, results, cycle);
+    $display("LOCKSTEP PASS seed %0d: %0d whole snapshots and one abandoned, %0d results, %0d cycles compared, %0d INFO reads masked",
+             seed, snapshots, results, cycle, info_reads);
     $finish;
   end
 

@@ -24,32 +24,43 @@ module ct_1024x64_tb;
   logic [8:0]  rd_addr = '0;
   logic [63:0] rd_data;
   logic        busy;
+  logic        test_start = 1'b0;
+  logic        test_check = 1'b0;
+  logic        test_clear = 1'b1;
+  dorado_pkg::memtest_status_t test_status;
+  bit          memtest = $test$plusargs("memtest");
+  bit          testing = 1'b0;
+  localparam dorado_pkg::memtest_status_t MEMTEST_PASSED = '{busy: 1'b0, done: 1'b1, check: 1'b0, bank_fail: 8'd0};
 
   always #5 clk = !clk;
 
   dorado_ct dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (1'b0),
-    .az_take    (az_take),
-    .az_free    (az_free),
-    .az_buf     (az_buf),
-    .az_release (az_release),
-    .wr_valid   (wr_valid),
-    .wr_last    (wr_last),
-    .wr_bank    (wr_bank),
-    .wr_addr    (wr_addr),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
-    .el_full    (el_full),
-    .el_buf     (el_buf),
-    .el_take    (el_take),
-    .rd_valid   (rd_valid),
-    .rd_last    (rd_last),
-    .rd_bank    (rd_bank),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .busy       (busy)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (1'b0),
+    .az_take     (az_take),
+    .az_free     (az_free),
+    .az_buf      (az_buf),
+    .az_release  (az_release),
+    .wr_valid    (wr_valid),
+    .wr_last     (wr_last),
+    .wr_bank     (wr_bank),
+    .wr_addr     (wr_addr),
+    .wr_half     (wr_half),
+    .wr_data     (wr_data),
+    .el_full     (el_full),
+    .el_buf      (el_buf),
+    .el_take     (el_take),
+    .rd_valid    (rd_valid),
+    .rd_last     (rd_last),
+    .rd_bank     (rd_bank),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data),
+    .test_start  (test_start),
+    .test_check  (test_check),
+    .test_clear  (test_clear),
+    .test_status (test_status),
+    .busy        (busy)
   );
 
   // the specification's map, from beam a, bin k and row pair p = r/2
@@ -118,7 +129,7 @@ module ct_1024x64_tb;
   end
 
   // Each access enables exactly the macro of the map on the next edge, and no other; no macro
-  // is enabled on two consecutive cycles.
+  // is enabled on two consecutive cycles. Both checks rest while the memory self-test runs.
   logic [3:0] enable_due = '0;
   logic [3:0] enable_last = '0;
 
@@ -128,7 +139,7 @@ module ct_1024x64_tb;
     int         n;
     seen = {dut.g_bank[3].bank_enable, dut.g_bank[2].bank_enable,
             dut.g_bank[1].bank_enable, dut.g_bank[0].bank_enable};
-    if (rst_n) begin
+    if (rst_n && !testing) begin
       if (seen !== enable_due) begin
         fail($sformatf("macro enables %b, expected %b", seen, enable_due));
       end
@@ -175,7 +186,7 @@ module ct_1024x64_tb;
            dut.g_bank[1].u_sram.u_macro.A_WEN, dut.g_bank[0].u_sram.u_macro.A_WEN};
     ren = {dut.g_bank[3].u_sram.u_macro.A_REN, dut.g_bank[2].u_sram.u_macro.A_REN,
            dut.g_bank[1].u_sram.u_macro.A_REN, dut.g_bank[0].u_sram.u_macro.A_REN};
-    if (rst_n && (men !== (write_due | read_due) || wen !== write_due || ren !== read_due)) begin
+    if (rst_n && !testing && (men !== (write_due | read_due) || wen !== write_due || ren !== read_due)) begin
       fail($sformatf("macro pins A_MEN %b A_WEN %b A_REN %b, expected %b %b %b", men, wen, ren,
                      write_due | read_due, write_due, read_due));
     end
@@ -419,13 +430,38 @@ module ct_1024x64_tb;
     read_snapshot(1);
   endtask
 
+  // +memtest runs the memory self-test ahead of the snapshots, and their traffic must leave its result
+  task automatic run_memtest;
+    int edges;
+    testing = 1'b1;
+    test_start <= 1'b1;
+    step();
+    test_start <= 1'b0;
+    edges = 0;
+    while (test_status.done !== 1'b1 && edges < 130000) begin
+      step();
+      edges++;
+    end
+    repeat (2) step();
+    testing = 1'b0;
+    if (test_status !== MEMTEST_PASSED) begin
+      fail($sformatf("memory self-test: busy %b done %b check %b bank_fail %b after %0d edges", test_status.busy,
+                     test_status.done, test_status.check, test_status.bank_fail, edges));
+    end
+    $display("ct_1024x64_tb: memory self-test done %0d edges after the start, bank_fail %b", edges, test_status.bank_fail);
+  endtask
+
   initial begin
     same_bank = $test$plusargs("same_bank");
     repeat (3) step();
     rst_n <= 1'b1;
+    test_clear <= 1'b0;
     step();
     if (!az_free || az_buf !== 1'b0 || el_full || busy) begin
       fail("state after reset");
+    end
+    if (memtest) begin
+      run_memtest();
     end
     fork
       writer();
@@ -434,6 +470,10 @@ module ct_1024x64_tb;
     repeat (10) step();
     if (busy) begin
       fail("busy after both buffers drained");
+    end
+    if (memtest && test_status !== MEMTEST_PASSED) begin
+      fail($sformatf("memory self-test result changed by the snapshots: done %b bank_fail %b", test_status.done,
+                     test_status.bank_fail));
     end
     check_macros(0);
     check_macros(1);
@@ -460,7 +500,7 @@ module ct_1024x64_tb;
   end
 
   initial begin
-    repeat (400000) @(posedge clk);
+    repeat ($test$plusargs("memtest") ? 530000 : 400000) @(posedge clk);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -21,32 +21,42 @@ module ct_tb;
   logic [8:0]  rd_addr = '0;
   logic [63:0] rd_data;
   logic        busy;
+  logic        test_start = 1'b0;
+  logic        test_check = 1'b0;
+  logic        test_clear = 1'b1;
+  dorado_pkg::memtest_status_t test_status;
+  bit          memtest = $test$plusargs("memtest");
+  localparam dorado_pkg::memtest_status_t MEMTEST_PASSED = '{busy: 1'b0, done: 1'b1, check: 1'b0, bank_fail: 8'd0};
 
   always #5 clk = !clk;
 
   dorado_ct dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (1'b0),
-    .az_take    (az_take),
-    .az_free    (az_free),
-    .az_buf     (az_buf),
-    .az_release (az_release),
-    .wr_valid   (wr_valid),
-    .wr_last    (wr_last),
-    .wr_bank    (wr_bank),
-    .wr_addr    (wr_addr),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
-    .el_full    (el_full),
-    .el_buf     (el_buf),
-    .el_take    (el_take),
-    .rd_valid   (rd_valid),
-    .rd_last    (rd_last),
-    .rd_bank    (rd_bank),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .busy       (busy)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (1'b0),
+    .az_take     (az_take),
+    .az_free     (az_free),
+    .az_buf      (az_buf),
+    .az_release  (az_release),
+    .wr_valid    (wr_valid),
+    .wr_last     (wr_last),
+    .wr_bank     (wr_bank),
+    .wr_addr     (wr_addr),
+    .wr_half     (wr_half),
+    .wr_data     (wr_data),
+    .el_full     (el_full),
+    .el_buf      (el_buf),
+    .el_take     (el_take),
+    .rd_valid    (rd_valid),
+    .rd_last     (rd_last),
+    .rd_bank     (rd_bank),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data),
+    .test_start  (test_start),
+    .test_check  (test_check),
+    .test_clear  (test_clear),
+    .test_status (test_status),
+    .busy        (busy)
   );
 
   // expected contents of buffer, bank and address
@@ -275,12 +285,36 @@ module ct_tb;
     read_snapshot(1);
   endtask
 
+  // +memtest runs the memory self-test ahead of the snapshots, and their traffic must leave its result
+  task automatic run_memtest;
+    int edges;
+    test_start <= 1'b1;
+    step();
+    test_start <= 1'b0;
+    edges = 0;
+    while (test_status.done !== 1'b1 && edges < 130000) begin
+      step();
+      edges++;
+    end
+    repeat (2) step();
+    if (test_status !== MEMTEST_PASSED) begin
+      fail($sformatf("memory self-test: busy %b done %b check %b bank_fail %b after %0d edges", test_status.busy,
+                     test_status.done, test_status.check, test_status.bank_fail, edges));
+    end
+    enables_seen = 0;
+    $display("ct_tb: memory self-test done %0d edges after the start, bank_fail %b", edges, test_status.bank_fail);
+  endtask
+
   initial begin
     repeat (3) step();
     rst_n <= 1'b1;
+    test_clear <= 1'b0;
     step();
     if (!az_free || az_buf !== 1'b0 || el_full || busy) begin
       fail("state after reset");
+    end
+    if (memtest) begin
+      run_memtest();
     end
     fork
       writer();
@@ -289,6 +323,10 @@ module ct_tb;
     repeat (10) step();
     if (busy) begin
       fail("busy after both buffers drained");
+    end
+    if (memtest && test_status !== MEMTEST_PASSED) begin
+      fail($sformatf("memory self-test result changed by the snapshots: done %b bank_fail %b", test_status.done,
+                     test_status.bank_fail));
     end
     if (reads_checked != 4 * 2048) begin
       fail($sformatf("%0d reads checked, expected %0d", reads_checked, 4 * 2048));
@@ -306,7 +344,7 @@ module ct_tb;
   end
 
   initial begin
-    repeat (200000) @(posedge clk);
+    repeat ($test$plusargs("memtest") ? 330000 : 200000) @(posedge clk);
     $display("BENCH FAIL watchdog");
     $finish;
   end

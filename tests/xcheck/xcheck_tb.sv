@@ -7,6 +7,7 @@ module xcheck_tb;
   localparam int WAIT_LIMIT = 64;
   localparam logic [11:0] ZONE_ADDR = 12'h010;
   localparam logic [31:0] ZONE_VALUE = 32'h0003_0009;
+  localparam logic [11:0] MEMTEST_ADDR = 12'h00c;
   localparam int CHECKS = 10;
 
   // inputs are left unassigned, so they start at X
@@ -122,9 +123,25 @@ module xcheck_tb;
     $fatal(1, "xcheck: no %s within %0d axi_clk cycles", what, WAIT_LIMIT);
   endtask
 
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b0;
+    wait_axi("read accept", ARREADY);
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    wait_axi("read response", RVALID);
+    value = s_axi_rdata;
+    response = s_axi_rresp;
+  endtask
+
   logic [31:0] read_value;
   logic [1:0]  write_response;
   logic [1:0]  read_response;
+  logic [31:0] memtest_value;
+  logic [1:0]  memtest_response;
 
   initial begin
     int cycles;
@@ -182,18 +199,9 @@ module xcheck_tb;
     wait_axi("write response", BVALID);
     write_response = s_axi_bresp;
 
-    // one read of the same register
-    @(negedge clk);
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = ZONE_ADDR;
-    s_axi_rready = 1'b0;
-    wait_axi("read accept", ARREADY);
-    @(negedge clk);
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b1;
-    wait_axi("read response", RVALID);
-    read_value = s_axi_rdata;
-    read_response = s_axi_rresp;
+    // one read of the same register, then MEMTEST, whose result comes from the corner turns
+    read_register(ZONE_ADDR, read_value, read_response);
+    read_register(MEMTEST_ADDR, memtest_value, memtest_response);
 
     while (samples < cycles) begin
       @(posedge clk);
@@ -213,10 +221,19 @@ module xcheck_tb;
                write_response, read_response, read_value, ZONE_VALUE);
       failed++;
     end
+    // no test has been started, so every field reads 0
+    if ($isunknown({memtest_response, memtest_value})) begin
+      $display("xcheck: MEMTEST unknown after reset, read %h, response %b", memtest_value, memtest_response);
+      failed++;
+    end else if (memtest_response !== 2'b00 || memtest_value !== 32'd0) begin
+      $display("xcheck: MEMTEST read %h, response %b, expected 00000000, 00", memtest_value, memtest_response);
+      failed++;
+    end
     if (failed > 0) begin
       $error("xcheck: FAILED, %0d checks", failed);
     end else begin
-      $display("xcheck: passed, %0d samples in reset and %0d after", reset_samples, samples);
+      $display("xcheck: passed, %0d samples in reset and %0d after, MEMTEST read %h", reset_samples, samples,
+               memtest_value);
     end
     $finish;
   end
