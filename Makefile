@@ -286,8 +286,9 @@ SIGNOFF_DIR ?= build/signoff
 # checks of the netlist and RTL, run once, and of each layout
 SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
   1024x64-check-gating 1024x64-xcheck 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest \
-  unit-az unit-az-reset unit-az-selftest
-LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin
+  unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest
+LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin \
+  ir-test ir-test-selftest
 
 # a target of another layout, whose build folders follow from its name
 in_layout = env -u FLOW_DIR $(MAKE) --no-print-directory LAYOUT=$(1) $(2)
@@ -413,7 +414,8 @@ lockstep-selftest:
 # everything a landing must pass, each step counted
 CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck \
   compact-ci-flow compact-ci-equiv compact-ci-early compact-check-floorplan compact-scan-sim \
-  function-1024x64 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest unit-az-reset unit-az-selftest 1024x64-xcheck \
+  function-1024x64 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest \
+  unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az-reset unit-az-selftest 1024x64-xcheck \
   1024x64-ci-flow 1024x64-ci-equiv 1024x64-ci-early 1024x64-check-floorplan 1024x64-scan-sim
 
 # Two lanes side by side: the sign-off command's simulation runs at 7 jobs, which place nothing, and the
@@ -460,3 +462,4 @@ include flow/views.mk
 include flow/power.mk
 include flow/pictures.mk
 include grade/trunk.mk
+include flow/ir_test.mk
