@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # repair with the routed margins, the trunk held as special wires again
 hold_trunk_wires
 global_route -start_incremental
-repair_limits
+repair_limits $eco_slew_margin
 
 # Hold repair at the tree stage pads the crossings from clk to axi_clk, because axi_clk lags clk there by
 # about 0.5 ns more than on the routed tree. Where a layout sets a hold reach, delay cells on late paths

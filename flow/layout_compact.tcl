@@ -18,14 +18,11 @@ set back_to_back_gap 5.0
 
 # placement
 set unit_bands {
-  u_ingest north u_az north u_ct channel u_el south u_out south
+  u_ingest north u_az north u_ct channel u_ct.u_memtest south u_el south u_out south
   u_regs west u_cfg west u_core_rst_sync west u_axi_rst_sync west u_axi_clk_mux west
 }
 set west_strip 200.0
 set free_strip 120.0
-
-# spares
-set channel_spare_reach 40.0
 
 # clock tree
 # clk columns at shares of the logic region's width, the axi_clk column beside the registers' strip

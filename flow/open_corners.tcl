@@ -170,12 +170,12 @@ proc buffer_tree {port} {
 # Both modes hold scan_en and scan_mode constant, so the timer gives their trees no slew, and repair let the
 # scan_mode tree grow 2.2 ns edges. Both are freed while the limits are repaired or reported, and the
 # scan_mode tree is then held, as placement holds the scan_en tree.
-proc repair_limits {} {
+proc repair_limits {{slew_margin 10}} {
   foreach object [buffer_tree scan_mode] {
     $object setDoNotTouch 0
   }
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   foreach object [buffer_tree scan_mode] {
     $object setDoNotTouch 1

@@ -193,14 +193,39 @@ if {$layout eq "wide"} {
   }
 }
 
-set queue {}
-foreach inst [$block getInsts] {
-  set unit [lindex [split [$inst getName] .] 0]
-  if {![[$inst getMaster] isBlock] && [dict exists $unit_bands $unit]} {
-    set band_of($inst) [dict get $unit_bands $unit]
-    lappend queue $inst
+# A unit inside another, such as the memory self-test in the corner turn, may have a band of its own. Its
+# cells claim their neighbours after the other units' and before those of the unit around it, so the
+# logic it shares with the corner turn's read path goes with it, and the logic it shares with a pass stays
+# with the pass.
+set parents {}
+foreach key [dict keys $unit_bands] {
+  if {[string first . $key] > 0} {
+    lappend parents [lindex [split $key .] 0]
   }
 }
+set first {}
+set inner_seeds {}
+set last {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set path [split [$inst getName] .]
+  set unit [lindex $path 0]
+  set inner [join [lrange $path 0 1] .]
+  if {[dict exists $unit_bands $inner]} {
+    set band_of($inst) [dict get $unit_bands $inner]
+    lappend inner_seeds $inst
+  } elseif {[dict exists $unit_bands $unit]} {
+    set band_of($inst) [dict get $unit_bands $unit]
+    if {$unit in $parents} {
+      lappend last $inst
+    } else {
+      lappend first $inst
+    }
+  }
+}
+set queue [concat $first $inner_seeds $last]
 for {set index 0} {$index < [llength $queue]} {incr index} {
   set inst [lindex $queue $index]
   foreach iterm [$inst getITerms] {

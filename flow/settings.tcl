@@ -95,8 +95,10 @@ set macro_m5_offset 4.0
 
 # placement
 set place_density 0.60
+# The memory self-test compares the centre read register's word, which the elevation pass also takes,
+# so it stands with that pass rather than in the corner turn's channel.
 set unit_bands {
-  u_ingest north u_az north u_ct channel u_el south u_out south
+  u_ingest north u_az north u_ct channel u_ct.u_memtest south u_el south u_out south
   u_regs west u_cfg west u_core_rst_sync west u_axi_rst_sync west u_axi_clk_mux west
 }
 set guide_fanout 40
@@ -159,6 +161,12 @@ set setup_margin 0.30
 # by 11 ps at sign-off (shift mode, fast corner), where routed hold came out up to 75 ps below the estimate.
 set hold_margin 0.15
 
+# spares
+# every register within this reach of a spare flop, in um of x plus y between centres
+set spare_flop_reach 300.0
+# a channel spare may settle this far beyond its channel where no macro edge bounds it
+set channel_spare_reach 40.0
+
 # routing
 set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
@@ -169,6 +177,9 @@ set route_threads 6
 # flow's own extraction, so hold is repaired to 0.1 ns to keep some margin there.
 set eco_setup_margin 0.30
 set eco_hold_margin 0.10
+# The sign-off extraction gave one routed load 1.009 ns of transition where the flow's estimate, with its
+# 10% margin, gave under 1 ns, so the routed repair keeps 20%.
+set eco_slew_margin 20
 
 # finish
 # decap cells break rule M1.b, so the rows get plain fill only

@@ -4,7 +4,7 @@ SPARE_TABLE ?= doc/generated/spares.rst
 SPARE_TEST ?= build/spare_table_selftest
 SPARE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
-spare_script = python3 scripts/spare_table.py $(addprefix --lef ,$(SPARE_LEFS))
+spare_script = python3 scripts/spare_table.py $(addprefix --lef ,$(SPARE_LEFS)) --settings flow/settings.tcl
 spare_table = $(spare_script) --layout $(LAYOUT)
 # the DEF read as the other layout must fail
 spare_other_layout = $(if $(filter wide,$(LAYOUT)),compact,wide)

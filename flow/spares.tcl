@@ -70,10 +70,11 @@ foreach {level tie} $tie_cells {
   }
 }
 
-# standard-cell area of the start, macros aside
+# standard-cell area of the start, macros aside, and its registers
 set cell_area 0.0
 set cell_count 0
 set macros {}
+set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -82,12 +83,19 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
   incr cell_count
+  if {[string match $flop_pattern [$master getName]]} {
+    set box [$inst getBBox]
+    lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
 }
 if {[llength $macros] != $sram_banks} {
   error "spares: [llength $macros] macros in $start, the floorplan has $sram_banks"
 }
+if {![llength $registers]} {
+  error "spares: no register of $flop_pattern in $start"
+}
 
-# bands between the macro rows, inset by the macro halo
+# bands between the macro rows, inset by the macro halo, each as x0 y0 x1 y1
 set core [$block getCoreArea]
 set low_row {}
 set high_row {}
@@ -98,98 +106,154 @@ foreach macro $macros {
 set row_bottoms [lsort -integer -unique $low_row]
 set row_tops [lsort -integer -unique $high_row]
 set halo [expr {round($macro_halo * $dbu)}]
+set west [$core xMin]
+set east [$core xMax]
 if {$layout eq "wide"} {
   if {[llength $row_bottoms] != 2 || [llength $row_tops] != 2} {
     error "spares: the macros do not form two rows"
   }
+  set channel_x0 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]] - $halo}]
+  set channel_x1 [expr {[tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]] + $halo}]
   set bands [dict create \
-    south   [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
-    channel [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms 1] - $halo}]] \
-    north   [list [expr {[lindex $row_tops 1] + $halo}] [$core yMax]]]
-
-  set groups_per_band [expr {max(1, round($spare_share * $cell_area / (3 * $group_area)))}]
-  set pitch [expr {([$core xMax] - [$core xMin]) / double($groups_per_band)}]
-  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, $groups_per_band groups a band at [format %.1f [micron $pitch]] um"
-  set spans {}
-  foreach band [dict keys $bands] {
-    dict set spans $band [list [$core xMin] [$core xMax] $groups_per_band]
-  }
+    south   [list $west [$core yMin] $east [expr {[lindex $row_bottoms 0] - $halo}]] \
+    channel [list $west [expr {[lindex $row_tops 0] + $halo}] $east [expr {[lindex $row_bottoms 1] - $halo}]] \
+    north   [list $west [expr {[lindex $row_tops 1] + $halo}] $east [$core yMax]]]
 } elseif {$layout eq "1024x64"} {
-  # One macro row leaves full-width bands south and north of it, and the registers' strip holds the middle.
-  # The groups follow the load: each band takes its share of the cell area, and its groups stand where
-  # equal shares of its cells lie along it.
+  # one macro row between full-width bands, and the registers' strip beside it as the middle band
   if {[llength $row_bottoms] != 1 || [llength $row_tops] != 1} {
     error "spares: the macros do not form one row"
   }
   set strip_x1 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]] - $halo}]
   set bands [dict create \
-    south  [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
-    middle [list [expr {[lindex $row_bottoms 0] - $halo}] [expr {[lindex $row_tops 0] + $halo}]] \
-    north  [list [expr {[lindex $row_tops 0] + $halo}] [$core yMax]]]
-  set loads [dict create south {} middle {} north {}]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict for {band limits} $bands {
-      if {$y >= [lindex $limits 0] && $y < [lindex $limits 1] && ($band ne "middle" || $x < $strip_x1)} {
-        dict lappend loads $band [list $x [master_area $master]]
-        break
-      }
-    }
-  }
-  set groups [expr {max(1, round($spare_share * $cell_area / $group_area))}]
-  set spans {}
-  set positions {}
-  dict for {band cells} $loads {
-    set band_area [tcl::mathop::+ 0.0 {*}[lmap cell $cells {lindex $cell 1}]]
-    set count [expr {max(1, round($groups * $band_area / $cell_area))}]
-    set xs {}
-    set sum 0.0
-    set index 0
-    foreach cell [lsort -integer -index 0 $cells] {
-      lassign $cell x area
-      set sum [expr {$sum + $area}]
-      while {$index < $count && $sum >= ($index + 0.5) * $band_area / $count} {
-        lappend xs $x
-        incr index
-      }
-    }
-    dict set positions $band $xs
-    dict set spans $band [list [lindex $xs 0] [lindex $xs end] $count]
-    puts [format "spares: %s band %.0f um2, %d groups" $band $band_area $count]
-  }
-  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, [tcl::mathop::+ {*}[lmap item [dict values $spans] {lindex $item 2}]] groups by load"
+    south  [list $west [$core yMin] $east [expr {[lindex $row_bottoms 0] - $halo}]] \
+    middle [list $west [expr {[lindex $row_bottoms 0] - $halo}] $strip_x1 [expr {[lindex $row_tops 0] + $halo}]] \
+    north  [list $west [expr {[lindex $row_tops 0] + $halo}] $east [$core yMax]]]
 } else {
-  # Four rows of macros leave full-width bands south and north and a channel round each pair of rows, and
-  # the logic region between the macro columns holds the middle. The groups keep one pitch over all of them.
+  # Four rows of macros leave full-width bands south and north and a channel round each pair of rows. The
+  # middle band is the logic region between the macro columns, at the height of the two middle rows.
   if {[llength $row_bottoms] != 4 || [llength $row_tops] != 4} {
     error "spares: the macros do not form four rows"
   }
   set columns [lsort -integer -unique [lmap macro $macros {[$macro getBBox] xMin}]]
   set logic_x0 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMax}]] + $halo}]
   set logic_x1 [expr {[lindex $columns end] - $halo}]
+  set strip_x1 [expr {[lindex $columns 0] - $halo}]
   set bands [dict create \
-    south  [list [$core yMin] [expr {[lindex $row_bottoms 0] - $halo}]] \
-    lower  [list [expr {[lindex $row_tops 0] + $halo}] [expr {[lindex $row_bottoms 1] - $halo}]] \
-    middle [list [lindex $row_bottoms 1] [lindex $row_tops 2]] \
-    upper  [list [expr {[lindex $row_tops 2] + $halo}] [expr {[lindex $row_bottoms 3] - $halo}]] \
-    north  [list [expr {[lindex $row_tops 3] + $halo}] [$core yMax]]]
-  set widths [dict create south [$core dx] lower [$core dx] middle [expr {$logic_x1 - $logic_x0}] upper [$core dx] north [$core dx]]
-  set groups [expr {max(1, round($spare_share * $cell_area / $group_area))}]
-  set pitch [expr {[tcl::mathop::+ {*}[dict values $widths]] / double($groups)}]
-  set spans {}
-  dict for {band width} $widths {
-    set count [expr {max(1, round($width / $pitch))}]
-    set x0 [expr {$band eq "middle" ? $logic_x0 : [$core xMin]}]
-    dict set spans $band [list $x0 [expr {$x0 + $width}] $count]
-  }
-  puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, [tcl::mathop::+ {*}[lmap item [dict values $spans] {lindex $item 2}]] groups at about [format %.1f [micron $pitch]] um"
+    south  [list $west [$core yMin] $east [expr {[lindex $row_bottoms 0] - $halo}]] \
+    lower  [list $west [expr {[lindex $row_tops 0] + $halo}] $east [expr {[lindex $row_bottoms 1] - $halo}]] \
+    middle [list $logic_x0 [lindex $row_bottoms 1] $logic_x1 [lindex $row_tops 2]] \
+    upper  [list $west [expr {[lindex $row_tops 2] + $halo}] $east [expr {[lindex $row_bottoms 3] - $halo}]] \
+    north  [list $west [expr {[lindex $row_tops 3] + $halo}] $east [$core yMax]]]
 }
+
+# a group's strip, centred on its aim within the band, and the centre of its flop
+set strip_width 0
+foreach {level tie} $tie_cells {
+  incr strip_width [[[ord::get_db] findMaster [lindex $tie 0]] getWidth]
+}
+foreach {kind cell pins} $spare_mix {
+  set master [[ord::get_db] findMaster $cell]
+  if {$kind eq "flop"} {
+    set flop_offset [expr {$strip_width + [$master getWidth] / 2}]
+    set row_height [$master getHeight]
+  }
+  incr strip_width [$master getWidth]
+}
+
+proc strip_start {band x} {
+  lassign [dict get $::bands $band] x0 y0 x1 y1
+  expr {max($x0, min($x1 - $::strip_width, $x - $::strip_width / 2))}
+}
+
+proc flop_point {band x} {
+  lassign [dict get $::bands $band] x0 y0 x1 y1
+  list [expr {[strip_start $band $x] + $::flop_offset}] [expr {($y0 + $y1) / 2 + $::row_height / 2}]
+}
+
+# groups by load
+# Each band takes its share of the registers, and its groups stand where equal shares of them lie along it.
+# A register outside every band counts to the band whose middle line lies nearest within its x.
+set loads [dict create]
+set homes {}
+foreach register $registers {
+  lassign $register name x y
+  set home {}
+  dict for {band box} $bands {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1} {
+      continue
+    }
+    set gap [expr {$y >= $y0 && $y < $y1 ? 0 : abs($y - ($y0 + $y1) / 2)}]
+    if {$home eq "" || $gap < [lindex $home 1]} {
+      set home [list $band $gap]
+    }
+  }
+  lappend homes [lindex $home 0]
+  dict lappend loads [lindex $home 0] $x
+}
+set groups [expr {max(1, round($spare_share * $cell_area / $group_area))}]
+set aims [dict create]
+dict for {band box} $bands {
+  set xs {}
+  if {[dict exists $loads $band]} {
+    set xs [lsort -integer [dict get $loads $band]]
+  }
+  set count [expr {max(1, round($groups * [llength $xs] / double([llength $registers])))}]
+  puts [format "spares: %s band %d registers, %d groups" $band [llength $xs] $count]
+  # a band without registers keeps one group at its middle
+  if {![llength $xs]} {
+    set xs [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}]]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend aims $band [lindex $xs [expr {int(($index + 0.5) * [llength $xs] / $count)}]]
+  }
+}
+
+# groups by reach
+# A change routes its wires along the axes, so reach is taken in x plus y between centres. Each group added
+# stands in the band of a register left out, at the x of one that takes in the most of them. Legalization
+# moves a few spares by up to 50 um and most by far less, so the groups are planned 25 um inside the reach,
+# and the stage stops if the legalized flops still leave a register beyond it.
+set reach [expr {round($spare_flop_reach * $dbu)}]
+set plan [expr {$reach - round(25.0 * $dbu)}]
+set points {}
+dict for {band xs} $aims {
+  foreach x $xs {
+    lappend points [flop_point $band $x]
+  }
+}
+set outside {}
+foreach register $registers home $homes {
+  lassign $register name x y
+  if {[tcl::mathfunc::min {*}[lmap point $points {expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}}]] > $plan} {
+    lappend outside [list $name $x $y $home]
+  }
+}
+set added [dict create]
+while {[llength $outside]} {
+  set best {}
+  foreach candidate $outside {
+    lassign $candidate name x y band
+    lassign [flop_point $band $x] point_x point_y
+    set left [lmap register $outside {
+      lassign $register name x y
+      expr {abs($x - $point_x) + abs($y - $point_y) <= $plan ? [continue] : $register}
+    }]
+    if {$best eq "" || [llength $left] < [llength [lindex $best 2]]} {
+      set best [list $band [lindex $candidate 1] $left]
+    }
+  }
+  lassign $best band x left
+  if {[llength $left] == [llength $outside]} {
+    error "spares: no group of the $band band reaches [lindex $outside 0 0] within $spare_flop_reach um"
+  }
+  dict lappend aims $band $x
+  dict incr added $band
+  set outside $left
+}
+set reach_groups [tcl::mathop::+ 0 {*}[dict values $added]]
+puts "spares: [format %.0f $cell_area] um2 in $cell_count cells, $groups groups by load and $reach_groups for a reach\
+  of $spare_flop_reach um"
 
 # every cell of the start held while the spares are legalized
 set held {}
@@ -201,21 +265,19 @@ foreach inst [$block getInsts] {
 }
 
 # spare groups
-# Each group starts as one strip at the middle of its band, and legalization takes every cell to the
-# nearest free site.
+# Each group starts as one strip at the middle of its band, counted from the west, and legalization takes
+# every cell to the nearest free site.
 set spares {}
-set aims {}
-dict for {band limits} $bands {
-  set y [expr {([lindex $limits 0] + [lindex $limits 1]) / 2}]
-  lassign [dict get $spans $band] span_x0 span_x1 count
-  set band_pitch [expr {($span_x1 - $span_x0) / double($count)}]
-  for {set index 0} {$index < $count} {incr index} {
-    if {[info exists positions]} {
-      set x [lindex [dict get $positions $band] $index]
-    } else {
-      set x [expr {round($span_x0 + ($index + 0.5) * $band_pitch)}]
-    }
+set flops {}
+set targets {}
+dict for {band xs} $aims {
+  lassign [dict get $bands $band] x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  set index 0
+  foreach aim [lsort -integer $xs] {
+    set x [strip_start $band $aim]
     set prefix spare_${band}_$index
+    incr index
     set group {}
     set ties {}
     foreach {level tie} $tie_cells {
@@ -232,11 +294,14 @@ dict for {band limits} $bands {
         [$inst findITerm $pin] connect [dict get $ties $level]
       }
       lappend group $inst
+      if {$kind eq "flop"} {
+        lappend flops $inst
+      }
     }
     foreach inst $group {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      dict set aims [$inst getName] [list $band $x $y]
+      dict set targets [$inst getName] [list $band $x $y]
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
     # A dont_touch net takes no new pins, so the ties are held only once the group is connected.
@@ -274,6 +339,24 @@ if {[llength $moved]} {
   error "spares: legalization moved [llength $moved] cells of the start, such as [lindex $moved 0]"
 }
 
+# reach of the legalized flops
+set points [lmap flop $flops {
+  set box [$flop getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set farthest {{} -1}
+foreach register $registers {
+  lassign $register name x y
+  set gap [tcl::mathfunc::min {*}[lmap point $points {expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}}]]
+  if {$gap > [lindex $farthest 1]} {
+    set farthest [list $name $gap]
+  }
+}
+lassign $farthest farthest_name farthest_gap
+if {$farthest_gap > $reach} {
+  error "spares: $farthest_name lies [format %.1f [micron $farthest_gap]] um from the nearest spare flop, beyond $spare_flop_reach um"
+}
+
 # spare report
 proc tally {name key area} {
   upvar $name table
@@ -297,17 +380,21 @@ foreach inst $spares {
   if {[string match *_flop [$inst getName]]} {
     set flop_area [expr {$flop_area + $area}]
   }
-  lassign [dict get $aims [$inst getName]] band x y
+  lassign [dict get $targets [$inst getName]] band x y
   tally by_master [$master getName] $area
   tally by_band $band $area
   lassign [$inst getLocation] placed_x placed_y
   set worst [expr {max($worst, abs($placed_x - $x) + abs($placed_y - $y))}]
-  lassign [dict get $bands $band] bottom top
-  # a channel has no macro edge in the logic region, where its spares may settle a little beyond it
-  if {$layout eq "compact" && $band in {lower upper} && $placed_x >= $logic_x0 && $placed_x <= $logic_x1} {
-    set reach [expr {round($channel_spare_reach * $dbu)}]
-    set bottom [expr {$bottom - $reach}]
-    set top [expr {$top + $reach}]
+  lassign [dict get $bands $band] left bottom right top
+  # a channel has no macro edge in the logic region, the registers' strip or beyond the macros' ends, so its
+  # spares may settle beyond it there
+  if {($layout eq "compact" && $band in {lower upper} && ($placed_x + [$master getWidth] <= $strip_x1
+      || ($placed_x >= $logic_x0 && $placed_x <= $logic_x1)))
+      || ($layout eq "wide" && $band eq "channel" && ($placed_x + [$master getWidth] <= $channel_x0
+      || $placed_x >= $channel_x1))} {
+    set margin [expr {round($channel_spare_reach * $dbu)}]
+    set bottom [expr {$bottom - $margin}]
+    set top [expr {$top + $margin}]
   }
   if {$placed_y < $bottom || $placed_y + [$master getHeight] > $top} {
     lappend strays "[$inst getName] at [micron $placed_x] [micron $placed_y]"
@@ -330,13 +417,19 @@ dict for {name entry} $by_master {
   puts $out [format "%-16s %6d %10.2f" $name {*}$entry]
 }
 puts $out ""
-puts $out [format "%-16s %6s %6s %10s %10s" band groups cells area_um2 pitch_um]
+puts $out [format "%-16s %6s %6s %6s %6s %10s %10s" band groups load reach cells area_um2 pitch_um]
 dict for {band entry} $by_band {
-  lassign [dict get $spans $band] span_x0 span_x1 count
-  puts $out [format "%-16s %6d %6d %10.2f %10.1f" $band $count {*}$entry [micron [expr {($span_x1 - $span_x0) / double($count)}]]]
+  set count [llength [dict get $aims $band]]
+  set extra [expr {[dict exists $added $band] ? [dict get $added $band] : 0}]
+  lassign [dict get $bands $band] x0 y0 x1 y1
+  puts $out [format "%-16s %6d %6d %6d %6d %10.2f %10.1f" $band $count [expr {$count - $extra}] $extra {*}$entry \
+    [micron [expr {($x1 - $x0) / double($count)}]]]
 }
 puts $out ""
 set summary [list \
+  "spare groups" [llength $flops] \
+  "groups by load" [expr {[llength $flops] - $reach_groups}] \
+  "groups for reach" $reach_groups \
   "spare cells" [llength $spares] \
   "spare area, um2" [format %.2f $spare_area] \
   "standard cells, spares aside" $cell_count \
@@ -347,7 +440,10 @@ set summary [list \
   "core area, um2" [format %.2f $core_area] \
   "utilization with spares" [format %.2f%% [expr {100 * $used / $core_area}]] \
   "utilization, spares aside" [format %.2f%% [expr {100 * ($used - $spare_area) / $core_area}]] \
-  "largest spare displacement, um" [format %.2f [micron $worst]]]
+  "largest spare displacement, um" [format %.2f [micron $worst]] \
+  "registers" [llength $registers] \
+  "farthest from a spare flop, um" "[format %.2f [micron $farthest_gap]] ($farthest_name)" \
+  "spare reach, um" $spare_flop_reach]
 foreach {label value} $summary {
   puts $out [format "%-32s %s" $label $value]
 }

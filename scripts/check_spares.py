@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -136,39 +137,39 @@ def main():
         sys.exit(1)
     bottoms = sorted({block[2][1] for block in blocks})
     tops = sorted({block[2][1] + round(macros[block[0]][1] * dbu) for block in blocks})
+    rows = {"wide": 2, "compact": 4, "1024x64": 1}[args.layout]
+    if len(bottoms) != rows or len(tops) != rows:
+        print(f"check_spares: the macros of {args.def_file} do not form {rows} rows", file=sys.stderr)
+        sys.exit(1)
     keep = round(halo * dbu)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
+    margin_x = round(setting(settings, "core_margin_x", float) * dbu)
+    margin_east = round(setting(settings, "core_margin_east", float) * dbu) if memory else margin_x
+    margin_y = round(setting(settings, "core_margin_y", float) * dbu)
+    core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_east, die_y1 - margin_y)
+    open_x = []
     if wide:
         limits = {
-            "south": (die_x0, die_y0, die_x1, bottoms[0] - keep),
-            "channel": (die_x0, tops[0] + keep, die_x1, bottoms[1] - keep),
-            "north": (die_x0, tops[1] + keep, die_x1, die_y1),
+            "south": (core[0], core[1], core[2], bottoms[0] - keep),
+            "channel": (core[0], tops[0] + keep, core[2], bottoms[1] - keep),
+            "north": (core[0], tops[1] + keep, core[2], core[3]),
         }
-        logic = None
-        placed_in = "every spare placed inside the band its name gives"
+        # the channel has no macro edge beyond the macros' ends
+        open_x = [(core[0], min(block[2][0] for block in blocks) - keep),
+                  (max(block[2][0] + round(macros[block[0]][0] * dbu) for block in blocks) + keep, core[2])]
+        settle = setting(settings, "channel_spare_reach", float)
+        placed_in = (f"every spare placed inside the band its name gives, channel spares beyond the macros' ends"
+                     f" within {settle} um of it")
+        settle = round(settle * dbu)
     elif memory:
-        if len(bottoms) != 1 or len(tops) != 1:
-            print(f"check_spares: the macros of {args.def_file} do not form one row", file=sys.stderr)
-            sys.exit(1)
-        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
-        margin_east = round(setting(settings, "core_margin_east", float) * dbu)
-        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
-        core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_east, die_y1 - margin_y)
         strip_east = min(block[2][0] for block in blocks) - keep
         limits = {
             "south": (core[0], core[1], core[2], bottoms[0] - keep),
             "middle": (core[0], bottoms[0] - keep, strip_east, tops[0] + keep),
             "north": (core[0], tops[0] + keep, core[2], core[3]),
         }
-        logic = None
         placed_in = "every spare placed inside the band its name gives, middle spares in the registers' strip beside the macro row"
     else:
-        if len(bottoms) != 4 or len(tops) != 4:
-            print(f"check_spares: the macros of {args.def_file} do not form four rows", file=sys.stderr)
-            sys.exit(1)
-        margin_x = round(setting(settings, "core_margin_x", float) * dbu)
-        margin_y = round(setting(settings, "core_margin_y", float) * dbu)
-        core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_x, die_y1 - margin_y)
         logic = (min(block[2][0] + round(macros[block[0]][0] * dbu) for block in blocks) + keep, max(block[2][0] for block in blocks) - keep)
         limits = {
             "south": (core[0], core[1], core[2], bottoms[0] - keep),
@@ -177,9 +178,12 @@ def main():
             "upper": (core[0], tops[2] + keep, core[2], bottoms[3] - keep),
             "north": (core[0], tops[3] + keep, core[2], core[3]),
         }
-        reach = setting(settings, "channel_spare_reach", float)
-        placed_in = f"every spare placed inside the band its name gives, channel spares in the logic region within {reach} um of it"
-        reach = round(reach * dbu)
+        # the channels have no macro edge in the registers' strip or the logic region
+        open_x = [(core[0], min(block[2][0] for block in blocks) - keep), logic]
+        settle = setting(settings, "channel_spare_reach", float)
+        placed_in = (f"every spare placed inside the band its name gives, channel spares in the registers' strip"
+                     f" and the logic region within {settle} um of it")
+        settle = round(settle * dbu)
     astray = []
     groups = defaultdict(set)
     for name, (band, group, kind, component) in spares.items():
@@ -190,38 +194,67 @@ def main():
         if component[1] != "PLACED" or y is None:
             astray.append(f"{name} at {y}")
             continue
-        # the channels have no macro edge in the logic region, where their spares may settle a little beyond them
-        if band in ("lower", "upper") and logic[0] <= x and x + width <= logic[1]:
-            bottom -= reach
-            top += reach
+        # a channel's spares may settle a little beyond it where no macro edge bounds it
+        if band in ("channel", "lower", "upper") and any(west <= x and x + width <= east for west, east in open_x):
+            bottom -= settle
+            top += settle
         if x < left or x + width > right or y < bottom or y + height > top:
-            astray.append(f"{name} at {y}" if wide else f"{name} at {x} {y}")
+            astray.append(f"{name} at {x} {y}")
     check(not astray, placed_in, astray)
+
+    # registers, each counted to the band that holds it, or else to the band whose middle line lies nearest
+    # within its x, as the flow counts them
+    flop_pattern = setting(settings, "flop_pattern")
+
+    def centre(component):
+        x, y, width, height = outline(component, macros)
+        return x + round(width * dbu) / 2, y + round(height * dbu) / 2
+
+    def home(x, y):
+        spanned = [band for band in bands if limits[band][0] <= x <= limits[band][2]]
+        return min(spanned, key=lambda band: 0 if limits[band][1] <= y < limits[band][3]
+                   else abs(y - (limits[band][1] + limits[band][3]) / 2), default=None)
+
+    registers = {name: centre(component) for name, component in components.items()
+                 if name not in spares and fnmatch.fnmatchcase(component[0], flop_pattern) and component[2]}
+    if not registers:
+        print(f"check_spares: no register of {flop_pattern} in {args.def_file}", file=sys.stderr)
+        sys.exit(1)
+    load = dict.fromkeys(bands, 0)
+    for name, (x, y) in registers.items():
+        band = home(x, y)
+        if band is None:
+            print(f"check_spares: register {name} lies in no band's width", file=sys.stderr)
+            sys.exit(1)
+        load[band] += 1
+
+    # Each band takes its share of the load groups by registers, and rounding may move one group between
+    # bands. The groups added for reach come on top, so a band may hold more.
     counts = {band: len(groups[band]) for band in bands}
-    if wide:
-        check(len(set(counts.values())) == 1 and counts["north"] > 0,
-              "groups a band: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
-    elif memory:
-        # Each band takes its share of the groups by the area of the start's cells whose centres lie in it, as
-        # the flow counts them, and rounding may move one group between bands.
-        load = dict.fromkeys(bands, 0.0)
-        for component in start["components"].values():
-            if macros[component[0]][2] != "CORE" or not component[2]:
-                continue
-            x, y, width, height = outline(component, macros)
-            centre = (x + round(width * dbu) / 2, y + round(height * dbu) / 2)
-            band = next((band for band in bands if limits[band][1] <= centre[1] < limits[band][3]
-                         and (band != "middle" or centre[0] < limits[band][2])), None)
-            if band:
-                load[band] += width * height
-        total = sum(len(groups[band]) for band in bands)
-        cells = sum(load.values())
-        due = {band: max(1, round(total * load[band] / cells)) for band in bands}
-        check(all(counts[band] > 0 and abs(counts[band] - due[band]) <= 1 for band in bands),
-              "groups a band by load, at least one and within one of the band's share of the cell area: "
-              + ", ".join(f"{band} {counts[band]} ({100 * load[band] / cells:.1f}%)" for band in bands))
-    else:
-        check(min(counts.values()) > 0, "groups a band, at least one in each: " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+    group_count = sum(counts.values())
+    cell_area = sum(macros[component[0]][0] * macros[component[0]][1] for name, component in components.items()
+                    if name not in spares and macros[component[0]][2] != "BLOCK")
+    gate_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values()
+                    if kind in SHARE_KINDS)
+    by_load = max(1, round(SHARE * cell_area * group_count / gate_area)) if gate_area else 0
+    due = {band: max(1, round(by_load * load[band] / len(registers))) for band in bands}
+    check(all(counts[band] > 0 and counts[band] >= due[band] - 1 for band in bands),
+          f"groups a band by load, at least one and at least the band's share of {by_load} groups by its registers, less one: "
+          + ", ".join(f"{band} {counts[band]} ({due[band]} due, {100 * load[band] / len(registers):.1f}%)" for band in bands))
+
+    # reach, in x plus y between centres, as a change routes its wires
+    limit = setting(settings, "spare_flop_reach", float)
+    flops = {name: centre(component) for name, (band, group, kind, component) in spares.items() if kind == "flop"}
+    if not flops:
+        print(f"check_spares: no spare flop in {args.def_file}", file=sys.stderr)
+        sys.exit(1)
+    distance, register, flop = max(
+        min((abs(x - flop_x) + abs(y - flop_y), name, flop) for flop, (flop_x, flop_y) in flops.items())
+        for name, (x, y) in registers.items())
+    distance /= dbu
+    check(distance <= limit, f"every register within {limit:.0f} um of a spare flop, in x plus y between centres:"
+          f" {len(registers)} registers, {len(flops)} spare flops, the farthest {register} {distance:.1f} um from {flop}")
+
     incomplete = []
     for band in bands:
         for group in groups[band]:
@@ -231,16 +264,12 @@ def main():
     check(not incomplete, "every group holds one cell of each kind and both ties", incomplete)
 
     # area
-    cell_area = sum(macros[component[0]][0] * macros[component[0]][1] for name, component in components.items()
-                    if name not in spares and macros[component[0]][2] != "BLOCK")
-    spare_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values()
-                     if kind in SHARE_KINDS)
     flop_area = sum(macros[component[0]][0] * macros[component[0]][1] for band, group, kind, component in spares.values()
                     if kind not in SHARE_KINDS)
-    share = spare_area / cell_area
+    share = gate_area / cell_area
     check(abs(share - SHARE) <= SHARE_TOLERANCE,
-          f"{len(spares)} spares, gates and ties of {spare_area:.0f} um2, {100 * share:.3f}% of {cell_area:.0f} um2 of other standard cells"
-          f" (flops {flop_area:.0f} um2 on top)")
+          f"{len(spares)} spares in {group_count} groups, {gate_area + flop_area:.0f} um2 in all, gates and ties {gate_area:.0f} um2,"
+          f" {100 * share:.3f}% of {cell_area:.0f} um2 of other standard cells (flops {flop_area:.0f} um2 on top)")
 
     if failures:
         print(f"check_spares: {len(failures)} checks failed", file=sys.stderr)

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """The spare groups nearest to each unit of a routed DEF, as an rst table.
 
-Groups and their pitch are measured from the spare cells' positions, band by
-band. Each unit is placed by the standard cells that carry its instance name,
-and its x range holds the middle 90% of them. A missing file, spare, unit, cell
-size or band, or macros that do not form the layout's rows, stop the run with an
-error.
+Groups are measured from the spare cells' positions, band by band, and each
+register from the nearest spare flop, in x plus y between centres. Each unit is
+placed by the standard cells that carry its instance name, and its x range holds
+the middle 90% of them. A missing file, spare, unit, cell size or band, or macros
+that do not form the layout's rows, stop the run with an error.
 """
 import argparse
 import hashlib
@@ -15,6 +15,9 @@ import statistics
 import sys
 import textwrap
 from collections import defaultdict
+from fnmatch import fnmatchcase
+
+from check_floorplan import read_layout_settings
 
 UNITS = (
     ("registers", "u_regs"),
@@ -32,8 +35,6 @@ LAYOUTS = {
     "1024x64": {"south": "south band", "middle": "middle band", "north": "north band"},
 }
 MACRO_ROWS = {"wide": 2, "compact": 4, "1024x64": 1}
-# bands of the compact layout across the whole core
-FULL_WIDTH = ("south", "lower", "upper", "north")
 SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_\w+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
 # registers, clock gates and ties, the cells that keep their instance names
@@ -123,11 +124,18 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout", choices=sorted(LAYOUTS), default="wide")
+    parser.add_argument("--settings", required=True, help="the flow's settings, for the register cells and the reach")
     arguments = parser.parse_args()
     layout = arguments.layout
     band_names = LAYOUTS[layout]
     bands_of_layout = tuple(band_names)
 
+    settings = read_layout_settings(arguments.settings, layout)
+    try:
+        flop_pattern = settings["flop_pattern"]
+        limit = float(settings["spare_flop_reach"])
+    except (KeyError, ValueError):
+        fail(f"{arguments.settings}: no flop_pattern or spare_flop_reach")
     sizes = read_sizes(arguments.lef)
     cells, digest, core_west = read_def(arguments.def_file, sizes)
 
@@ -146,22 +154,10 @@ def main():
         fail(f"{arguments.def_file}: spare groups in bands {', '.join(strange)}, the {layout} layout has "
              f"{', '.join(bands_of_layout)}")
     counts = {band: len([key for key in groups if key[0] == band]) for band in bands_of_layout}
-    # the memory derivative's groups follow the load, so a lightly loaded band may hold one
-    least = 1 if layout == "1024x64" else 2
+    # the groups follow the registers, so a lightly loaded band may hold one
     for band in bands_of_layout:
-        if counts[band] < least or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
+        if counts[band] < 1 or sorted(index for name, index in groups if name == band) != list(range(counts[band])):
             fail(f"{arguments.def_file}: the {band} band holds groups {sorted(index for name, index in groups if name == band)}")
-    if layout == "wide" and len(set(counts.values())) != 1:
-        fail(f"{arguments.def_file}: bands hold {counts} groups")
-    if layout == "compact" and (len({counts[band] for band in FULL_WIDTH}) != 1
-                                or counts["middle"] >= counts[FULL_WIDTH[0]]):
-        fail(f"{arguments.def_file}: bands hold {counts} groups, but the four full-width bands must hold alike "
-             "and more than the middle band")
-    band_pitch = {band: (groups[(band, counts[band] - 1)][0] - groups[(band, 0)][0]) / (counts[band] - 1)
-                  for band in bands_of_layout if counts[band] > 1}
-    per_band = counts[bands_of_layout[0]]
-    if layout == "wide":
-        pitch = statistics.mean(band_pitch[band] for band in bands_of_layout)
     sizes_of_groups = {len(points) for points in members.values()}
     if len(sizes_of_groups) != 1:
         fail(f"{arguments.def_file}: groups of {sorted(sizes_of_groups)} cells")
@@ -265,54 +261,57 @@ def main():
         print(f"{instance:9} {placed:45} x {low:6.0f} to {high:6.0f}  groups {groups_text}")
 
     reach = max(distance(nearest(cell[1], cell[2]), cell[1], cell[2]) for cell in standard.values())
+
+    # registers to the nearest spare flop, and the groups' area
+    flops = [(cell[1], cell[2]) for name, cell in cells.items() if SPARE_NAME.match(name) and name.endswith("_flop")]
+    registers = {name: cell for name, cell in standard.items() if fnmatchcase(cell[0], flop_pattern)}
+    if not flops or not registers:
+        fail(f"{arguments.def_file}: {len(registers)} registers of {flop_pattern} and {len(flops)} spare flops")
+    farthest, register = max((min(abs(cell[1] - x) + abs(cell[2] - y) for x, y in flops), name)
+                             for name, cell in registers.items())
+    spare_cells = [cell for name, cell in cells.items() if SPARE_NAME.match(name)]
+    group_area = sum(sizes[cell[0]][0] * sizes[cell[0]][1] for cell in spare_cells)
+    flop_area = sum(sizes[cell[0]][0] * sizes[cell[0]][1] for name, cell in cells.items()
+                    if SPARE_NAME.match(name) and name.endswith("_flop"))
     unused = [f"{spans(index for name, index in groups if name == band and (name, index) not in used)} of the {band_names[band]}"
               for band in bands_of_layout if any(name == band and (name, index) not in used for name, index in groups)]
-    if layout == "compact":
-        print(f"{len(groups)} groups, " + ", ".join(f"{counts[band]} {band} at {band_pitch[band]:.1f} um" for band in bands_of_layout)
-              + f"; every standard cell within {math.ceil(reach)} um of a group")
-    elif layout == "1024x64":
-        print(f"{len(groups)} groups by load, " + ", ".join(f"{counts[band]} {band}" for band in bands_of_layout)
-              + f"; every standard cell within {math.ceil(reach)} um of a group")
-    else:
-        print(f"{len(groups)} groups, {per_band} a band at {pitch:.1f} um; every standard cell within {math.ceil(reach)} um of a group")
+    print(f"{len(groups)} groups by load and reach, " + ", ".join(f"{counts[band]} {band}" for band in bands_of_layout)
+          + f"; every standard cell within {math.ceil(reach)} um of a group")
+    print(f"farthest register from a spare flop {farthest:.1f} um, in x plus y between centres ({register}),"
+          f" reach {limit:.0f} um; groups' area {group_area:.2f} um2, flops {flop_area:.2f} um2 of it")
     print("nearest to no unit cell: " + ("; ".join(unused) if unused else "none"))
 
     headings = ("Unit", "Instance", "Placed", "x (um)", "Nearest groups")
     widths = [max(len(headings[column]), max(len(row[column]) for row in table)) for column in range(len(headings))]
     border = " ".join("=" * width for width in widths)
+    summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
+               f"groups of {sizes_of_groups.pop()} cells, "
+               + joined([f"{counts[band]} in the {band_names[band]}" for band in bands_of_layout])
+               + ". Each band's count follows its share of the registers, and within a band the groups stand where "
+               "equal shares of them lie. A group is added wherever a register would otherwise lie more than "
+               f"{limit:.0f} um from a spare flop, in x plus y between centres. ")
     if layout == "compact":
-        full_pitch = statistics.mean(band_pitch[band] for band in FULL_WIDTH)
-        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
-                   f"groups of {sizes_of_groups.pop()} cells. The south and north bands and the lower and upper channels "
-                   f"cross the whole core with {counts[FULL_WIDTH[0]]} groups each, whose centres stand {full_pitch:.1f} um "
-                   f"apart on average, and the middle band holds {counts['middle']} groups {band_pitch['middle']:.1f} um "
-                   "apart in the logic region, at the height of the two middle macro rows. The registers' strip is the "
-                   f"core west of the west macro column (x {core_west:.1f} to {macro_west:.1f} um). The logic region lies "
-                   f"between the columns (x {logic_west:.1f} to {logic_east:.1f} um) at the height of the macro rows, and "
-                   "the channels cross it. The table places each unit by the registers, clock gates and tie cells that "
-                   f"carry its instance name. It names the regions that hold at least {100 * (1 - SHARE) / 2:.0f}% of "
-                   f"them, the most first. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest "
-                   "groups are those nearest to at least one of them, centre to centre.")
+        summary += ("The middle band lies in the logic region at the height of the two middle macro rows. The "
+                    f"registers' strip is the core west of the west macro column (x {core_west:.1f} to {macro_west:.1f} "
+                    f"um). The logic region lies between the columns (x {logic_west:.1f} to {logic_east:.1f} um) at the "
+                    "height of the macro rows, and the channels cross it. ")
         generated = ".. Generated by make compact-spare-table from the routed layout's DEF. Do not edit."
     elif layout == "1024x64":
-        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
-                   f"groups of {sizes_of_groups.pop()} cells. The south band holds {counts['south']} groups, the middle "
-                   f"band {counts['middle']} and the north band {counts['north']}. Each band's count follows its share of "
-                   "the standard-cell area, and within a band the groups stand where equal shares of its cells lie. The "
-                   "south and north bands cross the whole core. The registers' strip is the core west of the macro row "
-                   f"(x {core_west:.1f} to {macro_west:.1f} um), and the middle band is the part of it beside the row. "
-                   "The table places each unit by the registers, clock gates and tie cells that carry its instance name. "
-                   f"It names the regions that hold at least {100 * (1 - SHARE) / 2:.0f}% of them, the most first. The x "
-                   f"range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups are those nearest to at "
-                   "least one of them, centre to centre.")
+        summary += ("The south and north bands cross the whole core. The registers' strip is the core west of the "
+                    f"macro row (x {core_west:.1f} to {macro_west:.1f} um), and the middle band is the part of it "
+                    "beside the row. ")
         generated = ".. Generated by make LAYOUT=1024x64 spare-table from the routed layout's DEF. Do not edit."
     else:
-        summary = (f"The routed layout's DEF ({len(cells):,} components, SHA-256 {digest[:12]}) holds {len(groups)} spare "
-                   f"groups of {sizes_of_groups.pop()} cells, {per_band} in each band, whose centres stand {pitch:.1f} um "
-                   "apart on average. The table places each unit by the registers, clock gates and tie cells that carry "
-                   f"its instance name. The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups "
-                   "are those nearest to at least one of them, centre to centre.")
         generated = ".. Generated by make spare-table from the routed layout's DEF. Do not edit."
+    summary += "The table places each unit by the registers, clock gates and tie cells that carry its instance name. "
+    if layout != "wide":
+        summary += f"It names the regions that hold at least {100 * (1 - SHARE) / 2:.0f}% of them, the most first. "
+    summary += (f"The x range holds the middle {100 * SHARE:.0f}% of them, and the nearest groups are those nearest to "
+                "at least one of them, centre to centre.")
+    figures = (("farthest register from a spare flop", f"{farthest:.1f} um, ``{register}``"),
+               ("spare groups' area", f"{group_area:,.1f} um2, of which the flops {flop_area:,.1f} um2"))
+    figure_widths = [max(len("Figure"), *(len(row[0]) for row in figures)), max(len("Value"), *(len(row[1]) for row in figures))]
+    figure_border = " ".join("=" * width for width in figure_widths)
     lines = [
         generated,
         "",
@@ -333,7 +332,9 @@ def main():
     else:
         closing = "Every group is the nearest to some of these cells."
     closing += f" Every standard cell of the layout lies within {math.ceil(reach)} um of the centre of a group."
-    lines += [*textwrap.wrap(closing, 100), ""]
+    lines += [*textwrap.wrap(closing, 100), "", figure_border,
+              f"{'Figure':{figure_widths[0]}} Value", figure_border,
+              *(f"{name:{figure_widths[0]}} {value}" for name, value in figures), figure_border, ""]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
 
