@@ -68,7 +68,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace placement-probe ci-flow ci-equiv ci-early FORCE
-.PHONY: lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test ci-lane
+.PHONY: bench-pending-selftest lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test ci-lane
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f $(DESIGN_FILE) ]; then \
@@ -410,6 +410,28 @@ lockstep-selftest:
 	! $(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_BROKEN)/run LOCKSTEP_SEEDS=1 \
 	  RTL_FILES="$(addprefix $(LOCKSTEP_BROKEN)/rtl/,$(notdir $(RTL_FILES)))" > $(LOCKSTEP_BROKEN)/make.log 2>&1
 	grep -o 'LOCKSTEP FAIL cycle [0-9]*' $(LOCKSTEP_BROKEN)/run/seed_1.log
+
+# The block testbench's core_reset run, on a copy of the azimuth pass with result_pending left out of its
+# core reset, must fail: the run resets the pass while lane results are pending and then checks that the
+# block goes idle.
+BENCH_PENDING_DIR := build/bench_pending
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+
+bench-pending-selftest:
+	rm -rf $(BENCH_PENDING_DIR) && mkdir -p $(BENCH_PENDING_DIR)/rtl
+	sed "/if (!rst_n) begin/{n;s/result_pending <= 1'b0;/result_pending <= result_pending;/}" rtl/dorado_az.sv \
+	  > $(BENCH_PENDING_DIR)/rtl/dorado_az.sv
+	! cmp -s rtl/dorado_az.sv $(BENCH_PENDING_DIR)/rtl/dorado_az.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL --top-module dorado_tb -Mdir $(BENCH_PENDING_DIR)/obj -o bench -j $(THREADS) -Itb \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(SRAM_MASTER).v tests/power/cells.sv \
+	  $(patsubst rtl/dorado_az.sv,$(BENCH_PENDING_DIR)/rtl/dorado_az.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(BENCH_PENDING_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_PENDING_DIR)/build.log; exit 1; }
+	$(BENCH_PENDING_DIR)/obj/bench +test=core_reset +period_ns=7.407 > $(BENCH_PENDING_DIR)/run.log 2>&1; \
+	if [ "$$(tail -n 1 $(BENCH_PENDING_DIR)/run.log)" = "BENCH PASS" ]; then \
+	  echo "bench-pending-selftest: FAILED, the core_reset run passed without the reset, log $(BENCH_PENDING_DIR)/run.log"; exit 1; fi
+	grep -m 1 'BENCH FAIL' $(BENCH_PENDING_DIR)/run.log
+	@echo "bench-pending-selftest: passed, the core_reset run failed without the reset of result_pending"
 
 # everything a landing must pass, each step counted
 CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck \
