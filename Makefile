@@ -286,7 +286,8 @@ SIGNOFF_DIR ?= build/signoff
 # checks of the netlist and RTL, run once, and of each layout
 SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
   1024x64-check-gating 1024x64-xcheck 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest \
-  unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest
+  unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest \
+  bench-pending-selftest
 LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin \
   ir-test ir-test-selftest
 

@@ -16,6 +16,7 @@ NEAR_MOD = 1 << 18
 CTRL = 0x000
 STATUS = 0x004
 INFO = 0x008
+MEMTEST = 0x00C
 ZONE = 0x010
 SHIFT = 0x014
 AZ_STEER_BASE = 0x020
@@ -58,10 +59,19 @@ STAGED_RESET[SHIFT] = 14 | (16 << 8)
 LANES = 2
 FIFO_DEPTH = 8
 
-# revision 0 is release 1.0; revision 1 (releases 1.1 and 2.0, the default) writes ENABLE only from a CTRL
-# write with COMMIT and RESTART both 0, and reads 1 in INFO.REVISION
-REVISIONS = (0, 1)
-DEFAULT_REVISION = 1
+# revision 0 is release 1.0; revision 1 (releases 1.1 to 5.0) writes ENABLE only from a CTRL write with COMMIT
+# and RESTART both 0; revision 2 (release 6.0, the default) keeps that rule and adds MEMTEST
+REVISIONS = (0, 1, 2)
+DEFAULT_REVISION = 2
+
+# MEMTEST: [0] START, [1] CHECK, [2] BUSY, [3] DONE, [4] FAIL, [5] REFUSED, [15:8] BANK_FAIL
+MEMTEST_START = 0x1
+MEMTEST_CHECK = 0x2
+MEMTEST_CYCLES = 122886
+MEMTEST_ACCESS_CYCLES = 122880
+
+# banks and words per bank of the 4:1 and compact layouts, and of the memory derivative
+LAYOUTS = {"512x64": (8, 512), "1024x64": (4, 1024)}
 
 
 def strobe_mask(strobe):
@@ -317,6 +327,65 @@ def process_snapshot(config, samples, buffer=0):
     return SnapshotResult(outputs, partial, az_saturated, out_saturated)
 
 
+# memory self-test
+
+MARCH_C_MINUS = (
+    ("up", ("w0",)),
+    ("up", ("r0", "w1")),
+    ("up", ("r1", "w0")),
+    ("down", ("r0", "w1")),
+    ("down", ("r1", "w0")),
+    ("up", ("r0",)),
+)
+
+
+def test_background(second, address):
+    if not second:
+        return 0
+    return 0x55555555 ^ (0xFFFFFFFF if address & 1 else 0)
+
+
+def test_word(background, value):
+    low = background ^ (0xFFFFFFFF if value else 0)
+    return ((~low & 0xFFFFFFFF) << 32) | low
+
+
+# every write of an element is two half-word writes, so a word takes 5 reads and 10 writes in each background
+def march_accesses(words):
+    accesses = 0
+    for _, operations in MARCH_C_MINUS:
+        for operation in operations:
+            accesses += words * (2 if operation[0] == "w" else 1)
+    return 2 * accesses
+
+
+# runs both backgrounds on one bank held as a list, and returns the addresses of reads that did not match
+def march_bank(bank, check=False):
+    words = len(bank)
+    mismatches = []
+    first_read = True
+    for second in (False, True):
+        for direction, operations in MARCH_C_MINUS:
+            order = range(words) if direction == "up" else range(words - 1, -1, -1)
+            for address in order:
+                background = test_background(second, address)
+                for operation in operations:
+                    expected = test_word(background, int(operation[1]))
+                    if operation[0] == "w":
+                        bank[address] = expected
+                        continue
+                    if check and first_read:
+                        expected ^= 1
+                    first_read = False
+                    if bank[address] != expected:
+                        mismatches.append(address)
+    return mismatches
+
+
+def memtest_image(banks, words):
+    return [[test_word(test_background(True, address), 0) for address in range(words)] for _ in range(banks)]
+
+
 # ingest, configuration and range zone
 
 @dataclass(frozen=True)
@@ -337,6 +406,16 @@ class Write:
 @dataclass(frozen=True)
 class AxiReset:
     pass
+
+
+@dataclass(frozen=True)
+class CoreReset:
+    pass
+
+
+@dataclass(frozen=True)
+class Cycles:
+    count: int
 
 
 @dataclass
@@ -365,10 +444,11 @@ def next_tag(row, bin_index):
 
 class DoradoModel:
 
-    def __init__(self, revision=DEFAULT_REVISION):
+    def __init__(self, revision=DEFAULT_REVISION, layout="512x64"):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
         self.revision = revision
+        self.banks, self.words = LAYOUTS[layout]
         self.staging = dict(STAGED_RESET)
         self.committed = dict(STAGED_RESET)
         self.commit_pending = True
@@ -387,6 +467,18 @@ class DoradoModel:
         self.zone_count = 0
         self.restart_armed = True
         self.counted_starts = 0
+
+        # snapshot_held stands for a snapshot in the passes or the output, which this model does not time
+        self.cycle = 0
+        self.snapshot_held = False
+        self.core_in_reset = False
+        self.scan_mode = False
+        self.test_start = None
+        self.test_check = False
+        self.test_done = False
+        self.bank_fail = 0
+        self.refused = False
+        self.memory = None
 
     # registers
 
@@ -408,6 +500,9 @@ class DoradoModel:
         elif address == STATUS:
             if strobe & 0x1 and data & 0x2:
                 self.tag_error = False
+        elif address == MEMTEST and self.revision >= 2:
+            if strobe & 0x1 and data & MEMTEST_START:
+                self.start_request(data)
         elif address in STAGED_MASKS:
             mask = strobe_mask(strobe)
             word = (self.staging[address] & ~mask) | (data & mask)
@@ -428,6 +523,8 @@ class DoradoModel:
             return self.status()
         if address == INFO:
             return self.info()
+        if address == MEMTEST and self.revision >= 2:
+            return self.memtest()
         if address in STAGED_MASKS:
             return self.staging[address]
         return 0
@@ -437,6 +534,60 @@ class DoradoModel:
         self.committed = dict(STAGED_RESET)
         self.commit_pending = True
         self.enable = 0
+        self.refused = False
+
+    # the core's pipelines and the range zone restart, the registers keep their values, and a test stops
+    def core_reset(self):
+        self.current = None
+        self.expected = (0, 0)
+        self.previous_row = None
+        self.snapshot_held = False
+        self.tag_error = False
+        self.zone = 0
+        self.zone_count = 0
+        self.restart_armed = True
+        if self.memtest_busy():
+            self.memory = None
+        self.test_start = None
+        self.test_check = False
+        self.test_done = False
+        self.bank_fail = 0
+
+    # memory self-test
+
+    def layout_banks(self):
+        return (1 << self.banks) - 1
+
+    def memtest_busy(self):
+        return self.test_start is not None and not self.test_done
+
+    def start_request(self, data):
+        busy = self.snapshot_held or self.current is not None
+        if self.enable or busy or self.core_in_reset or self.memtest_busy() or self.scan_mode:
+            self.refused = True
+            return False
+        self.refused = False
+        self.test_start = self.cycle
+        self.test_check = bool(data & MEMTEST_CHECK)
+        self.test_done = False
+        self.bank_fail = 0
+        return True
+
+    # An event on edge E sees the registers as they were before E. The test ends on the edge MEMTEST_CYCLES after the
+    # one that took START, so a START or a read on that edge still sees BUSY, and intake opens on the next edge.
+    def advance(self, count):
+        self.cycle += count
+        if self.memtest_busy() and self.cycle > self.test_start + MEMTEST_CYCLES:
+            self.test_done = True
+            self.bank_fail = self.layout_banks() if self.test_check else 0
+            self.memory = memtest_image(self.banks, self.words)
+            if self.enable:
+                self.restart_armed = True
+
+    def memtest(self):
+        value = int(self.test_check) << 1 | int(self.memtest_busy()) << 2 | int(self.test_done) << 3
+        value |= int(self.bank_fail != 0) << 4 | int(self.refused) << 5 | self.bank_fail << 8
+        return value
 
     def status(self):
         return int(self.commit_pending) | (int(self.tag_error) << 1) | (self.zone << 4)
@@ -471,6 +622,8 @@ class DoradoModel:
         # an abandoned snapshot no longer holds intake open, so with ENABLE low the next beat cannot be accepted
         if not self.enable and self.current is None:
             raise IntakeClosed(f"beat {self.beats} (row {row} bin {bin_index}) accepted while intake is closed")
+        if self.test_start is not None and self.cycle <= self.test_start + MEMTEST_CYCLES + 1:
+            raise IntakeClosed(f"beat {self.beats} (row {row} bin {bin_index}) accepted while the memory self-test runs")
 
         tag = (row, bin_index)
         # no previous beat after reset, so only row 0 bin 0 can be the first counted start
@@ -508,14 +661,18 @@ class DoradoModel:
             self.write(event.address, event.data, event.strobe)
         elif isinstance(event, AxiReset):
             self.axi_reset()
+        elif isinstance(event, CoreReset):
+            self.core_reset()
+        elif isinstance(event, Cycles):
+            self.advance(event.count)
         else:
             raise TypeError(f"unknown event {event!r}")
         return None
 
 
 # an event accepted on the same clk edge as a beat belongs after that beat
-def run(events, compute=True, model=None, revision=DEFAULT_REVISION):
-    model = DoradoModel(revision) if model is None else model
+def run(events, compute=True, model=None, revision=DEFAULT_REVISION, layout="512x64"):
+    model = DoradoModel(revision, layout) if model is None else model
     snapshots = []
     for event in events:
         finished = model.apply(event)

@@ -91,7 +91,8 @@ def write_file(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-# the committed files in tests/cases are revision 1 (releases 1.1 and 2.0); revision 0 (release 1.0) stays a choice
+# the committed files in tests/cases come out the same at revision 1 (releases 1.1 to 5.0) and revision 2 (release
+# 6.0), since neither writes MEMTEST; revision 0 (release 1.0) stays a choice
 def generate(name, directory, revision=model.DEFAULT_REVISION):
     builder, seed = CASES[name]
     writes, beats = builder(random.Random(seed), revision)
@@ -117,7 +118,7 @@ def main():
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write (default all)")
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="output folder")
     parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=model.DEFAULT_REVISION,
-                        help="register rules of release 1.0 (0) or of releases 1.1 and 2.0 (1, default, the committed files)")
+                        help="register rules of release 1.0 (0), of releases 1.1 to 5.0 (1) or of release 6.0 (2, default)")
     arguments = parser.parse_args()
 
     unknown = [name for name in arguments.cases if name not in CASES]

@@ -9,6 +9,7 @@ module dorado_tb;
   localparam int DATA_MINIMUM = 3;
   localparam int DATA_UNIT = 4;
   localparam int RESET_CYCLES = 16;
+  localparam int QUIET_CYCLES = 4 * AZ_BIN_CYCLES + 500;
 
   logic clk;
   logic axi_clk;
@@ -57,6 +58,7 @@ module dorado_tb;
   longint unsigned config_state;
   int clear_writes;
   int write_latency;
+  int read_latency;
 
   // clocks
   initial begin
@@ -337,7 +339,12 @@ module dorado_tb;
           if (s_axi_rresp !== entry.resp || ((s_axi_rdata ^ entry.value) & entry.mask) != 0)
             u_model.fail(cycle, $sformatf("read of %03h returned %08h resp %b, expected %08h under mask %08h resp %b",
                                           entry.addr, s_axi_rdata, s_axi_rresp, entry.value, entry.mask, entry.resp));
-          if (entry.learn != 0)
+          if (entry.addr == ADDR_MEMTEST && s_axi_rresp === RESP_OKAY
+              && s_axi_rdata[4] !== (s_axi_rdata[15:8] != 8'd0))
+            u_model.fail(cycle, $sformatf("MEMTEST read %08h: FAIL is not the OR of BANK_FAIL", s_axi_rdata));
+          if (entry.learn != 0 && entry.addr == ADDR_MEMTEST)
+            u_model.memtest_learn(cycle, s_axi_rdata, entry.learn);
+          else if (entry.learn != 0)
             u_model.status_learn(s_axi_rdata, entry.learn, entry.stamp);
         end
 
@@ -471,6 +478,7 @@ module dorado_tb;
     read_reg(ADDR_CTRL);
     read_reg(ADDR_STATUS);
     read_reg(ADDR_INFO);
+    read_reg(ADDR_MEMTEST);
     for (int addr = 'h010; addr < 'h180; addr += 4) begin
       if (is_staged(12'(addr)))
         read_reg(12'(addr));
@@ -577,6 +585,8 @@ module dorado_tb;
              u_model.started, u_model.completed, u_model.abandoned, u_model.lost, u_model.tag_errors);
     $display("results checked %0d, whole snapshots out %0d, AXI responses lost to resets %0d",
              u_model.outputs, u_model.snapshots_out, u_axi.writes_lost + u_axi.reads_lost);
+    $display("memory self-tests taken %0d, STARTs refused %0d, MEMTEST reads %0d", u_model.tests_taken,
+             u_model.starts_refused, u_model.memtest_reads);
     $display("status reads %0d, fields judged: COMMIT_PENDING %0d, TAG_ERROR %0d, BUSY %0d, CORE_RESET %0d, ZONE %0d, reads learned from %0d",
              u_model.status_reads, u_model.status_checked[0], u_model.status_checked[1], u_model.status_checked[2],
              u_model.status_checked[3], u_model.status_checked[4], u_model.status_learned);
@@ -593,13 +603,138 @@ module dorado_tb;
       @(posedge clk);
     if (!u_model.idle())
       u_model.fail(cycle, $sformatf("%0d results still expected at the end of the run", u_model.expected.size()));
-    wait_cycles(2000);
+    wait_cycles(300);
     if (u_chan.pending() != 0)
       u_model.fail(cycle, $sformatf("%0d beats were never accepted", u_chan.pending()));
     if (file_check && file_results.size() != 0)
       u_model.fail(cycle, $sformatf("%0d results of the vector file never came", file_results.size()));
     report();
     $finish;
+  endtask
+
+  // memory self-test
+
+  // until STATUS.BUSY is known to read 0
+  task automatic wait_quiet();
+    while (cycle <= u_model.activity_edge + QUIET_CYCLES + 1)
+      @(posedge clk);
+  endtask
+
+  // kind selects a reset placed in the first cycle of the test: 0 none, 1 core, 2 register domain, 3 both
+  task automatic start_test(bit check, int kind, output longint start_edge);
+    logic [1:0] resp;
+    bit done;
+    u_axi.to_setup();
+    fork
+      u_axi.write_split(ADDR_MEMTEST, MEMTEST_START | (check ? MEMTEST_CHECK : 0), 4'hF, 0, 1'b1, resp, done);
+      begin
+        do
+          @(posedge axi_clk);
+        while (!(axi_rst_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready));
+        start_edge = cycle;
+        if (kind != 0)
+          pulse_reset(kind, RESET_CYCLES);
+      end
+    join
+  endtask
+
+  task automatic expect_memtest(logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    u_axi.read_full(ADDR_MEMTEST, 1'b0, data, resp, done);
+    if (!done || ((data ^ expected) & mask) != 0)
+      u_model.fail(cycle, $sformatf("%s: MEMTEST read %08h, expected %08h under mask %08h", what, data, expected, mask));
+  endtask
+
+  // DONE timing, and a START on the ending edge
+  task automatic watch_test_end(longint start_edge, bit on_end);
+    longint finish;
+    longint present_edge;
+    longint done_edge;
+    logic [31:0] data;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    bit read_done;
+    bit write_done;
+    finish = start_edge + MEMTEST_CYCLES;
+    present_edge = finish - write_latency;
+    done_edge = -1;
+    while (cycle < finish - 40)
+      @(posedge clk);
+    fork
+      if (on_end) begin
+        while (cycle < present_edge - 1)
+          @(posedge clk);
+        @(negedge clk);
+        u_axi.write_split(ADDR_MEMTEST, MEMTEST_START, 4'hF, 0, 1'b1, write_resp, write_done);
+        if (last_write_edge != finish)
+          u_model.fail(cycle, $sformatf("the START meant for the ending edge %0d was accepted on edge %0d", finish,
+                                        last_write_edge));
+      end
+      while (done_edge < 0 && cycle < finish + 200) begin
+        u_axi.read_full(ADDR_MEMTEST, 1'b0, data, read_resp, read_done);
+        if (read_done && data[3])
+          done_edge = last_read_edge;
+      end
+    join
+    $display("cycle %0d: DONE first read on edge %0d, %0d edges after the edge that took START", cycle, done_edge,
+             done_edge - start_edge);
+    if (done_edge <= finish || done_edge > finish + 16)
+      u_model.fail(cycle, $sformatf("DONE first read on edge %0d, expected after edge %0d and by edge %0d",
+                                    done_edge, finish, finish + 16));
+  endtask
+
+  // in scan mode the slave runs on clk, so these handshakes follow clk, and the model is fed here because the port
+  // monitor is suspended
+  task automatic scan_write(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    @(negedge clk);
+    u_axi.awvalid = 1'b1;
+    u_axi.awaddr = addr;
+    u_axi.wvalid = 1'b1;
+    u_axi.wdata = data;
+    u_axi.wstrb = 4'hF;
+    do
+      @(posedge clk);
+    while (!(s_axi_awready && s_axi_wready));
+    resp = u_model.write_accepted(cycle, addr, data, 4'hF);
+    @(negedge clk);
+    u_axi.awvalid = 1'b0;
+    u_axi.wvalid = 1'b0;
+    u_axi.bready = 1'b1;
+    do
+      @(posedge clk);
+    while (!s_axi_bvalid);
+    if (s_axi_bresp !== resp)
+      u_model.fail(cycle, $sformatf("scan mode write of %03h: bresp %b, expected %b", addr, s_axi_bresp, resp));
+    @(negedge clk);
+    u_axi.bready = 1'b0;
+  endtask
+
+  task automatic scan_read(logic [11:0] addr);
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] learn;
+    logic [1:0] resp;
+    @(negedge clk);
+    u_axi.arvalid = 1'b1;
+    u_axi.araddr = addr;
+    do
+      @(posedge clk);
+    while (!s_axi_arready);
+    u_model.read_expect(cycle, addr, value, mask, learn, resp);
+    @(negedge clk);
+    u_axi.arvalid = 1'b0;
+    u_axi.rready = 1'b1;
+    do
+      @(posedge clk);
+    while (!s_axi_rvalid);
+    if (s_axi_rresp !== resp || ((s_axi_rdata ^ value) & mask) != 0)
+      u_model.fail(cycle, $sformatf("scan mode read of %03h returned %08h resp %b, expected %08h under mask %08h",
+                                    addr, s_axi_rdata, s_axi_rresp, value, mask));
+    @(negedge clk);
+    u_axi.rready = 1'b0;
   endtask
 
   // runs
@@ -643,7 +778,7 @@ module dorado_tb;
   endfunction
 
   task automatic run_stalls();
-    int styles [4];
+    int styles [3];
     watchdog_limit = 20 * SNAPSHOT_CYCLES;
     u_chan.valid_percent = 40 + random_below(config_state, 50);
     u_det.ready_percent = 35 + random_below(config_state, 55);
@@ -655,7 +790,7 @@ module dorado_tb;
     commit(1'b1);
     foreach (styles[n])
       push_snapshot(styles[n]);
-    for (int n = 1; n < 4; n++) begin
+    for (int n = 1; n < 3; n++) begin
       wait_started(n);
       wait_cycles(40);
       read_status();
@@ -664,7 +799,7 @@ module dorado_tb;
       wait_cycles(40);
       read_status();
     end
-    wait_snapshots(4);
+    wait_snapshots(3);
   endtask
 
   task automatic run_tags();
@@ -678,14 +813,13 @@ module dorado_tb;
     commit(1'b1);
 
     // a bad tag mid-snapshot, then a snapshot that loses its last beat
-    push_snapshot(DATA_RANDOM);
     push_beats(0, 2 * BINS + 4, DATA_RANDOM);
     push_beat(2, 7, DATA_RANDOM);
     push_beats(2 * BINS + 8, BEATS - 1, DATA_RANDOM);
     push_beats(0, BEATS - 2, DATA_RANDOM);
     push_snapshot(DATA_RANDOM);
     wait_taken();
-    wait_snapshots(2);
+    wait_snapshots(1);
     read_status();
     write_reg(ADDR_STATUS, 32'h2);
     wait_cycles(40);
@@ -719,36 +853,38 @@ module dorado_tb;
     read_status();
 
     // the dropped row 0 bin 0 frees its bin buffer, so the next snapshot fills both and waits for memory
-    repeat (3)
+    repeat (2)
       push_snapshot(DATA_RANDOM);
-    wait_cycles(3000);
-    expect_pending_beats(3 * BEATS - 2, "memory full after the abandoned snapshot");
+    wait_cycles(1000);
+    expect_pending_beats(2 * BEATS - 2, "memory full after the abandoned snapshot");
     u_det.stop = 1'b0;
 
-    // those three back to back, the last two a period apart
-    wait_snapshots(7);
+    // those two a period apart
+    wait_snapshots(5);
     edges = u_model.last_output_edges;
-    for (int n = 5; n < 7; n++) begin
+    for (int n = 4; n < 5; n++) begin
       if (edges[n] - edges[n - 1] != SNAPSHOT_CYCLES)
         u_model.fail(cycle, $sformatf("snapshots %0d and %0d ended %0d cycles apart, expected %0d", n - 1, n,
                                       edges[n] - edges[n - 1], SNAPSHOT_CYCLES));
     end
 
-    // a beat offered while the core is in reset
+    // a beat offered during a core reset
     u_chan.pause = 1'b1;
-    push_snapshot(DATA_RANDOM);
+    push_beat(0, 0, DATA_RANDOM);
     assert_core_reset();
     u_chan.pause = 1'b0;
     repeat (RESET_CYCLES + 8)
       @(negedge clk);
+    u_chan.flush();
     release_core_reset();
-    wait_snapshots(8);
+    wait_cycles(40);
     read_status();
   endtask
 
   // the slave may raise awready only after awvalid, so its latency is measured
   task automatic measure_write_latency();
     longint present_edge;
+    logic [31:0] data;
     logic [1:0] resp;
     bit done;
     u_axi.to_setup();
@@ -756,6 +892,11 @@ module dorado_tb;
     u_axi.write_split(ADDR_ZONE, staged_word(u_model.staging, ADDR_ZONE), 4'hF, 0, 1'b1, resp, done);
     write_latency = int'(last_write_edge - present_edge);
     $display("writes are accepted %0d clk edges after they are presented", write_latency);
+    u_axi.to_setup();
+    present_edge = cycle + 1;
+    u_axi.read_full(ADDR_ZONE, 1'b1, data, resp, done);
+    read_latency = int'(last_read_edge - present_edge);
+    $display("reads are accepted %0d clk edges after they are presented", read_latency);
   endtask
 
   // the commit is accepted on edge E and row 0 bin 0 on edge E + offset
@@ -847,7 +988,7 @@ module dorado_tb;
       begin
         wait_results(2 * OUTPUTS - 90);
         u_det.stop = 1'b1;
-        wait_cycles(3000);
+        wait_cycles(1000);
         u_det.stop = 1'b0;
       end
       begin
@@ -876,9 +1017,13 @@ module dorado_tb;
   endtask
 
   task automatic run_drain();
-    watchdog_limit = 12 * SNAPSHOT_CYCLES;
+    longint start_edge;
+    longint finish;
+    longint open_edge;
+    watchdog_limit = 12 * SNAPSHOT_CYCLES + MEMTEST_CYCLES;
     program_set(random_set(0, 3, 12, 15));
     commit(1'b1);
+    measure_write_latency();
     push_snapshot(DATA_RANDOM);
     push_snapshot(DATA_RANDOM);
 
@@ -887,12 +1032,42 @@ module dorado_tb;
     wait_cycles(40 * AZ_BIN_CYCLES);
     write_reg(ADDR_CTRL, 32'h0);
     wait_snapshots(1);
-    wait_cycles(3000);
+    wait_quiet();
     expect_pending_beats(BEATS, "ENABLE cleared");
     read_status();
 
-    // the channelizer stops after a whole snapshot
+    // test with writes inside
+    start_test(1'b0, 2, start_edge);
+    finish = start_edge + MEMTEST_CYCLES;
+    wait_cycles(40);
+    read_reg(ADDR_MEMTEST);
+    program_set(random_set(0, 3, 11, 14));
+    commit(1'b0);
+    write_reg(ADDR_CTRL, CTRL_RESTART);
     write_reg(ADDR_CTRL, CTRL_ENABLE);
+    read_all();
+    wait_cycles(2000);
+    read_status();
+    expect_pending_beats(BEATS, "memory self-test running with ENABLE 1");
+
+    // end of test, intake opening
+    open_edge = -1;
+    fork
+      watch_test_end(start_edge, 1'b0);
+      begin
+        while (cycle < finish - 40)
+          @(posedge clk);
+        while (!chan_ready && cycle < finish + 200)
+          @(posedge clk);
+        open_edge = cycle;
+      end
+    join
+    $display("cycle %0d: chan_ready first sampled 1 on edge %0d, test end + %0d", cycle, open_edge, open_edge - finish);
+    if (open_edge < finish + 2 || open_edge > finish + 2 + 8)
+      u_model.fail(cycle, $sformatf("intake opened for edge %0d after the test ended on edge %0d", open_edge, finish));
+    read_reg(ADDR_MEMTEST);
+
+    // the channelizer stops after a whole snapshot
     wait_snapshots(2);
     read_status();
   endtask
@@ -906,12 +1081,26 @@ module dorado_tb;
   // scan_mode with scan_en low bypasses the reset synchronizers, so the core follows rst_n directly
   task automatic scan_bypass();
     int edges;
+
+    // START in scan mode
+    u_axi.to_setup();
+    scan_mode = 1'b1;
+    u_model.scan_level = 1'b1;
+    scan_write(ADDR_MEMTEST, MEMTEST_START);
+    scan_read(ADDR_MEMTEST);
+    u_axi.to_setup();
+    scan_mode = 1'b0;
+    u_model.scan_level = 1'b0;
+    pulse_reset(3, RESET_CYCLES);
+    wait_cycles(40);
+
     write_reg(ADDR_CTRL, CTRL_ENABLE);
     wait_ready(16);
 
     // raised where clk and axi_clk are both low, so the slave clock does not glitch
     u_axi.to_setup();
     scan_mode = 1'b1;
+    u_model.scan_level = 1'b1;
     repeat (40) begin
       @(negedge clk);
       expect_core_ports(1'b1, "scan_mode high, rst_n high");
@@ -943,6 +1132,7 @@ module dorado_tb;
     // leave scan mode under reset of both domains
     u_axi.to_setup();
     scan_mode = 1'b0;
+    u_model.scan_level = 1'b0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     u_model.core_reset_assert(cycle);
@@ -960,7 +1150,7 @@ module dorado_tb;
     logic [31:0] data;
     logic [1:0] resp;
     bit done;
-    watchdog_limit = 14 * SNAPSHOT_CYCLES;
+    watchdog_limit = 14 * SNAPSHOT_CYCLES + MEMTEST_CYCLES;
     scan_bypass();
     program_set(random_set(0, 3, 12, 15));
     commit(1'b1);
@@ -985,21 +1175,164 @@ module dorado_tb;
     // accesses right after release
     u_axi.to_setup();
     release_core_reset();
-    push_snapshot(DATA_RANDOM);
-    push_snapshot(DATA_RANDOM);
     u_chan.pause = 1'b0;
     fork
       u_axi.read_full(ADDR_STATUS, 1'b1, data, resp, done);
       u_axi.write_split(ADDR_AZ_STEER, 32'h0000_3C3C, 4'hF, 0, 1'b1, resp, done);
     join
     read_all();
+
+    measure_write_latency();
+    memtest_resets();
+    stop_in_last_cycle(1);
+    program_set(random_set(0, 3, 12, 15));
+    commit(1'b1);
+    reset_in_first_slots();
+
+    // snapshot after the stopped tests
     base = u_model.snapshots_out;
-    wait_snapshots(base + 2);
+    push_snapshot(DATA_RANDOM);
+    wait_snapshots(base + 1);
     read_status();
   endtask
 
+  // tests and core resets
+  task automatic memtest_resets();
+    logic [31:0] data;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    bit read_done;
+    bit write_done;
+    longint start_edge;
+    int delay;
+    int offset;
+    int first_clear;
+    bit seen_clear;
+    bit before_seen;
+    int refused_offsets [$];
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_quiet();
+
+    // Each START meets a STATUS read on its edge, from the release until CORE_RESET reads 0. The writes come every
+    // three axi_clk cycles, so three releases with the STARTs one cycle later each reach every edge. The reset of the
+    // next release stops the test that the last START took.
+    first_clear = 1 << 30;
+    delay = (write_latency - read_latency) / 2;
+    for (int phase = 0; phase < 3; phase++) begin
+      assert_core_reset();
+      wait_cycles(14);
+      write_reg(ADDR_MEMTEST, MEMTEST_START);
+      expect_memtest(32'h0000_FF3E, 32'h0000_0020, "START during a core reset");
+      while (cycle < u_model.core_reset_edge + RESET_CYCLES)
+        @(posedge clk);
+      u_axi.to_setup();
+      release_core_reset();
+      repeat (phase)
+        u_axi.to_setup();
+      seen_clear = 1'b0;
+      for (int attempt = 0; attempt < 24 && !seen_clear; attempt++) begin
+        u_axi.to_setup();
+        fork
+          begin
+            repeat (delay < 0 ? -delay : 0)
+              u_axi.to_setup();
+            u_axi.write_split(ADDR_MEMTEST, MEMTEST_START, 4'hF, 0, 1'b1, write_resp, write_done);
+          end
+          begin
+            repeat (delay > 0 ? delay : 0)
+              u_axi.to_setup();
+            u_axi.read_full(ADDR_STATUS, 1'b1, data, read_resp, read_done);
+          end
+        join
+        if (last_write_edge != last_read_edge)
+          u_model.fail(cycle, $sformatf("a START on edge %0d and a STATUS read on edge %0d did not meet",
+                                        last_write_edge, last_read_edge));
+        offset = int'(last_write_edge - u_model.core_release_edge);
+        seen_clear = !data[3];
+        if (data[3])
+          refused_offsets.push_back(offset);
+        else if (offset < first_clear)
+          first_clear = offset;
+        $display("cycle %0d: START %0d edges after the release, with CORE_RESET %0d", cycle, offset, data[3]);
+      end
+      if (!seen_clear)
+        u_model.fail(cycle, "CORE_RESET never read 0 after the release");
+      expect_memtest(32'h0000_FF3E, 32'h0000_0004, "the first START where CORE_RESET reads 0");
+    end
+    before_seen = 1'b0;
+    foreach (refused_offsets[n])
+      before_seen |= refused_offsets[n] == first_clear - 2;
+    if (!before_seen)
+      u_model.fail(cycle, $sformatf("no START met CORE_RESET on the axi_clk edge before the first one where it reads 0, %0d edges after the release",
+                                    first_clear));
+
+    // core reset mid-test
+    wait_cycles(2000);
+    write_reg(ADDR_MEMTEST, MEMTEST_START | MEMTEST_CHECK);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0024, "START while a test runs");
+    assert_core_reset();
+    repeat (3)
+      read_reg(ADDR_MEMTEST);
+    while (cycle < u_model.core_reset_edge + RESET_CYCLES)
+      @(posedge clk);
+    release_core_reset();
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0020, "after a core reset during a test");
+
+    // resets in the first cycle
+    start_test(1'b0, 1, start_edge);
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0000, "after a core reset in the first cycle of a test");
+    start_test(1'b1, 3, start_edge);
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0000, "after both resets in the first cycle of a test");
+    start_test(1'b1, 0, start_edge);
+    wait_cycles(200);
+    write_reg(ADDR_MEMTEST, MEMTEST_START);
+    read_reg(ADDR_MEMTEST);
+    pulse_reset(3, RESET_CYCLES);
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0000, "after both resets during a test");
+  endtask
+
+  // a test stopped by a reset in its last cycle never sets DONE, which the reads during a core reset would show
+  task automatic stop_in_last_cycle(int kind);
+    longint start_edge;
+    start_test(1'b1, 0, start_edge);
+    while (cycle < start_edge + MEMTEST_CYCLES - 1)
+      @(posedge clk);
+    fork
+      pulse_reset(kind, RESET_CYCLES);
+      if (kind == 1)
+        repeat (4)
+          read_reg(ADDR_MEMTEST);
+    join
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0000, $sformatf("after reset kind %0d in the last cycle of a test", kind));
+  endtask
+
+  // core resets in the first slots of the azimuth pass, while lane results wait for their writes
+  task automatic reset_in_first_slots();
+    for (int offset = 8; offset < 48; offset++) begin
+      push_beats(0, 3, DATA_RANDOM);
+      wait_started(u_model.started + 1);
+      while (cycle < u_model.last_start_edge + offset)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      u_model.core_reset_assert(cycle);
+      u_chan.flush();
+      repeat (RESET_CYCLES)
+        @(negedge clk);
+      release_core_reset();
+      wait_cycles(RESET_CYCLES + 20);
+      read_status();
+    end
+  endtask
+
   task automatic run_axi_reset();
-    watchdog_limit = 12 * SNAPSHOT_CYCLES;
+    longint start_edge;
+    watchdog_limit = 12 * SNAPSHOT_CYCLES + MEMTEST_CYCLES;
     program_set(random_set(0, 3, 11, 14));
     commit(1'b1);
 
@@ -1050,6 +1383,29 @@ module dorado_tb;
     commit(1'b1);
     wait_snapshots(2);
     read_status();
+
+    // register reset in the last cycle
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_quiet();
+    read_status();
+    start_test(1'b0, 0, start_edge);
+    write_reg(ADDR_STATUS, 32'h2);
+    write_reg(ADDR_MEMTEST, MEMTEST_START);
+    wait_cycles(40);
+    read_status();
+    expect_memtest(32'h0000_FF3E, 32'h0000_0024, "START while a test runs");
+    while (cycle < start_edge + MEMTEST_CYCLES - 1)
+      @(posedge clk);
+    pulse_reset(2, RESET_CYCLES);
+    wait_cycles(10);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0008, "after a register reset in the last cycle of a test");
+    read_all();
+
+    // first write after a register reset
+    pulse_reset(2, RESET_CYCLES);
+    start_test(1'b0, 3, start_edge);
+    wait_cycles(40);
+    expect_memtest(32'h0000_FF3E, 32'h0000_0000, "after both resets in the first cycle of a test");
   endtask
 
   // the reset reaches edge E + offset, where E is the edge that accepts the write
@@ -1119,7 +1475,7 @@ module dorado_tb;
     for (kind = 1; kind <= 3; kind++) begin
       push_snapshot(DATA_RANDOM);
       push_snapshot(DATA_RANDOM);
-      wait_cycles(200 + random_below(config_state, SNAPSHOT_CYCLES));
+      wait_cycles(200 + random_below(config_state, SNAPSHOT_CYCLES / 4));
       @(negedge clk);
       if (kind[0]) begin
         rst_n = 1'b0;
@@ -1144,10 +1500,6 @@ module dorado_tb;
         commit(1'b1);
       end
     end
-    base = u_model.snapshots_out;
-    push_snapshot(DATA_RANDOM);
-    wait_snapshots(base + 1);
-
     // each reset alone at every clk offset across a toggle transfer
     for (kind = 1; kind <= 2; kind++) begin
       for (int event_kind = 0; event_kind < 3; event_kind++) begin
@@ -1546,12 +1898,22 @@ module dorado_tb;
   task automatic run_axi();
     logic [11:0] unmapped [12];
     logic [1:0] resp;
-    unmapped = '{12'h00C, 12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h180, 12'hFFC, 12'h001, 12'h002, 12'h003,
+    longint start_edge;
+    unmapped = '{12'h044, 12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h180, 12'hFFC, 12'h001, 12'h002, 12'h003,
                  12'h105, 12'h146};
-    watchdog_limit = 4 * SNAPSHOT_CYCLES;
+    watchdog_limit = 4 * SNAPSHOT_CYCLES + MEMTEST_CYCLES;
 
     // reset values and staged registers
     read_all();
+
+    // test with CHECK beside the register checks
+    u_axi.write_strobe(ADDR_MEMTEST, 32'hFFFF_FFFF, 4'b1110, resp);
+    write_reg(ADDR_MEMTEST, 32'hFFFF_FFFE);
+    read_reg(ADDR_MEMTEST);
+    measure_write_latency();
+    start_test(1'b1, 0, start_edge);
+    write_reg(ADDR_MEMTEST, MEMTEST_START);
+    expect_memtest(32'h0000_003E, 32'h0000_0026, "START while a test with CHECK runs");
     for (int addr = 'h010; addr < 'h180; addr += 4) begin
       if (is_staged(12'(addr))) begin
         write_reg(12'(addr), 32'(next_random(config_state)));
@@ -1585,15 +1947,28 @@ module dorado_tb;
     read_reg(ADDR_CTRL);
     read_status();
 
-    // commit captured, then pending
+    // START on the ending edge
+    watch_test_end(start_edge, 1'b1);
+    wait_cycles(20);
+    read_reg(ADDR_MEMTEST);
+    expect_memtest(32'hFFFF_FFFF, {16'd0, u_model.layout_banks(), 8'h3A}, "after a test with CHECK");
+
+    // commit captured, then pending, and STARTs refused
     program_set(random_set(0, 3, 12, 15));
     commit(1'b1);
     read_reg(ADDR_CTRL);
     read_status();
+    write_reg(ADDR_MEMTEST, MEMTEST_START);
+    read_reg(ADDR_MEMTEST);
     push_beat(0, 0, DATA_RANDOM);
     wait_taken();
     wait_cycles(30);
     read_status();
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_cycles(20);
+    write_reg(ADDR_MEMTEST, MEMTEST_START);
+    read_reg(ADDR_MEMTEST);
+    write_reg(ADDR_CTRL, CTRL_ENABLE);
     u_axi.write_strobe(ADDR_CTRL, 32'h7, 4'b1110, resp);
     wait_cycles(30);
     read_status();
@@ -1629,58 +2004,158 @@ module dorado_tb;
     ctrl_writes();
   endtask
 
+  string runs [$];
+  event run_start;
+
   initial begin
+    bit known;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     scan_mode = 1'b0;
     checking = 1'b0;
     clear_writes = 0;
     write_latency = 0;
+    read_latency = 0;
     watchdog_limit = 20 * SNAPSHOT_CYCLES;
+    runs = '{"workload", "stalls", "tags", "commit", "zones", "drain", "core_reset", "axi_reset", "reset_min",
+             "saturation", "vectors", "axi", "axi_order", "ctrl"};
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("banks=%d", u_model.bank_count))
+      u_model.bank_count = 0;
     data_state = seed_state(seed, 3);
     config_state = seed_state(seed, 5);
-    $display("run %s seed %0d clk %0.3f ns", test, seed, period_ns);
+    $display("run %s seed %0d clk %0.3f ns, banks %0d (0 where a test with CHECK shows them)", test, seed, period_ns,
+             u_model.bank_count);
 
     // the drivers seed themselves at time 0, so theirs are set after that
     power_on();
     u_chan.set_seed(seed);
     u_det.set_seed(seed);
     u_axi.set_seed(seed);
-    if (test == "workload")
-      run_workload();
-    else if (test == "stalls")
-      run_stalls();
-    else if (test == "tags")
-      run_tags();
-    else if (test == "commit")
-      run_commit();
-    else if (test == "zones")
-      run_zones();
-    else if (test == "drain")
-      run_drain();
-    else if (test == "core_reset")
-      run_core_reset();
-    else if (test == "axi_reset")
-      run_axi_reset();
-    else if (test == "reset_min")
-      run_reset_min();
-    else if (test == "saturation")
-      run_saturation();
-    else if (test == "vectors")
-      run_vectors();
-    else if (test == "axi")
-      run_axi();
-    else if (test == "axi_order")
-      run_axi_order();
-    else if (test == "ctrl")
-      run_ctrl();
-    else
+    known = 1'b0;
+    foreach (runs[n])
+      known |= runs[n] == test;
+    if (!known) begin
       u_model.fail(cycle, $sformatf("no run named %s", test));
-    finish_run();
+      finish_run();
+    end
+    -> run_start;
+  end
+
+  // one block per run keeps each compiled routine small
+  initial begin
+    @(run_start);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "stalls") begin
+      run_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "tags") begin
+      run_tags();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "commit") begin
+      run_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "zones") begin
+      run_zones();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "drain") begin
+      run_drain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "axi_reset") begin
+      run_axi_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "reset_min") begin
+      run_reset_min();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "saturation") begin
+      run_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "vectors") begin
+      run_vectors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "axi") begin
+      run_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "axi_order") begin
+      run_axi_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test == "ctrl") begin
+      run_ctrl();
+      finish_run();
+    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module dorado_tb_model
   localparam int TOGGLE_WINDOW = 6;
   localparam int RESET_WINDOW = 16;
   localparam int QUIET_CYCLES = 4 * AZ_BIN_CYCLES + 500;
+  localparam int MEMTEST_WINDOW = 12;
   localparam int MESSAGE_LIMIT = 40;
   localparam longint NEVER = -64'sd1000000000;
 
@@ -79,6 +80,22 @@ module dorado_tb_model
   int live;
   longint live_edge;
   longint activity_edge;
+
+  // memory self-test
+  int bank_count;
+  bit scan_level;
+  longint test_start_edge;
+  longint test_reset_edge;
+  bit test_check;
+  bit test_restart_done;
+  int refused;
+  bit start_unknown;
+  longint start_unknown_edge;
+  bit start_unknown_check;
+  bit accepted_since_reset;
+  int tests_taken;
+  int starts_refused;
+  int memtest_reads;
 
   // results
   expect_t expected [$];
@@ -171,6 +188,20 @@ module dorado_tb_model
     foreach (status_checked[n])
       status_checked[n] = 0;
     status_learned = 0;
+    bank_count = 8;
+    scan_level = 1'b0;
+    test_start_edge = NEVER;
+    test_reset_edge = NEVER;
+    test_check = 1'b0;
+    test_restart_done = 1'b0;
+    refused = 0;
+    start_unknown = 1'b0;
+    start_unknown_edge = NEVER;
+    start_unknown_check = 1'b0;
+    accepted_since_reset = 1'b0;
+    tests_taken = 0;
+    starts_refused = 0;
+    memtest_reads = 0;
     partial_high = 0;
     partial_low = 0;
     output_high = 0;
@@ -284,6 +315,9 @@ module dorado_tb_model
     end else if (addr == ADDR_STATUS) begin
       if (strb[0] && data[1])
         clear_event(at);
+    end else if (addr == ADDR_MEMTEST) begin
+      if (strb[0] && data[0])
+        start_request(at, data[1]);
     end else if (is_staged(addr)) begin
       staging = staged_write(staging, addr, data, strb);
     end
@@ -293,10 +327,17 @@ module dorado_tb_model
   // bits outside mask are not judged, and bits in learn are taken from the read
   function automatic void status_expect(longint at, output logic [31:0] value, output logic [31:0] mask,
                                         output logic [31:0] learn);
+    status_fields(at, value, mask, learn);
+    status_reads++;
+    for (int n = 0; n < 7; n++)
+      status_checked[n] += int'(mask[n]);
+  endfunction
+
+  function automatic void status_fields(longint at, output logic [31:0] value, output logic [31:0] mask,
+                                        output logic [31:0] learn);
     value = '0;
     mask = 32'hFFFF_FF80;
     learn = '0;
-    status_reads++;
 
     if (core_in_reset) begin
       if (at > core_reset_edge + STATUS_WINDOW) begin
@@ -326,10 +367,13 @@ module dorado_tb_model
         mask[1] = 1'b1;
       end
 
+      // a core reset empties the core, so BUSY is judged as soon as the reset is over
       if (live > 0 && at > live_edge + STATUS_WINDOW) begin
         value[2] = 1'b1;
         mask[2] = 1'b1;
       end else if (live == 0 && at > activity_edge + QUIET_CYCLES) begin
+        mask[2] = 1'b1;
+      end else if (live == 0 && !accepted_since_reset && at > core_release_edge + RESET_WINDOW + STATUS_WINDOW) begin
         mask[2] = 1'b1;
       end
 
@@ -340,9 +384,6 @@ module dorado_tb_model
         mask[6:4] = 3'b111;
       end
     end
-
-    for (int n = 0; n < 7; n++)
-      status_checked[n] += int'(mask[n]);
   endfunction
 
   function automatic void status_learn(logic [31:0] value, logic [31:0] learn, int stamp);
@@ -377,8 +418,162 @@ module dorado_tb_model
       status_expect(at, value, mask, learn);
     else if (addr == ADDR_INFO)
       value = {8'd0, 8'(SPEC_REVISION), 8'(SPEC_FIFO_DEPTH), 6'd0, 2'(LANES)};
+    else if (addr == ADDR_MEMTEST)
+      memtest_expect(at, value, mask, learn);
     else
       value = staged_word(staging, addr);
+  endfunction
+
+  // memory self-test
+
+  // with no bank count given, all eight bits are open until the first test with CHECK shows the layout
+  function automatic logic [7:0] layout_banks();
+    return bank_count == 0 ? 8'hFF : 8'((1 << bank_count) - 1);
+  endfunction
+
+  function automatic longint test_end_edge();
+    return test_start_edge + MEMTEST_CYCLES;
+  endfunction
+
+  // core fields of a read on edge at
+  function automatic void memtest_core(longint at, output logic [31:0] value, output logic [31:0] mask);
+    longint finish;
+    value = '0;
+    mask = '1;
+    if (test_start_edge == NEVER)
+      return;
+    finish = test_end_edge();
+    if (test_reset_edge != NEVER && at > test_reset_edge + STATUS_WINDOW)
+      return;
+
+    value[1] = test_check;
+    if (at <= finish) begin
+      value[2] = 1'b1;
+      // with CHECK the fail bits rise bank by bank while the test runs
+      if (test_check) begin
+        mask[4] = 1'b0;
+        mask[15:8] = ~layout_banks();
+      end
+    end else if (at <= finish + MEMTEST_WINDOW) begin
+      mask[4:2] = 3'b000;
+      mask[15:8] = ~layout_banks();
+    end else begin
+      value[3] = 1'b1;
+      value[4] = test_check;
+      value[15:8] = test_check ? layout_banks() : 8'd0;
+      if (test_check && bank_count == 0)
+        mask[15:8] = 8'd0;
+    end
+
+    // a core reset clears the fields within the status window, but a stopped test never shows DONE
+    if (test_reset_edge != NEVER) begin
+      mask[2:1] = 2'b00;
+      mask[4] = 1'b0;
+      mask[15:8] = ~layout_banks();
+      if (test_reset_edge < finish) begin
+        value[3] = 1'b0;
+        mask[3] = 1'b1;
+      end else begin
+        mask[3] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void memtest_expect(longint at, output logic [31:0] value, output logic [31:0] mask,
+                                         output logic [31:0] learn);
+    memtest_reads++;
+    learn = '0;
+    memtest_core(at, value, mask);
+    if (test_check && bank_count == 0 && value[3] && mask[3])
+      learn[15:8] = 8'hFF;
+    value[5] = refused > 0;
+    mask[5] = refused >= 0;
+    if (start_unknown) begin
+      mask[5:1] = 5'b00000;
+      mask[15:8] = ~layout_banks();
+      learn[2] = 1'b1;
+      learn[5] = 1'b1;
+    end
+  endfunction
+
+  function automatic void take_test(longint at, bit check);
+    test_start_edge = at;
+    test_reset_edge = NEVER;
+    test_check = check;
+    test_restart_done = 1'b0;
+    refused = 0;
+    tests_taken++;
+    note(at, $sformatf("memory self-test started, CHECK %0d, ends on edge %0d", check, at + MEMTEST_CYCLES));
+  endfunction
+
+  // START acceptance
+  function automatic void start_request(longint at, bit check);
+    logic [31:0] status;
+    logic [31:0] status_mask;
+    logic [31:0] status_learn;
+    logic [31:0] memtest;
+    logic [31:0] memtest_mask;
+    bit refuse;
+    bit unsure;
+    status_fields(at, status, status_mask, status_learn);
+    memtest_core(at, memtest, memtest_mask);
+    refuse = enable_reg || scan_level;
+    unsure = 1'b0;
+    for (int n = 2; n <= 3; n++) begin
+      if (status_mask[n])
+        refuse |= status[n];
+      else
+        unsure = 1'b1;
+    end
+    if (start_unknown)
+      unsure = 1'b1;
+    else if (memtest_mask[2])
+      refuse |= memtest[2];
+    else
+      unsure = 1'b1;
+
+    if (refuse) begin
+      refused = 1;
+      starts_refused++;
+    end else if (unsure) begin
+      start_unknown = 1'b1;
+      start_unknown_edge = at;
+      start_unknown_check = check;
+    end else begin
+      take_test(at, check);
+    end
+  endfunction
+
+  // only the last of several STARTs of unknown outcome can leave BUSY 1 with REFUSED 0
+  function automatic void memtest_learn(longint at, logic [31:0] value, logic [31:0] learn);
+    if (learn[15:8] != 0 && bank_count == 0) begin
+      if (value[15:8] == 8'hFF || value[15:8] == 8'h0F) begin
+        bank_count = value[15:8] == 8'hFF ? 8 : 4;
+        note(at, $sformatf("a test with CHECK set BANK_FAIL %02h, so the layout has %0d banks", value[15:8],
+                           bank_count));
+      end else begin
+        fail(at, $sformatf("a test with CHECK set BANK_FAIL %02h, which is no layout's", value[15:8]));
+      end
+    end
+    if (!start_unknown)
+      return;
+    start_unknown = 1'b0;
+    if (value[2] && !value[5]) begin
+      take_test(start_unknown_edge, start_unknown_check);
+    end else if (!value[2] && value[5]) begin
+      refused = 1;
+      starts_refused++;
+    end else begin
+      fail(at, $sformatf("MEMTEST read BUSY %0d REFUSED %0d after STARTs that the bench could not judge", value[2],
+                         value[5]));
+      refused = -1;
+    end
+  endfunction
+
+  function automatic bit test_holds_intake(longint at);
+    if (test_start_edge == NEVER || at <= test_start_edge + ENABLE_WINDOW || at > test_end_edge() + 1)
+      return 1'b0;
+    return test_reset_edge == NEVER || at <= test_reset_edge;
   endfunction
 
   // resets
@@ -403,6 +598,8 @@ module dorado_tb_model
       if (restart_events[n] >= at - TOGGLE_WINDOW)
         restart_doubtful = 1'b1;
     end
+    refused = 0;
+    start_unknown = 1'b0;
     status_stamp++;
   endfunction
 
@@ -434,6 +631,8 @@ module dorado_tb_model
     pending_reset_mode = 1'b1;
     pending_edge = at;
     activity_edge = at;
+    if (test_start_edge != NEVER && test_reset_edge == NEVER)
+      test_reset_edge = at;
     status_stamp++;
   endfunction
 
@@ -441,6 +640,7 @@ module dorado_tb_model
     core_in_reset = 1'b0;
     core_release_edge = at;
     activity_edge = at;
+    accepted_since_reset = 1'b0;
   endfunction
 
   // ingest
@@ -448,6 +648,8 @@ module dorado_tb_model
   function automatic void ready_check(longint at, logic chan_ready);
     if (chan_ready && !core_in_reset && !in_progress && !enable_possible(at))
       fail(at, "chan_ready is 1 while intake is closed");
+    if (chan_ready && test_holds_intake(at))
+      fail(at, "chan_ready is 1 while the memory self-test runs");
   endfunction
 
   function automatic void counted_start(longint at);
@@ -455,6 +657,11 @@ module dorado_tb_model
     bit restart;
     set = committed_at(at);
     restart = restart_by_reset;
+    if (test_start_edge != NEVER && test_reset_edge == NEVER && !test_restart_done && test_end_edge() + 1 < at
+        && enable_at(test_end_edge())) begin
+      restart = 1'b1;
+      test_restart_done = 1'b1;
+    end
     while (restart_events.size() > 0 && restart_events[0] < at) begin
       void'(restart_events.pop_front());
       restart = 1'b1;
@@ -524,6 +731,7 @@ module dorado_tb_model
       fail(at, $sformatf("beat row %0d bin %0d accepted while intake is closed", row, bin));
     activity_edge = at;
     last_accept_edge = at;
+    accepted_since_reset = 1'b1;
 
     if (first || (previous_row >= 0 && int'(row) < previous_row))
       counted_start(at);

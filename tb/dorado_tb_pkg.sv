@@ -6,6 +6,7 @@ package dorado_tb_pkg;
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_INFO = 12'h008;
+  localparam logic [11:0] ADDR_MEMTEST = 12'h00C;
   localparam logic [11:0] ADDR_ZONE = 12'h010;
   localparam logic [11:0] ADDR_SHIFT = 12'h014;
   localparam logic [11:0] ADDR_AZ_STEER = 12'h020;
@@ -20,9 +21,14 @@ package dorado_tb_pkg;
   localparam int CTRL_COMMIT = 2;
   localparam int CTRL_RESTART = 4;
 
+  localparam int MEMTEST_START = 1;
+  localparam int MEMTEST_CHECK = 2;
+
   localparam int SPEC_FIFO_DEPTH = 8;
-  // INFO.REVISION: 0 for release 1.0, 1 from release 1.1 (ECO 1)
-  localparam int SPEC_REVISION = 1;
+  // INFO.REVISION: 0 for release 1.0, 1 from release 1.1 to 5.0, 2 from release 6.0
+  localparam int SPEC_REVISION = 2;
+  // from the edge that takes START to the edge where DONE rises
+  localparam int MEMTEST_CYCLES = 122886;
   localparam int BEATS = ROWS * BINS;
   localparam int OUTPUTS = AZ_BEAMS * BINS * EL_BEAMS;
   localparam int AZ_SNAPSHOT_CYCLES = ROWS * BINS * ELEMENTS * ((AZ_BEAMS + LANES - 1) / LANES);
@@ -90,7 +96,7 @@ package dorado_tb_pkg;
   function automatic bit is_mapped(logic [11:0] addr);
     if (addr[1:0] != 2'b00)
       return 1'b0;
-    return addr == ADDR_CTRL || addr == ADDR_STATUS || addr == ADDR_INFO || is_staged(addr);
+    return addr == ADDR_CTRL || addr == ADDR_STATUS || addr == ADDR_INFO || addr == ADDR_MEMTEST || is_staged(addr);
   endfunction
 
   function automatic logic [31:0] staged_word(reg_set_t set, logic [11:0] addr);

@@ -459,7 +459,7 @@ def test_two_snapshots_case(tmp_path):
         assert generated == committed, f"tests/cases/two_snapshots.{name}.hex differs from the generator"
 
 
-# revisions: release 1.0 is revision 0, releases 1.1 and 2.0 are revision 1, the model's default
+# revisions: release 1.0 is revision 0, releases 1.1 to 5.0 revision 1, release 6.0 revision 2, the model's default
 
 # ENABLE after a CTRL write of bits 2:0 with wstrb[0] = 1, from an enabled and a disabled start, written out from
 # the change request: in revision 0 every CTRL write writes ENABLE, in revision 1 only one with COMMIT and RESTART 0
@@ -469,12 +469,13 @@ ENABLE_AFTER = {
 }
 
 
-def test_default_revision_is_revision_1():
-    assert model.DoradoModel().revision == 1
-    assert model.DoradoModel().read(model.INFO) == 0x00010802
+def test_default_revision_is_revision_2():
+    assert model.DoradoModel().revision == 2
+    assert model.DoradoModel().read(model.INFO) == 0x00020802
+    assert model.DoradoModel(1).read(model.INFO) == 0x00010802
     assert model.DoradoModel(0).read(model.INFO) == 0x00000802
     with pytest.raises(ValueError):
-        model.DoradoModel(2)
+        model.DoradoModel(3)
 
 
 @pytest.mark.parametrize("revision", [0, 1])
@@ -527,7 +528,7 @@ def test_commit_while_intake_runs(revision):
         assert len(model.run(events + tags(full_tags()), compute=False, revision=revision)) == 2
 
 
-@pytest.mark.parametrize("revision, info", [(0, 0x00000802), (1, 0x00010802)])
+@pytest.mark.parametrize("revision, info", [(0, 0x00000802), (1, 0x00010802), (2, 0x00020802)])
 def test_info(revision, info):
     engine = model.DoradoModel(revision)
     assert engine.read(model.INFO) == info
@@ -573,3 +574,140 @@ def test_revision_1_refuses_commit_and_enable_in_one_write():
         model.run(writes + beats, compute=False, revision=1)
     with pytest.raises(ValueError):
         gen_vectors.register_line(model.Write(model.CTRL, 0x1, 0x1))
+
+
+# memory self-test
+
+def idle_engine(layout="512x64"):
+    engine = model.DoradoModel(layout=layout)
+    engine.apply(model.Cycles(100))
+    return engine
+
+
+def start(engine, check=False):
+    engine.apply(model.Write(model.MEMTEST, model.MEMTEST_START | (model.MEMTEST_CHECK if check else 0)))
+
+
+@pytest.mark.parametrize("banks, words", [(8, 512), (4, 1024)])
+def test_memtest_length(banks, words):
+    # 5 reads and 10 half-word writes per word and background, plus the start and the last read's five edges
+    assert banks * model.march_accesses(words) == model.MEMTEST_ACCESS_CYCLES == 122880
+    assert model.MEMTEST_CYCLES == model.MEMTEST_ACCESS_CYCLES + 6
+
+
+def test_march_fault_free_and_check():
+    bank = [random.Random(3).getrandbits(64) for _ in range(16)]
+    assert model.march_bank(bank) == []
+    assert bank == model.memtest_image(1, 16)[0]
+    # CHECK inverts bit 0 of the expected word on the first read of the bank, at address 0
+    assert model.march_bank(bank, check=True) == [0]
+    assert bank == model.memtest_image(1, 16)[0]
+
+
+def test_memtest_image():
+    image = model.memtest_image(8, 512)
+    assert len(image) == 8 and all(len(bank) == 512 for bank in image)
+    assert image[3][10] == 0xAAAAAAAA55555555
+    assert image[7][11] == 0x55555555AAAAAAAA
+
+
+class StuckBank(list):
+    def __init__(self, words, address, bit, value):
+        super().__init__([0] * words)
+        self.stuck = (address, bit, value)
+
+    def __setitem__(self, address, word):
+        stuck_address, bit, value = self.stuck
+        if address == stuck_address:
+            word = (word & ~(1 << bit)) | (value << bit)
+        super().__setitem__(address, word)
+
+
+@pytest.mark.parametrize("bit", [0, 31, 32, 63])
+@pytest.mark.parametrize("value", [0, 1])
+def test_march_finds_stuck_cell(bit, value):
+    assert 5 in model.march_bank(StuckBank(8, 5, bit, value))
+
+
+@pytest.mark.parametrize("layout, bank_fail", [("512x64", 0xFF), ("1024x64", 0x0F)])
+@pytest.mark.parametrize("check", [False, True])
+def test_memtest_runs(layout, bank_fail, check):
+    engine = idle_engine(layout)
+    start(engine, check)
+    assert engine.read(model.MEMTEST) == 0x04 | (0x02 if check else 0)
+    engine.apply(model.Cycles(model.MEMTEST_CYCLES))
+    # a read on the ending edge still sees BUSY, and a START there is refused
+    assert engine.read(model.MEMTEST) & 0x0C == 0x04
+    start(engine)
+    engine.apply(model.Cycles(1))
+    expected = (bank_fail << 8) | 0x10 | 0x02 if check else 0
+    assert engine.read(model.MEMTEST) == expected | 0x08 | 0x20
+    assert engine.memory == model.memtest_image(*model.LAYOUTS[layout])
+
+
+@pytest.mark.parametrize("reason", ["enable", "snapshot", "core_reset", "busy", "scan_mode"])
+def test_memtest_refused(reason):
+    engine = idle_engine()
+    start(engine, check=True)
+    engine.apply(model.Cycles(model.MEMTEST_CYCLES + 1))
+    before = engine.read(model.MEMTEST)
+    if reason == "enable":
+        engine.apply(model.Write(model.CTRL, 0x1))
+    elif reason == "snapshot":
+        engine.snapshot_held = True
+    elif reason == "core_reset":
+        engine.core_in_reset = True
+    elif reason == "scan_mode":
+        engine.scan_mode = True
+    else:
+        start(engine)
+        before = engine.read(model.MEMTEST)
+    start(engine)
+    assert engine.read(model.MEMTEST) == before | 0x20
+
+
+def test_memtest_writes_without_start():
+    engine = idle_engine()
+    engine.apply(model.Write(model.MEMTEST, 0xFFFFFFFF, 0xE))
+    engine.apply(model.Write(model.MEMTEST, 0xFFFFFFFE))
+    assert engine.read(model.MEMTEST) == 0
+    assert model.DoradoModel(1).read(model.MEMTEST) == 0
+
+
+def test_memtest_closes_intake_and_restarts_zone():
+    engine = idle_engine()
+    engine.apply(zone_write(0, 7))
+    engine.apply(model.Write(model.CTRL, 0x2))
+    engine.apply(model.Write(model.CTRL, 0x1))
+    model.run(tags(full_tags()) * 2, compute=False, model=engine)
+    engine.apply(model.Write(model.CTRL, 0x0))
+    assert engine.zone == 1
+
+    # ENABLE rising in the test arms a restart, and so does the opening of intake when the test ends
+    start(engine)
+    engine.apply(model.Write(model.CTRL, 0x1))
+    assert engine.read(model.CTRL) == 1 and engine.read(model.MEMTEST) == 0x04
+    engine.restart_armed = False
+    engine.apply(model.Cycles(model.MEMTEST_CYCLES + 1))
+    assert engine.restart_armed
+    with pytest.raises(model.IntakeClosed):
+        engine.apply(tags([(0, 0)])[0])
+    engine.apply(model.Cycles(1))
+    assert [s.zone for s in model.run(tags(full_tags()) * 2, compute=False, model=engine)] == [0, 1]
+
+
+def test_memtest_resets():
+    engine = idle_engine()
+    start(engine, check=True)
+    engine.apply(model.Cycles(1000))
+    start(engine)
+    engine.apply(model.AxiReset())
+    assert engine.read(model.MEMTEST) == 0x06
+    start(engine)
+    engine.apply(model.CoreReset())
+    assert engine.read(model.MEMTEST) == 0x20
+    assert engine.memory is None
+    engine.apply(model.Cycles(model.MEMTEST_CYCLES))
+    assert engine.read(model.MEMTEST) == 0x20
+    start(engine)
+    assert engine.read(model.MEMTEST) == 0x04
