@@ -12,9 +12,9 @@ from_ns = 245178.872
 to_ns = 1212115.480
 
 # The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 124 ps of
-# setup slack at the slow corner on this layout, against 73 ps on the 4:1 layout and 77 ps on the compact one,
-# because the fill slows this layout's longer clock tree and widens the spread of its register clocks by about
-# 20 ps. The block keeps at least 0.13 ns of setup slack at 135 MHz for it.
+# setup slack at the slow corner on release 5.0's layout, where it slowed the lane multipliers' operand
+# buffers, and at 12 ps on release 6.0's, whose worst paths are others. The block keeps the release's
+# 0.13 ns of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.13
