@@ -289,7 +289,7 @@ SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
   unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest \
   bench-pending-selftest
 LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin \
-  ir-test ir-test-selftest
+  ir-test ir-test-selftest lef-pins lef-pins-selftest
 
 # a target of another layout, whose build folders follow from its name
 in_layout = env -u FLOW_DIR $(MAKE) --no-print-directory LAYOUT=$(1) $(2)

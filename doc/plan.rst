@@ -522,32 +522,42 @@ Spare cells
 
 Spare cells are added after the clock tree so that a late logic fix can be
 made in metal and vias alone. They stand in groups of eight cells along the
-middle of the south band, the channel and the north band, with the same number
-of groups in each band at an even pitch across the core. The number of groups
-is chosen so that the spare gates and ties take 0.5% of the standard-cell area
-``A`` of the clock tree checkpoint. Those six gates and two ties take 76.2 um2
-a group, so each band gets ``0.005 A / (3 x 76.2)`` groups, rounded, and the
-flop comes on top. The checkpoint of release 2.0 holds 834,482 um2 of
-standard cells besides the spares, which gives 18 groups a band at a pitch of
-217.3 um (release 1.0 had 873,169 um2 and 19 groups at 205.8 um).
+middle line of each band between the macro rows: the south band, the channel
+and the north band. The groups follow load and reach. The number of groups by
+load is chosen so that the spare gates and ties take 0.5% of the standard-cell
+area ``A`` of the clock tree checkpoint. Those six gates and two ties take
+76.2 um2 a group, so ``0.005 A / 76.2`` groups, rounded, are shared between the
+bands in proportion to their registers, and within a band each group stands
+where an equal share of the band's registers lies along it. Groups are then
+added, each at the register that brings the most of those still out of reach
+within it, until every register stands within 300 um of a spare flop, measured
+in x plus y between centres, since a change routes its wires along the axes.
+The groups are planned 25 um inside that reach, because legalization moves a
+spare by up to about 50 um, and the stage stops if the legalized flops leave a
+register beyond it. The flop comes on top of the gates' share. On release
+6.0's 4:1 layout the checkpoint holds 865,922 um2 of standard cells besides
+the spares, which gives 57 groups by load (24 south, 14 channel, 19 north) and
+5 more for reach. Release 5.0 had 18 groups a band at an even pitch, which left
+a register 319 um from a spare flop.
 
 ==================== ========== ========== ==========
 Cell                 per group  in block   area (um2)
 ==================== ========== ========== ==========
-``sg13g2_inv_2``     1          54         391.91
-``sg13g2_buf_4``     1          54         783.82
-``sg13g2_nand2_2``   1          54         587.87
-``sg13g2_nor2_2``    1          54         587.87
-``sg13g2_mux2_1``    1          54         979.78
-``sg13g2_tielo``     1          54         391.91
-``sg13g2_tiehi``     1          54         391.91
-``sg13g2_sdfrbpq_1`` 1          54         3429.22
-total                8          432        7544.28
+``sg13g2_inv_2``     1          62         449.97
+``sg13g2_buf_4``     1          62         899.94
+``sg13g2_nand2_2``   1          62         674.96
+``sg13g2_nor2_2``    1          62         674.96
+``sg13g2_mux2_1``    1          62         1124.93
+``sg13g2_tielo``     1          62         449.97
+``sg13g2_tiehi``     1          62         449.97
+``sg13g2_sdfrbpq_1`` 1          62         3937.25
+total                8          496        8661.95
 ==================== ========== ========== ==========
 
-The gates and ties take 0.493% of the other standard cells and the flops
-0.411% more. In the sign-off power run of release 2.0 the 54 flops draw
-0.04 uW together and all 432 spares 0.11 uW, leakage alone.
+The farthest register of release 6.0's 4:1 layout stands 281.7 um from a spare
+flop (``make check-spares``, which fails above 300 um). The gates and ties take 0.546% of the other standard cells and the flops
+0.455% more. In the sign-off power run of release 2.0 the 54 flops of that
+release drew 0.04 uW together and all 432 spares 0.11 uW, leakage alone.
 
 Every spare input is tied through the tie cells of its own group. The NAND2
 inputs and the MUX2 data inputs are tied high, and the other gate inputs low.
@@ -584,9 +594,8 @@ less the spare area, plus the macro area, over the core area. At the clock tree
 checkpoint of release 3.0 that is 54.47%, against 54.67% with the spares
 (release 2.0: 54.20% and 54.40%).
 
-A change in metal only uses the groups nearest to the logic it edits. Group
-``g`` of a band lies near ``(g + 0.5)`` times the pitch from the west edge of
-the core. The table below is built from the routed layout by
+A change in metal only uses the groups nearest to the logic it edits. The
+table below is built from the routed layout by
 ``make spare-table``.
 
 .. include:: generated/spares.rst
@@ -1254,35 +1263,35 @@ Bank   Lead, slow     Lead, fast     Read slack     Lead needed
 Spare cells
 ~~~~~~~~~~~
 
-The groups and their cells are those of section Spare cells. They stand along
-the middle of five bands: the south band, the lower channel, the middle band,
-the upper channel and the north band. The middle band's groups stand in the
-logic region only, from x 1044.98 to 1681.94 um, so the registers' strip has
-groups only at the heights of the full-width bands. The number of groups is
-taken over all bands together, ``0.005 A / 76.2`` rounded, and the groups keep
-about one pitch, the total width of the bands over that number. Each band gets
-its width over the pitch, rounded. The clock tree checkpoint holds 852,890 um2
-of standard cells, which gives 56 groups at 187.6 um, and the bands take 55.
+The groups and their cells are those of section Spare cells, by load and by
+reach under the same rules. They stand along the middle of five bands: the
+south band, the lower channel, the middle band, the upper channel and the
+north band. The middle band's groups stand in the logic region only, from x
+1044.98 to 1681.94 um. In release 6.0 the clock tree checkpoint holds 857,106
+um2 of standard cells besides the spares, which gives 56 groups by load and 5
+for reach.
 
-============== ============ =========================== ====== ==========
-Band           Group row y  Span (um)                   Groups Pitch (um)
-               (um)
-============== ============ =========================== ====== ==========
-south band     70.60        full core width             13     189.8
-lower channel  381.06       full core width             13     189.8
-middle band    624.87       x 1044.98 to 1681.94        3      212.3
-upper channel  868.68       full core width             13     189.8
-north band     1176.08      full core width             13     189.8
-============== ============ =========================== ====== ==========
+============== =========== ========================
+Band           Registers   Groups by load, at start
+============== =========== ========================
+south band     1,626       13
+lower channel  1,407       12
+middle band    864         7
+upper channel  1,324       11
+north band     1,575       13
+============== =========== ========================
 
-The 440 spare cells take 7,683.98 um2. The gates and ties take 0.491% of the
-other standard cells and the flops 0.410% more. Spares aside, the clock tree
-checkpoint fills 68.18% of the core (68.43% with them). In the logic region a
-channel has no macro edge, so its groups can settle up to 40 um beyond the
-channel's rows. The largest displacement at legalization is 51.57 um. The
-bands of the names are ``south``, ``lower``, ``middle``, ``upper`` and
-``north`` (``spare_lower_4_mux2``), and group ``g`` of a band lies near
-``(g + 0.5)`` times its pitch from the band's west end.
+The 5 groups for reach join the bands of the registers that they bring within
+reach.
+
+The 488 spare cells take 8,522.24 um2. The gates and ties take 0.542% of the
+other standard cells. In the logic region and the registers' strip a channel
+has no macro edge, so its groups can settle up to 40 um beyond the channel's
+rows. The largest displacement at legalization is 60.86 um. The farthest
+register stands 279.9 um from a spare flop. The bands of the names are
+``south``, ``lower``, ``middle``, ``upper`` and ``north``
+(``spare_lower_4_mux2``), counted from the west. Release 5.0's groups followed
+band width and left a register 331 um from a spare flop.
 
 Memory derivative
 -----------------
@@ -1780,25 +1789,26 @@ sign-off to 0.262 ns, and to 0.426 ns with the repair margins of 0.40 and
 Spare cells
 ~~~~~~~~~~~
 
-The spare groups follow the load of each region (design review, finding W5 of
-release 4.0). The number of groups is taken over all bands together,
-``0.005 A / 76.2`` rounded, as for the compact derivative. The south band, the
-north band and the registers' strip beside the macro row (the middle band) each
-take their share of the cell area at the spare stage, and within a band the
-groups stand along its middle where equal shares of its cells lie. The groups
-are named ``spare_south_<n>``, ``spare_middle_<n>`` and ``spare_north_<n>``.
+The spare groups follow load and reach under the rules of section Spare cells
+(design review, findings W5 of release 4.0 and AD3 of release 5.0). The south
+band, the north band and the registers' strip beside the macro row (the middle
+band) take groups by load in proportion to their registers. The groups are
+named ``spare_south_<n>``, ``spare_middle_<n>`` and ``spare_north_<n>``. In
+release 6.0 the clock tree checkpoint holds 812,227 um2 of standard cells
+besides the spares.
 
-====== ====== ======================= ==============
-Band   Groups Share of the cell area  Mean pitch (um)
-====== ====== ======================= ==============
-south  26     50.9%                   109.9
-middle 7      13.5%                   49.9
-north  18     35.5%                   156.5
-====== ====== ======================= ==============
+====== ========= ========================
+Band   Registers Groups by load
+====== ========= ========================
+south  3,269     27
+middle 913       8
+north  2,166     18
+====== ========= ========================
 
-Every standard cell lies within 714 um of a group. The east end of the south
-band, beyond the elevation pass, holds no group, so a change at bank 3's
-output registers reaches about 700 um (design review, finding AC2).
+Five more groups bring every register within reach, 58 groups in all with
+8,103.11 um2. The farthest register stands 269.1 um from a spare flop, where
+release 5.0 left the east end of the south band, beyond the elevation pass,
+about 790 um from one (design review, finding AC2).
 
 Memory self-test
 ----------------

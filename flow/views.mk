@@ -182,3 +182,23 @@ endef
 
 model-check-selftest: $(foreach mode,$(VIEW_MODES),$(MODEL_CHECK_DIR)/flat_$(mode)_fast.tsv $(MODEL_CHECK_DIR)/model_$(mode)_slow.tsv)
 	$(foreach mode,$(VIEW_MODES),$(call model_selftest,$(mode)))
+
+# Every pin of the abstract keeps its name, layers and shapes from release 5.0 (commit 004708f), so the chip
+# keeps its pins. A copy with one shape moved must fail.
+LEF_REFERENCE_COMMIT := 004708f
+LEF_PINS_DIR := $(VIEWS_DIR)/lef_pins
+
+.PHONY: lef-pins lef-pins-selftest
+
+$(LEF_PINS_DIR)/reference.lef:
+	mkdir -p $(@D)
+	git show $(LEF_REFERENCE_COMMIT):$(COMMITTED_VIEWS_DIR)/$(TOP).lef > $@
+
+lef-pins: $(LEF_PINS_DIR)/reference.lef $(VIEWS_DIR)/$(TOP).lef
+	python3 scripts/compare_lef_pins.py $^
+
+lef-pins-selftest: $(LEF_PINS_DIR)/reference.lef $(VIEWS_DIR)/$(TOP).lef
+	sed -E '0,/^( *RECT +)([0-9.]+)/s//\1999.999/' $(VIEWS_DIR)/$(TOP).lef > $(LEF_PINS_DIR)/moved.lef
+	! cmp -s $(VIEWS_DIR)/$(TOP).lef $(LEF_PINS_DIR)/moved.lef
+	! python3 scripts/compare_lef_pins.py $(LEF_PINS_DIR)/reference.lef $(LEF_PINS_DIR)/moved.lef > $(LEF_PINS_DIR)/moved.out
+	grep '^lef pins: FAIL 1 moved or changed' $(LEF_PINS_DIR)/moved.out
