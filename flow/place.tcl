@@ -243,6 +243,24 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
   }
 }
 
+# On the 4:1 layout the centre read register stands at the middle of the macro rows, so that each side's
+# two columns of bank outputs run half the channel to it.
+if {$layout eq "wide"} {
+  set east_end [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+  set centre_x [expr {($west + $east_end) / 2}]
+  set reach [expr {round($centre_reach * $dbu)}]
+  dict set bands centre [list [list [expr {$centre_x - $reach}] [expr {[lindex $bottom_row 1] + $halo}] \
+    [expr {$centre_x + $reach}] [expr {[lindex $top_row 0] - $halo}]]]
+  set centre_count 0
+  foreach inst [$block getInsts] {
+    if {[string match $centre_cells [$inst getName]]} {
+      set band_of($inst) centre
+      incr centre_count
+    }
+  }
+  puts "place: $centre_count cells of the centre read register at x [expr {$centre_x / $dbu}] um"
+}
+
 foreach band [dict keys $bands] {
   set region [odb::dbRegion_create $block $band]
   $region setRegionType INCLUSIVE

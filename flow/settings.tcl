@@ -102,6 +102,9 @@ set unit_bands {
   u_regs west u_cfg west u_core_rst_sync west u_axi_rst_sync west u_axi_clk_mux west
 }
 set guide_fanout 40
+# the centre read register's cells, and the half width of their box at the middle of the macro rows
+set centre_cells {u_ct.rd_data*}
+set centre_reach 60.0
 
 # corners and modes after placement
 set fast_libs [list \
