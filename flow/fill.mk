@@ -3,7 +3,7 @@
 FILL_DIR ?= build/fill
 FILL_REPORTS := $(foreach grade,$(LAYOUT_GRADES),$(FILL_DIR)/$(grade)/fill_margin.rpt)
 
-.PHONY: fill-margin fill-margin-selftest
+.PHONY: fill-margin fill-margin-selftest fill-paths
 
 # The kit's filler keeps 0.42 um from other metal on Metal1 to Metal5, closer than the platform's 1.0 um.
 $(FILL_DIR)/fill_close.json: $(PLATFORM_DIR)/fill.json
@@ -30,3 +30,13 @@ fill-margin-selftest: $(FILL_REPORTS)
 	! cmp -s $(firstword $(FILL_REPORTS)) $(FILL_DIR)/selftest/fill_margin.rpt
 	! python3 scripts/fill_check.py $(FILL_DIR)/selftest/fill_margin.rpt > $(FILL_DIR)/selftest/check.out
 	grep '^fill margin: FAIL .* close fill, slow corner: setup -0.0010 ns' $(FILL_DIR)/selftest/check.out
+
+# nets that carry the fill's setup cost on the worst paths, at the slow corner of the 135 MHz grade
+FILL_PATHS_REPORT := $(FILL_DIR)/135/fill_paths.rpt
+
+$(FILL_PATHS_REPORT): $(FILL_DIR)/final.odb $(FILL_DIR)/fill_close.json flow/fill_paths.tcl flow/open_corners.tcl \
+  flow/settings.tcl constraints/clocks_135.sdc constraints/func.sdc constraints/shift.sdc
+	$(call layout,flow/fill_paths.tcl,$(@D)/fill_paths.log,FILL_DIR=$(FILL_DIR) FILL_OUT=$(@D) SPEED_GRADE=135)
+
+fill-paths: $(FILL_PATHS_REPORT)
+	sed -n '2p;/^summary/,/^$$/p' $<
