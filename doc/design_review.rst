@@ -617,3 +617,143 @@ clock tree before sign-off. The identifiers are this section's own.
      - low
      - Open. A least spacing of the groups along each band would bound the reach at some area.
      - the spare table of the derivative
+
+Revision 6.0 findings
+---------------------
+
+Release 6.0 adds the memory self-test to every layout. AD1 to AD3 come from the
+review of release 5.0, and AE1 to AE5 from the review of the self-test's plan.
+RV rows come from a review of the specification's section Memory self-test and
+the interface specification's MEMTEST register, by a reviewer who had the
+statement of work, the plan and the specification alone. The identifiers are
+this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AD1
+     - The memory derivative's chip fill costs 124 ps of setup slack at the slow corner, against 73 and 77 ps on the other layouts, which leaves 36 ps of its 0.160 ns. The cause was named (lane multiplier operands rebuffered through small inverters), but the fix was a higher repair margin.
+     - low
+     - Open in part. ``make fill-paths`` traces the worst paths with and without the fill and ranks the nets that carry its cost: single-strength gates, rebuffer inverters and register outputs driving 100 to 450 um of wire, in the AXI read multiplexer, the lane multipliers and, on the memory derivative, the register slave's committed set. The fill costs 69 ps on the 4:1 layout (release 5.0: 73), 94 ps on the compact layout (77) and 12 ps on the memory derivative (124), and every layout keeps at least its fill cost of setup slack. Raising the drivers of such nets of 100 um or more to drive 4 in the routed repair was tried on the 4:1 layout and gave 78 ps, so it was not kept.
+     - each layout's ``make fill-margin`` run and the revision's run record
+   * - AD2
+     - Mutant 109 (``result_pending`` left out of the azimuth pass's core reset) survives the block testbench, which was locked, and only a unit test catches it.
+     - low
+     - The testbench is no longer locked for this revision. It gains a core reset while lane results are pending, followed by the idle check and a snapshot.
+     - the mutant draw of every configuration, and the removal of the row ``mutant_109`` from ``signoff/pending``
+   * - AD3
+     - Spare groups by load leave the memory derivative's east end about 700 um from a spare flop, and the compact layout's groups follow band width.
+     - low
+     - The spare stage places groups by load, in proportion to each band's registers, and adds groups until every register stands within 300 um of a spare flop, measured in x plus y between centres. The stage stops if the legalized flops leave a register beyond the reach, and the spare check fails then.
+     - each layout's ``make check-spares`` and spare table
+   * - AE1
+     - With ``A_DIN`` = ``{data, data}`` and one value in both halves, a mask bit stuck at 1 or two swapped halves leave every word correct, so the test passes, while in function the odd row overwrites a bit of the even row.
+     - high
+     - The high half is the inverse of the low half, and descending elements write the high half first (specification, section Memory self-test). Both faults are among those injected.
+     - ``make unit-ct-memtest`` and ``make unit-ct-1024x64-memtest`` with the fault-taking SRAM model
+   * - AE2
+     - Bank hits are formed from the buffer registers, which are both 0 after reset, so a test through the functional requests reaches banks 0 to 3 only. After an abandoned snapshot in buffer 1 it would write one macro and read another, and the corner turn's protocol assertions fire on the first test access.
+     - high
+     - The test selects each bank from its own bank counter, ahead of the bank registers, and the protocol assertions stay on the functional requests.
+     - the unit tests on every bank of both buffers, and the block testbench's snapshots after tests and after stopped tests
+   * - AE3
+     - The test makes one access a cycle in one macro, against 0.19 a cycle spread over all macros in function, about 10.3 mW at 135 MHz in a 512x64 and 14.1 mW in a 1024x64, and the sign-off power figure counts only a small share of the access energy.
+     - medium
+     - The test's SRAM power is taken from the Liberty energies, and the static IR drop is run with the macro under test at that power at the worst bank's position. The integration notes give the test's current.
+     - ``make ir-test`` on each layout, and the integration notes, section Memory self-test
+   * - AE4
+     - The sign-off testbench allows twelve runs that drive only the ports, within 40 s in all, while four full tests with injected faults take 491,520 cycles and need forces inside the design.
+     - high
+     - Faults are injected in unit tests with the project's own fault-taking SRAM model, in CI. The block testbench folds one full test, one CHECK test, the refused STARTs and the resets during a test into its runs. CHECK lets the testbench and the chip see each bank's fail path.
+     - the unit tests, the testbench's run times and the mutant draw
+   * - AE5
+     - ``STATUS.BUSY`` reads 0 during a test, so a second START would restart it. In the memory derivative the restart's first access meets the bank accessed on the cycle before, and reads still in the pipeline are compared against the new test.
+     - medium
+     - A START while ``MEMTEST.BUSY`` is 1 sets REFUSED, and each read carries its expected word and bank index to the comparison.
+     - the testbench's refused START, and ``a_bank_rest``
+   * - RV1
+     - The specification listed what the test selects ahead of the bank registers but not what drives the read's return. A return select taken from the elevation pass's buffer register would bring back a stale word from the other buffer and fail a good bank.
+     - medium
+     - The specification states that the bank registers' enables follow the selected hits and that the return (bank output load, column select, centre load) follows the bank registers' read hits, as in function.
+     - the unit tests, which check every access of a test on every bank of both buffers and the comparison of every read
+   * - RV2
+     - Two rows of the requests table said that a START after a core reset and as the first write after an AXI reset is taken, while the acceptance rule refuses it when ENABLE is 1 or a test still runs.
+     - medium
+     - Both rows give the full rule.
+     - the testbench's START after each reset
+   * - RV3
+     - ``rst_n`` reaches the AXI domain through a synchronizer, so a START in the first two ``axi_clk`` edges after ``rst_n`` falls is decided on values from before the reset and can be taken with no test following.
+     - medium
+     - The interface specification gives the window and its outcome: REFUSED cleared, no test, MEMTEST reads 0.
+     - the interface specification, section Memory self-test
+   * - RV4
+     - Two cells of one word keep a fixed relation under both backgrounds, so coupling between them is never sensitised, while the fault table claimed coupling in general.
+     - medium
+     - The table claims coupling only between cells of different words and lists coupling inside a word as not detected.
+     - the specification, section Memory self-test
+   * - RV5
+     - A test of one 512x64 bank at a time makes back-to-back reads and read-write pairs that function never makes, with under 0.1 ns between the derated access and the period and no minimum cycle in the Liberty.
+     - low
+     - Every layout takes the two banks of a buffer in turns (``REST`` 1), so each bank rests for a cycle after every access and the length stays 122,880 access cycles.
+     - the unit tests and ``a_bank_rest`` in the memory derivative
+   * - RV6
+     - The revisions text said that every port behaves as in release 2.0 while no START is taken, but an access to 0x00C answers ``OKAY`` where 2.0 answers ``SLVERR``.
+     - low
+     - The text names both differences, and the comparison against release 2.0 masks INFO's REVISION and makes no access to 0x00C.
+     - ``make lockstep`` and ``make 1024x64-lockstep``
+   * - RV7
+     - Swapped halves of ``A_DIN`` cannot be detected, since both halves carry one word.
+     - low
+     - The fault table names swapped mask halves and swapped read data halves, and the text says that an ``A_DIN`` swap has no effect.
+     - the unit tests' fault list
+   * - RV8
+     - CHECK proves the selection, the return and bit 0 of the comparison for each bank, not the comparison of every bit.
+     - low
+     - The specification says what CHECK shows and that the unit tests' faults in both halves cover the rest of the comparison.
+     - the unit tests
+   * - RV9
+     - The bank registers' setup slack that takes the selection's multiplexer was cited to a section that does not give it.
+     - low
+     - The revision's run record gives the routed slack at the bank registers of every layout, against the fill goal.
+     - the revision's run record
+   * - RV10
+     - Resets in the first and last cycles of a test each need a full test, which the testbench's 40 s cannot hold many times over.
+     - low
+     - The testbench times each run, and the interface specification gives one outcome for a core reset in any cycle of a test, so the unit and block tests need not place every cycle.
+     - the testbench's run table and the unit tests
+   * - RV11
+     - The end of the test was not tied to an edge, so the START on the edge where a test ends could be read as taken or refused.
+     - low
+     - The specification gives every edge from the accepting edge to DONE.
+     - the testbench's length check
+   * - RV12
+     - Whether the core takes CHECK at the start or follows the AXI domain's level was open, and an AXI reset during a test would change the second.
+     - low
+     - The core captures CHECK with the start event, and MEMTEST.CHECK reads its copy.
+     - the testbench's AXI reset during a test
+   * - RV13
+     - ``test_active`` was defined as MEMTEST.BUSY, which would put an AXI-side term on the selection at every bank.
+     - low
+     - ``test_active`` is a core register, and MEMTEST.BUSY adds the toggle's difference only in the AXI domain.
+     - the specification, section Memory self-test
+   * - RV14
+     - Whether BANK_FAIL shows a fail during the test or only at its end was open.
+     - low
+     - A bit is set on the edge after its bank's failing read is compared, while the test runs.
+     - the interface specification, section Memory self-test
+   * - RV15
+     - STATUS.BUSY while an abandoned snapshot is let go was open, and a START in that time would meet the pass's writes.
+     - low
+     - STATUS.BUSY stays 1 until every unit has let the snapshot go, and the requests table has the row.
+     - the definition of STATUS.BUSY; no testbench run places a START in an abandon, which stays a weakness
+   * - RV16
+     - The START rule leans on two latencies that were not stated, from an ENABLE write to the last beat and from a first beat to STATUS.BUSY.
+     - low
+     - The interface specification states both and shows that a START after a CTRL write that clears ENABLE sees the snapshot.
+     - the interface specification, section Memory self-test

@@ -1297,7 +1297,7 @@ Memory derivative
 -----------------
 
 The memory derivative, level ``dorado_bf_1024x64``, is a third layout of
-release 3.0's function, sold and signed off at the 135 MHz grade (7.407 ns)
+release 3.0's function (with the memory self-test from release 6.0), sold and signed off at the 135 MHz grade (7.407 ns)
 only. Its corner turn is four single-port 1024x64 SRAMs (the kit's
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um) instead of eight
 512x64. The RTL differs in the corner turn and its SRAM wrapper only:
@@ -1313,8 +1313,9 @@ the south, and the AXI4-Lite port, the clocks, the resets and scan on the west
 edge. The die is 3734.64 x 933.66 um.
 
 The interface specification (Dorado-BF interface) holds unchanged: the ports,
-the registers and every latency are release 3.0's. The memory is inside the
-corner turn, whose ports are unchanged. The passes present the same bank and
+the registers and every latency are those of the 4:1 layout of the same
+release, and from release 6.0 its memory self-test takes four banks. The
+memory is inside the corner turn, whose ports are those of the 4:1 layout's. The passes present the same bank and
 address to it, and a read still takes five edges from its address to the row
 register. So no cycle of the passes, the output stage or the ports moves. The
 4:1 layout and the compact derivative stay as released, with the eight 512x64
@@ -1967,6 +1968,44 @@ cover with faults in both halves. A chip can run it at power-on ahead of the
 real test, and the block testbench, which sees only the ports, sees each
 bank's fail path through it. The SRAMs are written exactly as in a test
 without CHECK.
+
+Area, timing, gating and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test adds 85 flops on the 4:1 and compact netlist and 77 on the memory
+derivative's (counters, request register, the expected word's four-stage
+pipeline, the results), with the comparator, the selection ahead of the bank
+registers and MEMTEST's read path. Synthesis gives:
+
+============================== ================ ================ ==========
+Figure                         Release 5.0      Release 6.0      Change
+============================== ================ ================ ==========
+4:1 and compact, cells         38,056           38,906           +850
+4:1 and compact, flops         6,711            6,796            +85
+4:1 and compact, area (um2)    631,097          643,562          +12,465
+memory derivative, cells       37,425           37,933           +508
+memory derivative, flops       6,271            6,348            +77
+memory derivative, area (um2)  607,927          615,412          +7,485
+============================== ================ ================ ==========
+
+The area change holds synthesis' own variation beside the new logic, so the
+two netlists differ by more than the flops' share alone. Starting utilization
+rises from 51.38% to 51.74% on the 4:1 layout, from 64.04% to 64.50% on the
+compact layout and from 51.85% to 52.11% on the memory derivative, inside
+each layout's band.
+
+The test's request register leaves its flops and crosses one multiplexer
+before the bank registers, which keep at least 0.48 ns of setup slack at the
+slow corner at 135 MHz on every layout (the sign-off timing's class of
+azimuth results to the corner turn). The comparison runs from the centre read
+register to the fail bits in one cycle. No path of the test is a multicycle or
+false path.
+
+The test's flops are scan flops on the chains like every other register. They
+are not behind clock gates: they hold 85 of the 325 ungated flops, so 95.2% of
+the 4:1 netlist's flops stay gated (95.3% on the memory derivative), against
+at least 90%. Their clock pins draw power in function as well, which the
+sign-off power figure of each layout includes.
 
 Control and resets
 ~~~~~~~~~~~~~~~~~~
