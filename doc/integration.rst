@@ -253,6 +253,116 @@ The SDC files are written with the slow corner's derates (late 1.092 on cells). 
 and fast corners the late derate on data cells is 1.05, and 1.092 stays on clock cells. The port
 delays refer to register clock pins inside the block, so the SDC is read with the block's netlist.
 
+Memory self-test
+----------------
+
+From release 6.0 the block tests its own SRAMs when MEMTEST (offset 0x00C) is
+written with START (interface specification, section Memory self-test). The
+test runs March C- with two backgrounds over every word of every bank through
+the macros' functional ports, and gives a fail bit per bank. It needs no pin,
+clock or mode of its own, and the macros' BIST ports stay unused. A driver
+first reads INFO: REVISION 2 or more has MEMTEST, and on an earlier release
+offset 0x00C answers ``SLVERR``.
+
+A test can only run while the block is idle. START is refused, with REFUSED
+set, while ENABLE is 1, while a snapshot is held (STATUS.BUSY), while the core
+is in reset, while a test runs and in scan mode.
+
+Production test and power-on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same sequence serves the tester and the chip's boot code:
+
+1. Release both resets and write CTRL with ENABLE 0. Wait until STATUS reads
+   BUSY 0 and CORE_RESET 0.
+2. Write MEMTEST with START and CHECK (0x3). Read MEMTEST until DONE is 1.
+   Every BANK_FAIL bit of the layout and FAIL must be 1 (MEMTEST reads 0x0000FF1A on the
+   4:1 and compact layouts, 0x00000F1A on the memory
+   derivative), which shows that each bank's test path and fail bit work. A
+   bank whose bit stays 0 has a broken test path, and the test's result for
+   it cannot be trusted.
+3. Write MEMTEST with START alone (0x1). Read MEMTEST until DONE is 1. FAIL 0
+   and BANK_FAIL 0 pass the memory. A set bit names the failing bank, as the
+   specification numbers the banks.
+4. Program the registers, COMMIT and set ENABLE as usual.
+
+REFUSED 1 after a START means that the block was not idle, and the START must
+be repeated once the cause is cleared. Each test takes 122,886 ``clk`` cycles
+from the write that starts it, on every layout:
+
+============================== ============ ============
+Layout                         135 MHz      117.5 MHz
+============================== ============ ============
+4:1 layout                     0.910 ms     1.046 ms
+compact derivative             0.910 ms     not sold
+memory derivative              0.910 ms     not sold
+============================== ============ ============
+
+A power-on check with CHECK and the real test takes twice that, 1.82 ms at
+135 MHz. A core reset stops a test and clears its result, and an AXI reset
+alone neither stops nor changes it.
+
+After a test every word holds the checkerboard of its second background
+(``{~L, L}`` with ``L`` = 0x55555555 at even addresses and 0xAAAAAAAA at odd
+ones), and after a stopped test the banks it reached hold undefined words.
+Neither reaches the detector, because every snapshot writes each word of its
+buffer before it reads it, and both buffers are free when a test ends.
+
+Power and supply current in test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a test the passes are idle and one SRAM access is made in every cycle, on
+the two banks of one buffer in turns, against about 0.19 accesses a cycle
+spread over all banks in function. The SRAM power comes from the Liberty's
+read and write energies at the typical corner (5 reads and 10 half-word writes
+in every 15 accesses), because the sign-off power figure counts only a small
+share of the SRAMs' access energy. The logic's power comes from a netlist
+simulation of a test on each routed layout, over 30,000 cycles inside it, at
+the typical corner with extracted wires (``make power-test``).
+
+=================================== ============ ============ ============ ============
+Figure, typical corner              4:1, 135 MHz 4:1, 117.5   compact,     memory,
+                                                 MHz          135 MHz      135 MHz
+=================================== ============ ============ ============ ============
+logic, all classes                  11.34 mW     9.87 mW      11.27 mW     10.01 mW
+of which the test's own flops       0.35 mW      0.31 mW      0.35 mW      0.33 mW
+SRAM, Liberty energies              10.31 mW     8.97 mW      10.31 mW     14.12 mW
+total in test                       21.64 mW     18.84 mW     21.57 mW     24.13 mW
+current from 1.2 V                  18.0 mA      15.7 mA      18.0 mA      20.1 mA
+=================================== ============ ============ ============ ============
+
+The 117.5 MHz column scales the 135 MHz run's switching by the clock, since
+the activity is zero-delay. The clock tree draws most of the logic's share, as
+in function. The test's own flops are named cells only, so their combinational
+logic is counted with the rest. A test draws about half the power of the
+running window in function (section Power), and its SRAM share is more than
+five times the function's estimate. The figures come from runs of ``make
+power-test`` on the routed layouts of commit 2785a7f (runs record, row
+165).
+
+IR drop in test
+~~~~~~~~~~~~~~~
+
+``make ir-test`` runs the static IR drop with the two banks under test at the
+test's SRAM power, on top of the sign-off power of the rest of the block, for
+every buffer of each layout, and fails above 2% per rail.
+
+============================ ================ ================ =========================
+Layout and grade             VDD / VSS worst  Worst pair       Added at its macros
+============================ ================ ================ =========================
+4:1, 135 MHz                 0.479% / 0.406%  bank 2+3         0.176 mV
+4:1, 117.5 MHz               0.417% / 0.353%  bank 2+3         0.153 mV
+compact, 135 MHz             1.270% / 1.051%  bank 0+1         0.219 mV
+memory derivative, 135 MHz   0.324% / 0.468%  bank 2+3         0.259 mV
+============================ ================ ================ =========================
+
+The worst point of each rail lies at a strong clock driver in every case and
+does not move with the bank under test.
+
+The figures of this analysis are the layout tool's, which gives drops about
+four to seven times the sign-off command's for the same power, so they bound
+the test's share rather than replace the sign-off IR drop of each layout.
+
 Release 1.1
 -----------
 
@@ -792,3 +902,39 @@ fast)
 
 The notes of section Views on derates, port budgets, reset bounds and clock
 transitions hold for the memory derivative's models unchanged.
+
+Release 6.0
+-----------
+
+Release 6.0 is a base-layer revision of all three layouts that adds the memory
+self-test (section Memory self-test). Every layout keeps its outline, pin list,
+pin placement, clocks, port budgets and scan mode, and INFO reads REVISION 2.
+While no test runs, every port behaves as in release 2.0 on every cycle
+(``make lockstep``), apart from INFO's REVISION and an access to offset 0x00C,
+which now returns ``OKAY``. For the chip it changes the following.
+
+* Registers: MEMTEST at 0x00C. A driver that reads REVISION 2 can run the
+  test at boot, and every earlier driver keeps working, since it never
+  touches 0x00C.
+* Pins: each abstract keeps release 5.0's 570 pins in name, layer and shape
+  (``make lef-pins`` on each layout's abstract), so the chip's routing to the
+  block stands. The abstracts, timing models, netlists, SPEF and GDS are new
+  and replace release 5.0's.
+* Scan: every netlist has 85 more flops (77 on the memory derivative) on the
+  same 8 chains, now of 849 or 850 flops on the 4:1 layout, so scan patterns
+  must be generated again from release 6.0's netlists.
+* Power: 43.19 mW at 135 MHz and 37.60 mW at
+  117.5 MHz in the running window on the 4:1 layout, 42.34 mW on the
+  compact layout and 42.12 mW on the memory derivative, against
+  release 5.0's 41.80, 36.39, 41.61 and 40.79 mW. A budget built on release
+  5.0's figures must take these, and the test's figures of section Memory
+  self-test for boot and production test.
+* IR share: 0.111% / 0.086% (VDD / VSS) at 135 MHz on the 4:1 layout,
+  0.137% / 0.132% on the compact layout and 0.105% / 0.093% on the memory
+  derivative, from the sign-off runs of commit c600959.
+* Spare cells: every register stands within 300 um of a spare flop (section
+  Spare cells and each derivative's).
+* Fill: the chip's fill takes 69 ps of setup slack on the 4:1 layout, 94 ps on
+  the compact layout and 12 ps on the memory derivative, and each layout keeps
+  more than that (section Metal fill).
+

@@ -151,6 +151,35 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 139 21687fc release sign-off, 135 MHz  0.252    0.000    0.073    145      0     863,128
 140 21687fc release sign-off, 117.5    1.355    0.000    0.073    145      0     863,128
 141 21687fc release sign-off, compact  0.183    0.000    0.131    4        0     863,749
+142 tree    GDS, 4:1, test in channel  0.116    0.000    0.142    689      0     -
+143 tree    clock tree, derivatives    0.019    0.000    0.150    -        -     -
+144 tree    GDS, 4:1, banks in pairs   0.291    0.000    0.142    689      0     -
+145 tree    GDS, memory derivative     0.317    0.000    0.142    18       0     -
+146 tree    GDS, compact               0.235    0.000    0.144    17       0     -
+147 tree    sign-off slack, 1024x64    0.182    0.000    0.127    18       0     -
+148 tree    spares (stopped: band)     -        -        -        -        -     -
+149 tree    groute, test south         0.220    0.000    0.284    473      -     -
+150 tree    groute, test claims first  0.020    0.000    0.269    386      -     -
+151 tree    GDS, 4:1, claim order      0.261    0.000    0.130    182      0     -
+152 tree    GDS, 1024x64 and compact   0.319    0.000    0.142    25       0     -
+153 tree    sign-off slack, 135 MHz    0.201    0.000    0.084    182      0     -
+154 tree    sign-off, derivatives      0.186    0.000    0.124    25       0     -
+155 tree    GDS, 4:1, new netlist      0.131    0.000    0.140    460      0     -
+156 5058e9e GDS, 4:1, centre held      0.293    0.000    0.140    153      0     880,810
+157 5058e9e GDS, compact               0.243    0.000    0.141    2        0     -
+158 5058e9e GDS, memory derivative     0.069    0.000    0.150    29       0     -
+159 5058e9e sign-off slack, 135 MHz    0.208    0.000    0.066    153      0     -
+160 5058e9e sign-off, derivatives      0.150    0.000    0.096    29       0     -
+161 tree    groute, 1024x64, centre    0.018    0.000    0.432    81       -     -
+162 5058e9e fill margin, 3 layouts     0.108    0.000    0.141    -        -     -
+163 tree    ECO sizing for fill, 4:1   0.280    0.000    0.140    153      0     -
+164 2bb9776 CI, clean clone            -        -        -        -        -     -
+165 2785a7f power in test, 3 layouts   -        -        -        -        -     -
+166 2785a7f clean checkout (stopped)   0.208    0.000    0.066    153      0     880,810
+167 c600959 sign-off, record, 135 MHz  0.208    0.000    0.066    153      0     880,810
+168 c600959 sign-off, record, 117.5    1.357    0.000    0.066    153      0     880,810
+169 c600959 sign-off, record, compact  0.188    0.000    0.096    2        0     874,348
+170 c600959 sign-off, record, 1024x64  0.151    0.000    0.110    29       0     833,350
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -253,6 +282,22 @@ release 5.0's release runs (``signoff run --release``, each with its own
 and 25 min 41 s, each with ``31 passed``; their slack, hold and area are the
 sign-off command's.
 
+Rows 142 to 170 are release 6.0, the memory self-test on every layout. Rows
+marked ``tree`` ran on working trees between commits, with the change that
+their stage names; the record of the revision gives each. Their slack and hold
+are the flow's final report, or the sign-off command's where the stage says
+sign-off, and a row on derivatives gives the lower of the two layouts' figures.
+Row 164 is ``.ci/run`` on a clean clone of 2bb9776 with an empty ``HOME``
+(``ci: 33 passed, 0 failed`` in 17 min 12 s). Row 165 is ``make power-test``
+on each layout, 463 to 550 s of simulation each. Row 166 is ``make signoff``
+from a clean checkout of 2785a7f with an empty ``HOME``: the 18 shared own
+checks passed, the 4:1 layout's DEF equalled row 156's byte for byte
+(f73fd59e), and ``dorado_bf_135`` failed only ``record``, whose figures were
+still release 5.0's, so the run was stopped after 66 min. Rows 167 to 170 are
+``signoff run --record`` of the four configurations on the layouts of
+c600959, one at a time at 8 threads, each about 27 min, each ``SIGNOFF
+PASS`` with 30 checks passed.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
@@ -260,5 +305,6 @@ trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``006_release.rst``), Metal-only change 1 (``007_eco1.rst``), Fill margin
 (``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``), The 135 MHz speed grade,
 release 3.0 (``010_speed_grade.rst``), The compact derivative, release 4.0
-(``011_compact.rst``), The memory derivative, release 5.0 (``012_memory.rst``).
+(``011_compact.rst``), The memory derivative, release 5.0 (``012_memory.rst``), The memory self-test, release 6.0
+(``013_memtest.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.
