@@ -5,7 +5,7 @@ Release 6.0 is a base-layer revision of all three layouts that adds a March C-
 test of the corner turn's SRAMs, started and read through MEMTEST (interface
 specification, section Memory self-test; specification, section Memory
 self-test). Ports, pins, outlines, clocks and limits are release 5.0's. This
-record gives the runs of the revision, rows 142 to 170 of the runs table.
+record gives the runs of the revision, rows 142 to 178 of the runs table.
 Slacks are the sign-off command's at the slow corner in functional mode
 unless a row says otherwise, and "flow" marks the flow's own final report.
 
@@ -89,10 +89,47 @@ group by one site moved the same layout's overflow by up to 18 in the spare
 stage's trials, so the two figures are within the router's spread, but the
 target is not met. The memory derivative's overflow is 25 to 29 against
 release 5.0's 9, all in the south band under the macro row and none in a gap,
-where the test's logic joins the elevation pass and the bank registers. Its
-corner turn, guided to the south band as a whole, has no inner guide, so only
-the held centre register was tried there. The compact layout's is 2 against 4.
-Both misses stand in ``signoff/pending`` with their figures and causes.
+where the test's logic joins the elevation pass and the bank registers. The
+compact layout's is 2 against 4. Both misses stand in ``signoff/pending`` with
+their figures and causes.
+
+The memory derivative's congestion report names two columns of gcells, at x
+1606 and 2059 um in the upper 100 um of the south band, each about two tracks
+over. The nets there are short ones (two to nine pins within about 100 um) of
+unnamed logic beside the elevation lanes, together with the address, enable
+and read registers of banks 2 and 3, which the placer had pulled west to x
+1450 to 1660 um, next to the address sources that all banks share, so that
+their wires run along the macro row. Four attempts, each judged at global
+routing on trial folders with the committed netlist (rows 161 and 171 to 176),
+none kept:
+
+================================================================ ========= ================
+Change (memory derivative)                                       Overflow  Slack at global
+                                                                           route (ns, flow)
+================================================================ ========= ================
+as built (row 160)                                               29        0.002
+centre read register held at the middle of the macro row         81        0.018
+each macro's input registers held in front of their pins         39        0.043
+global placement with its routability mode, no port movement     250       -0.003
+placement density 0.50 in place of 0.60                          30        0.008
+================================================================ ========= ================
+
+Holding the 184 input registers at their pins took the far banks' wires off
+the row, but the logic that feeds them stayed west, and the hot columns moved
+east to x 2131 um (the first such run stopped in placement, since bank 3's
+registers ran past the core's east edge, and the packing now pulls them back
+from it). The placer takes no routability or timing aim while the ports are
+left out of its model (``-skip_io``), so asking for routability there changed
+nothing (row 173); the flow's placement has carried ``-timing_driven`` with
+``-skip_io`` since release 1.0, and so has never been timing driven, its timing
+coming from the repair stages that follow. With the ports in the model and
+both aims on, the placer's own buffering put a cell on a tied-low scan output,
+and scan stitching stopped (row 174). With the routability aim alone, it
+swelled only the cells outside the units' guides, which hold nearly every
+cell, and pushed those to the east edge. A lower density spread the same logic and moved the hot spots to
+x 1872 and 2434 um. The overflow therefore follows the local wiring of the
+elevation lanes' logic next to the macro pins, not one bus, and stays within
+a few tracks of 29 under these changes.
 
 The first sign-off timing of the 4:1 layout (row 154) failed one transition at
 the slow corner in shift mode, 1.009 ns on a bank output's load buffer, where
@@ -209,6 +246,23 @@ trunk report and its self-test, spares, the timing models against the routed
 block, the fill margin, the abstract's pins against release 5.0's and its
 self-test, and the IR drop in test and its self-test.
 
+``make signoff`` then ran again from a clean checkout of d17ae19 with an empty
+``HOME`` (row 177, 122 min 30 s at 8 threads). It passed the 18 shared own
+checks, built the three layouts to the same DEF files byte for byte, passed
+the 12 own checks of each layout, and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dorado_bf_135: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS dorado_bf: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS dorado_bf_compact: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS dorado_bf_1024x64: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its figures equal the recorded ones (setup 0.208, 1.357, 0.188 and 0.151 ns,
+hold 0.066, 0.066, 0.096 and 0.110 ns, power 43.191, 37.600, 42.338 and
+42.120 mW). A clean checkout has no locked files beside it, so the lock check
+is not applicable there; inside the project's folder ``signoff lock`` passes.
+
 Worst setup paths by class at 135 MHz, slow corner (``scripts/slack_classes.py``
 on the sign-off timing):
 
@@ -268,9 +322,8 @@ comes with the larger netlist and its wires.
 Not run
 -------
 
-The kit's extra DRC rules were not run on release 6.0's GDS files. ``make
-signoff`` from a clean checkout did not run to its end with the new records,
-and release 6.0's release runs and tag are still to come. The whole-run power
-and glitch power were not measured. The fix of the chip fill's cost at its
+The kit's extra DRC rules ran on the 4:1 layout's GDS (row 178); their runs
+on the two derivatives' GDS files were still going when this was written. The
+whole-run power and glitch power were not measured. The fix of the chip fill's cost at its
 cause was tried once and not kept. The testbench does not place a START in an
 abandon, and its other misses are in its notes.

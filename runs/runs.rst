@@ -180,6 +180,14 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 168 c600959 sign-off, record, 117.5    1.357    0.000    0.066    153      0     880,810
 169 c600959 sign-off, record, compact  0.188    0.000    0.096    2        0     874,348
 170 c600959 sign-off, record, 1024x64  0.151    0.000    0.110    29       0     833,350
+171 tree    place, 1024x64 (stopped)   -        -        -        -        -     -
+172 tree    groute, 1024x64, inputs    0.043    0.000    0.052    39       -     -
+173 tree    groute, 1024x64, route aim 0.002    0.000    0.096    29       -     -
+174 tree    place, 1024x64 (stopped)   -        -        -        -        -     -
+175 tree    groute, 1024x64, ports in  -0.003   -0.003   0.108    250      -     -
+176 tree    groute, 1024x64, dens 0.50 0.008    0.000    0.103    30       -     -
+177 d17ae19 clean checkout, signoff    0.151    0.000    0.066    153      0     880,810
+178 d17ae19 kit's extra DRC rules, 4:1 -        -        -        -        0     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -282,7 +290,7 @@ release 5.0's release runs (``signoff run --release``, each with its own
 and 25 min 41 s, each with ``31 passed``; their slack, hold and area are the
 sign-off command's.
 
-Rows 142 to 170 are release 6.0, the memory self-test on every layout. Rows
+Rows 142 to 178 are release 6.0, the memory self-test on every layout. Rows
 marked ``tree`` ran on working trees between commits, with the change that
 their stage names; the record of the revision gives each. Their slack and hold
 are the flow's final report, or the sign-off command's where the stage says
@@ -297,6 +305,32 @@ still release 5.0's, so the run was stopped after 66 min. Rows 167 to 170 are
 ``signoff run --record`` of the four configurations on the layouts of
 c600959, one at a time at 8 threads, each about 27 min, each ``SIGNOFF
 PASS`` with 30 checks passed.
+
+Rows 171 to 176 are attempts at the memory derivative's global-route
+overflow, on trial folders of the working tree after d17ae19 with the
+committed netlist, at 8 threads; none was kept, and the record of the
+revision gives each change. Their slack and hold are the flow's report after
+global routing. Row 171 held each macro's input registers at their pins and
+stopped in placement, since bank 3's ran past the core's east edge; row 172
+is the same with the registers pulled back from the edge. Row 173 asked the
+placer for its routability aim with the ports left out of its model, which
+turns that aim off, and equalled row 160. Row 174 put the ports in the model
+with the timing and routability aims, and stopped at the scan stitch, on a
+port buffer. Row 175 took the routability aim alone, row 176 a placement
+density of 0.50.
+
+Row 177 is ``make signoff`` from a clean checkout of d17ae19 with an empty
+``HOME``, at 8 threads, in 122 min 30 s: the 18 shared own checks passed, the
+three layouts were built to the DEF files of rows 167 to 170 byte for byte
+(4:1 f73fd59e, compact c738f2a8, memory derivative 09f7afc9), each of the four
+configurations gave ``SIGNOFF PASS`` with 30 checks passed, and the 12 own
+checks of each layout passed. Its slack and hold are the lowest of the four
+configurations (the memory derivative's setup, the 4:1 layout's hold), its
+overflow and area the 4:1 layout's. Row 178 is the kit's extra DRC rules on
+the 4:1 layout's GDS (``signoff run --only drc`` with a copy of the 135 MHz
+configuration that sets ``extra_rules = true``, at 4 threads beside row 177):
+862 rules and no marker in 103 min. That GDS equals the clean checkout's but
+for the time stamps in its header.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
