@@ -5,7 +5,7 @@ Release 6.0 is a base-layer revision of all three layouts that adds a March C-
 test of the corner turn's SRAMs, started and read through MEMTEST (interface
 specification, section Memory self-test; specification, section Memory
 self-test). Ports, pins, outlines, clocks and limits are release 5.0's. This
-record gives the runs of the revision, rows 142 to 178 of the runs table.
+record gives the runs of the revision, rows 142 to 185 of the runs table.
 Slacks are the sign-off command's at the slow corner in functional mode
 unless a row says otherwise, and "flow" marks the flow's own final report.
 
@@ -295,6 +295,61 @@ compact       0.322 to 0.459          2.127 to 4.428          0.740 to 0.843
 memory        0.190 to 0.434          2.136 to 3.842          1.753 to 1.880
 ============= ======================= ======================= =================
 
+Release runs
+------------
+
+The four release runs (``signoff run --release``, each with its own ``--out``,
+one at a time, rows 182 to 185) ran in the project's folder on the working
+tree of f740364, on the layouts and views that equal the clean checkout's:
+
+.. code-block:: text
+
+   SIGNOFF PASS dorado_bf_135: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf_compact: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dorado_bf_1024x64: 31 passed; not applicable: frozen, levels, faults
+
+The release run of ``dorado_bf_135`` (row 182), less its notes:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 5 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  antenna      1 of 1 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  crossings    5 of 5 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  parasitics   3 of 3 items passed, 185 s
+   PASS  electrical   19 of 19 items passed, 186 s
+   PASS  slack        42 of 42 items passed, 189 s
+   PASS  corners      12 of 12 items passed, 193 s
+   PASS  macros       7 of 7 items passed, 226 s
+   PASS  placement    3 of 3 items passed, 382 s
+   PASS  exceptions   3 of 3 items passed, 531 s
+   PASS  constrained  19 of 19 items passed, 531 s
+   PASS  clocks       13 of 13 items passed, 532 s
+   PASS  bench        16 of 16 items passed, 552 s
+   PASS  sdc          23 of 23 items passed, 557 s
+   PASS  coverage     3 of 3 items passed, 573 s
+   PASS  routing      6 of 6 items passed, 588 s
+   PASS  power        4 of 4 items passed, 749 s
+   PASS  rtl          7 of 7 items passed, 764 s
+   PASS  ir           2 of 2 items passed, 1041 s
+   PASS  drc          3 of 3 items passed, 1176 s
+   PASS  lvs          10 of 10 items passed, 1265 s
+   PASS  gatesim      24 of 24 items passed, 1394 s
+   PASS  mutants      2 of 2 items passed, 1476 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_snapshot_cycles=32768 synth_cells=38906 die_area_um2=3.8636e+06 core_area_um2=3.7551e+06 cell_area_um2=8.8081e+05 wire_length_um=3.3182e+06 power_mw=43.191 period_ns=7.407 setup_slack_ns=0.2076 hold_slack_ns=0.066465 timed_endpoints=34190 exceptions=6 excepted_endpoints=16 max_delays_ns=16.807
+   SIGNOFF PASS dorado_bf_135: 31 passed; not applicable: frozen, levels, faults
+
 Against release 5.0
 -------------------
 
@@ -322,8 +377,8 @@ comes with the larger netlist and its wires.
 Not run
 -------
 
-The kit's extra DRC rules ran on the 4:1 layout's GDS (row 178); their runs
-on the two derivatives' GDS files were still going when this was written. The
-whole-run power and glitch power were not measured. The fix of the chip fill's cost at its
+The kit's extra DRC rules ran once on each layout's GDS (rows 178, 180 and
+181): 862 rules and no marker on each. The whole-run power and glitch power
+were not measured. The fix of the chip fill's cost at its
 cause was tried once and not kept. The testbench does not place a START in an
 abandon, and its other misses are in its notes.

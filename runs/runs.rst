@@ -188,6 +188,13 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 176 tree    groute, 1024x64, dens 0.50 0.008    0.000    0.103    30       -     -
 177 d17ae19 clean checkout, signoff    0.151    0.000    0.066    153      0     880,810
 178 d17ae19 kit's extra DRC rules, 4:1 -        -        -        -        0     -
+179 f740364 release, 135 MHz (stopped) -        -        -        -        -     -
+180 d17ae19 kit's extra DRC, compact   -        -        -        -        0     -
+181 d17ae19 kit's extra DRC, 1024x64   -        -        -        -        0     -
+182 f740364 release, 135 MHz           0.208    0.000    0.066    -        0     880,810
+183 f740364 release, 117.5 MHz         1.357    0.000    0.066    -        0     880,810
+184 f740364 release, compact           0.188    0.000    0.096    -        0     874,348
+185 f740364 release, 1024x64           0.151    0.000    0.110    -        0     833,350
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -290,7 +297,7 @@ release 5.0's release runs (``signoff run --release``, each with its own
 and 25 min 41 s, each with ``31 passed``; their slack, hold and area are the
 sign-off command's.
 
-Rows 142 to 178 are release 6.0, the memory self-test on every layout. Rows
+Rows 142 to 185 are release 6.0, the memory self-test on every layout. Rows
 marked ``tree`` ran on working trees between commits, with the change that
 their stage names; the record of the revision gives each. Their slack and hold
 are the flow's final report, or the sign-off command's where the stage says
@@ -331,6 +338,19 @@ the 4:1 layout's GDS (``signoff run --only drc`` with a copy of the 135 MHz
 configuration that sets ``extra_rules = true``, at 4 threads beside row 177):
 862 rules and no marker in 103 min. That GDS equals the clean checkout's but
 for the time stamps in its header.
+
+Row 179 started the release run of ``dorado_bf_135`` in that clean checkout,
+advanced to f740364, and was stopped after half a minute, since a checkout
+with no locked files beside it reports the lock check as not applicable.
+Rows 180 and 181 are the kit's extra DRC rules on the compact layout's and the
+memory derivative's GDS, as row 178: 862 rules and no marker in each, in 41
+and 83 min. Rows 182 to 185 are release 6.0's release runs (``signoff run
+--release``, each with its own ``--out``, one at a time at 8 threads, with an
+empty ``HOME``) in the project's folder on the working tree of f740364, whose
+layouts and views equal the clean checkout's (DEF files and netlists byte for
+byte, GDS files but for their time stamps). They took 24 min 43 s,
+24 min 12 s, 24 min 5 s and 23 min 56 s, each
+with ``31 passed``; their slack, hold and area are the sign-off command's.
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
