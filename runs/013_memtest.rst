@@ -5,7 +5,7 @@ Release 6.0 is a base-layer revision of all three layouts that adds a March C-
 test of the corner turn's SRAMs, started and read through MEMTEST (interface
 specification, section Memory self-test; specification, section Memory
 self-test). Ports, pins, outlines, clocks and limits are release 5.0's. This
-record gives the runs of the revision, rows 142 to 185 of the runs table.
+record gives the runs of the revision, rows 142 to 187 of the runs table.
 Slacks are the sign-off command's at the slow corner in functional mode
 unless a row says otherwise, and "flow" marks the flow's own final report.
 

@@ -195,6 +195,8 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 183 f740364 release, 117.5 MHz         1.357    0.000    0.066    -        0     880,810
 184 f740364 release, compact           0.188    0.000    0.096    -        0     874,348
 185 f740364 release, 1024x64           0.151    0.000    0.110    -        0     833,350
+186 e0beb40 CI, clean clone            -        -        -        -        -     -
+187 5f83e97 CI, clean clone            -        -        -        -        -     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -297,7 +299,7 @@ release 5.0's release runs (``signoff run --release``, each with its own
 and 25 min 41 s, each with ``31 passed``; their slack, hold and area are the
 sign-off command's.
 
-Rows 142 to 185 are release 6.0, the memory self-test on every layout. Rows
+Rows 142 to 187 are release 6.0, the memory self-test on every layout. Rows
 marked ``tree`` ran on working trees between commits, with the change that
 their stage names; the record of the revision gives each. Their slack and hold
 are the flow's final report, or the sign-off command's where the stage says
@@ -351,6 +353,9 @@ layouts and views equal the clean checkout's (DEF files and netlists byte for
 byte, GDS files but for their time stamps). They took 24 min 43 s,
 24 min 12 s, 24 min 5 s and 23 min 56 s, each
 with ``31 passed``; their slack, hold and area are the sign-off command's.
+Rows 186 and 187 are ``.ci/run`` on clean clones with an empty ``HOME``, of
+e0beb40 (``ci: 33 passed, 0 failed`` in 17 min 54 s) and of 5f83e97, after the
+release commit (the same in 16 min 1 s).
 
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
