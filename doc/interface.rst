@@ -168,6 +168,25 @@ last capture, so a COMMIT on the edge of a capture still reads as pending.
 TAG_ERROR is set in the core domain. A clear written on the same edge as a new
 error leaves it set.
 
+STATUS and MEMTEST show an event of the core in every read accepted on the
+``clk`` edge given below or later, counted from the edge X of the event:
+
+=================================================================== =========
+Event on ``clk`` edge X                                             Reads from
+=================================================================== =========
+snapshot start (COMMIT_PENDING 0) or other counted start (ZONE)     X+1
+beat with an unexpected tag accepted (TAG_ERROR 1)                  X+2
+first beat of a snapshot accepted (STATUS.BUSY 1)                   X+2
+last result of the last snapshot held leaves (STATUS.BUSY 0)        X+2
+test's register change (MEMTEST BUSY, DONE, FAIL, BANK_FAIL)        X+1
+=================================================================== =========
+
+After the beat that abandons a snapshot, with no other snapshot held,
+STATUS.BUSY reads 0 from edge X+267 at the latest, because the azimuth pass
+finishes the bin that it has started. CORE_RESET can still read 1 in reads
+accepted on the first three ``axi_clk`` edges after ``rst_n`` rises, and reads
+0 from the fourth.
+
 A RESTART or a TAG_ERROR clear written while the core is in reset has no
 effect, because the core loads the toggle without an event when it leaves
 reset. The AXI slave accepts no transfer until its own reset handshake is
@@ -203,8 +222,8 @@ CHECK taken from bit 1 of the write. The core keeps that CHECK for the whole
 test, and MEMTEST.CHECK reads it. A write with ``wstrb[0]`` = 0, or with START
 0, returns ``OKAY`` and changes nothing.
 
-STATUS.BUSY reads 1 in a read or START accepted on the second ``clk`` edge
-after the edge that accepts a snapshot's first beat, or later. After a CTRL
+A START is decided on STATUS.BUSY as a read accepted on its edge returns it
+(section Registers). After a CTRL
 write that clears ENABLE on edge E, the channelizer port can still accept a
 beat on edge E+1, and the slave accepts its next write no earlier than edge
 E+6, so a START that follows such a write is refused while that snapshot is
@@ -423,6 +442,11 @@ START just after ``rst_n`` falls           decided on the values before the rese
                                            MEMTEST reads 0
 START while a snapshot is being abandoned  refused: STATUS.BUSY stays 1 until every unit has
                                            let the abandoned snapshot go
+snapshot start during an AXI reset         the snapshot uses the set committed before the
+                                           reset or the default set, which one is not
+                                           specified, and one set for the whole snapshot;
+                                           COMMIT_PENDING reads 1 after the reset until the
+                                           next snapshot start
 ENABLE written 1 during a test             ENABLE reads 1; intake opens on the edge after the
                                            test ends and arms a zone restart
 COMMIT, RESTART, TAG_ERROR clear in a test take effect as at any other time; COMMIT_PENDING

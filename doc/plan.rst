@@ -321,8 +321,8 @@ armed by a core reset, by ``ENABLE`` rising, and by writing ``RESTART``. A
 restart accepted on the same ``clk`` edge as a counted start takes effect at the
 following counted start. ``ZONE_LENGTH`` and ``ZONE_LAST`` are read from the
 committed set at each counted start. A zone whose count has already reached the
-new ``ZONE_LENGTH + 1``, or a zone at or above the new ``ZONE_LAST``, moves on at
-the next counted start.
+new ``ZONE_LENGTH + 1`` moves on at the next counted start, and a zone at or
+above the new ``ZONE_LAST`` moves on to zone 0.
 
 A beat accepted while intake is open follows the tag rules whatever ``ENABLE``
 is. A row 0 bin 0 kept there opens a snapshot, which holds intake open until
@@ -363,10 +363,12 @@ Reset                      Effect
 ``rst_n`` alone            Core pipelines, buffers and the FIFO are cleared and any
                            snapshot in the core is lost. ``chan_ready`` and
                            ``det_valid`` are 0 while it is low. Registers keep their
-                           values. STATUS reads its reset value from the assertion
-                           until the core is out of reset.
+                           values. STATUS reads its reset value from the third
+                           ``axi_clk`` edge after the assertion until the core is
+                           out of reset.
 ``axi_rst_n`` alone        Registers return to their defaults and no AXI channel
-                           accepts a transfer while it is low. The core treats
+                           accepts a transfer while it is low. STATUS keeps the
+                           core's TAG_ERROR, BUSY and ZONE. The core treats
                            ``ENABLE`` as 0, so a snapshot in progress completes with
                            its captured configuration, and intake then stops.
 both                       Both of the above.
@@ -1861,9 +1863,10 @@ half in one of the two orders, and two swapped mask halves leave ``{L, ~L}``,
 so both change a word that the next read checks. A word takes 5 reads and 10
 half-word writes in each background.
 
-The banks are taken a buffer's pair at a time, both backgrounds on a pair
-before the next, and within a pair the accesses alternate between the two
-banks. Both tests take 122,880 access cycles:
+The banks are taken a buffer's pair at a time in bank order (banks 0 and 1
+first), both backgrounds on a pair before the next, and within a pair the
+accesses alternate between the two banks, the lower bank making the first
+access. Both tests take 122,880 access cycles:
 
 ============================ ================ ==============================
 Quantity                     4:1 and compact  memory derivative
