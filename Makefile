@@ -68,7 +68,7 @@ include grade/grade.mk
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
 .PHONY: synth lanes floorplan scan-swap pdn place scan-stitch dplace placement-probe ci-flow ci-equiv ci-early FORCE
-.PHONY: bench-pending-selftest lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test ci-lane
+.PHONY: bench-pending-selftest bench-commit-pending-selftest lockstep lockstep-selftest signoff layout-signoff check-clocks check-clocks-selftest scan-sim scan-sim-selftest check-floorplan check-floorplan-selftest check-gating check-gating-selftest xcheck xcheck-selftest xcheck-netlist model-test signoff-function ci test ci-lane
 
 # sources, from design.json once it exists
 RTL_FILES := $(shell if [ -f $(DESIGN_FILE) ]; then \
@@ -287,7 +287,7 @@ SIGNOFF_DIR ?= build/signoff
 SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
   1024x64-check-gating 1024x64-xcheck 1024x64-lockstep unit-ct unit-ct-1024x64 unit-ct-1024x64-selftest \
   unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest \
-  bench-pending-selftest
+  bench-pending-selftest bench-commit-pending-selftest
 LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin \
   ir-test ir-test-selftest lef-pins lef-pins-selftest
 
@@ -433,6 +433,29 @@ bench-pending-selftest:
 	  echo "bench-pending-selftest: FAILED, the core_reset run passed without the reset, log $(BENCH_PENDING_DIR)/run.log"; exit 1; fi
 	grep -m 1 'BENCH FAIL' $(BENCH_PENDING_DIR)/run.log
 	@echo "bench-pending-selftest: passed, the core_reset run failed without the reset of result_pending"
+
+# The core_reset run, on a copy of the register block whose commits and register resets can number the set 0,
+# the core's capture after a core reset, must fail: COMMIT_PENDING then reads 0 after a core reset for a set
+# that no snapshot start has captured.
+BENCH_COMMIT_DIR := build/bench_commit_pending
+
+bench-commit-pending-selftest:
+	rm -rf $(BENCH_COMMIT_DIR) && mkdir -p $(BENCH_COMMIT_DIR)/rtl
+	sed -e "s/return (seq == 2'd3) ? 2'd1 : seq + 2'd1;/return seq + 2'd1;/" \
+	  -e "s/status_word = {3'd0, 1'b1, 1'b0, 1'b0, 1'b1};/status_word = {3'd0, 1'b1, 1'b0, 1'b0, committed.seq != 2'd0};/" \
+	  rtl/dorado_regs.sv > $(BENCH_COMMIT_DIR)/rtl/dorado_regs.sv
+	! cmp -s rtl/dorado_regs.sv $(BENCH_COMMIT_DIR)/rtl/dorado_regs.sv
+	test "$$(diff rtl/dorado_regs.sv $(BENCH_COMMIT_DIR)/rtl/dorado_regs.sv | grep -c '^>')" = 2
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL --top-module dorado_tb -Mdir $(BENCH_COMMIT_DIR)/obj -o bench -j $(THREADS) -Itb \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(SRAM_MASTER).v tests/power/cells.sv \
+	  $(patsubst rtl/dorado_regs.sv,$(BENCH_COMMIT_DIR)/rtl/dorado_regs.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(BENCH_COMMIT_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_COMMIT_DIR)/build.log; exit 1; }
+	$(BENCH_COMMIT_DIR)/obj/bench +test=core_reset +period_ns=7.407 > $(BENCH_COMMIT_DIR)/run.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(BENCH_COMMIT_DIR)/run.log; then \
+	  echo "bench-commit-pending-selftest: FAILED, the core_reset run passed with a commit sequence that can take 0, log $(BENCH_COMMIT_DIR)/run.log"; exit 1; fi
+	grep -m 1 'BENCH FAIL' $(BENCH_COMMIT_DIR)/run.log
+	@echo "bench-commit-pending-selftest: passed, the core_reset run failed with a commit sequence that can take 0"
 
 # everything a landing must pass, each step counted
 CI_STEPS := model-test design-grades config-pair signoff-function lockstep ci-flow ci-equiv ci-early check-gating check-floorplan scan-sim xcheck \

@@ -161,9 +161,7 @@ whatever its other bits. Whether that write also writes ENABLE depends on the
 release (section Revisions). COMMIT_PENDING is 1 from a COMMIT's edge until the
 core captures the committed set at a snapshot start. It is also 1 after an AXI
 reset, which installs the default set as a commit, until the next snapshot
-start. The committed set carries a two-bit sequence number, and each COMMIT
-moves it to a value that differs from both its current value and the core's
-last capture, so a COMMIT on the edge of a capture still reads as pending.
+start. A COMMIT on the edge of a snapshot start still reads as pending.
 
 TAG_ERROR is set in the core domain. A clear written on the same edge as a new
 error leaves it set.
@@ -192,9 +190,10 @@ effect, because the core loads the toggle without an event when it leaves
 reset. The AXI slave accepts no transfer until its own reset handshake is
 complete, so every RESTART and clear accepted after an AXI reset takes effect.
 
-A core reset returns the core's capture sequence number to 0. While the core is
-in reset, STATUS reads its reset value: COMMIT_PENDING is 1 unless the committed
-sequence number is 0, TAG_ERROR 0, BUSY 0, CORE_RESET 1 and ZONE 0.
+A core reset captures no set, so COMMIT_PENDING reads 1 while the core is in
+reset and after it, until the next snapshot start, whatever was committed
+before or during the reset. The other fields of STATUS read their reset values
+while the core is in reset: TAG_ERROR 0, BUSY 0, CORE_RESET 1 and ZONE 0.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~

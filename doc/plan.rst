@@ -289,15 +289,17 @@ Configuration
 -------------
 
 Registers are written on ``axi_clk`` into a staging set. Writing ``COMMIT``
-copies the whole staging set into the committed set in one cycle, and toggles a
-commit sequence bit that travels with the committed set. The core domain
+copies the whole staging set into the committed set in one cycle, with a
+sequence number that differs from the core's last capture. The core domain
 captures the committed set, with the near-field coefficients of the snapshot's
 range zone, when it accepts row 0 bin 0 of a snapshot. That capture is the
 snapshot start. The captured copy is attached to the memory buffer when the
 azimuth pass takes one for the snapshot, and the elevation pass loads its own
 copy from there. One snapshot therefore never mixes two configurations, and
 ``STATUS.COMMIT_PENDING`` is 1 from a commit until a snapshot start has
-captured it.
+captured it. A core reset captures nothing, and no committed set carries the
+number that a core reset leaves in the core, so ``COMMIT_PENDING`` reads 1 after
+a core reset until the next snapshot start.
 
 A commit accepted on the same ``clk`` edge as row 0 bin 0 applies to the next
 snapshot. A commit accepted on any earlier edge applies to this one.

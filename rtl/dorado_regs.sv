@@ -251,11 +251,17 @@ module dorado_regs
 
   assign core_seq = status_reset ? 2'd0 : core_status.seq;
 
-  // a commit moves the sequence to a value that differs from both the core's last capture and the
-  // current one, so a commit on the edge of a capture still reads as pending
+  // A committed set never takes sequence 0, the core's capture after a core reset, so a set reads as
+  // pending after a core reset until a snapshot start captures it. A commit moves the sequence to a value
+  // that differs from both the core's last capture and the current one, so a commit on the edge of a
+  // capture still reads as pending.
+  function automatic logic [1:0] next_seq(input logic [1:0] seq);
+    return (seq == 2'd3) ? 2'd1 : seq + 2'd1;
+  endfunction
+
   commit_set_t staged;
 
-  assign staged.seq = (committed.seq == core_seq + 2'd1) ? core_seq + 2'd2 : core_seq + 2'd1;
+  assign staged.seq = (committed.seq == next_seq(core_seq)) ? next_seq(next_seq(core_seq)) : next_seq(core_seq);
   assign staged.zone_len_m1 = zone_length;
   assign staged.zone_last = zone_last;
   assign staged.az_shift = az_shift;
@@ -275,7 +281,7 @@ module dorado_regs
   // an AXI reset installs the default set as a new commit
   always_comb begin
     cleared = '0;
-    cleared.seq = core_seq + 2'd1;
+    cleared.seq = next_seq(core_seq);
     cleared.az_shift = AZ_SHIFT_RESET;
     cleared.out_shift = OUT_SHIFT_RESET;
   end
@@ -356,7 +362,7 @@ module dorado_regs
 
   always_comb begin
     if (status_reset) begin
-      status_word = {3'd0, 1'b1, 1'b0, 1'b0, committed.seq != 2'd0};
+      status_word = {3'd0, 1'b1, 1'b0, 1'b0, 1'b1};
     end else begin
       status_word = {core_status.zone, 1'b0, core_status.busy, core_status.tag_error, committed.seq != core_status.seq};
     end

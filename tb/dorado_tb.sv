@@ -1194,6 +1194,14 @@ module dorado_tb;
     push_snapshot(DATA_RANDOM);
     wait_snapshots(base + 1);
     read_status();
+
+    // commit pending across a core reset
+    pending_across_reset(2, 1'b0);
+    pending_across_reset(6, 1'b0);
+    pending_across_reset(2, 1'b1);
+    pending_across_reset(6, 1'b1);
+    for (int axi_edge = 1; axi_edge <= 3; axi_edge++)
+      commit_into_reset(axi_edge);
   endtask
 
   // tests and core resets
@@ -1328,6 +1336,79 @@ module dorado_tb;
       wait_cycles(RESET_CYCLES + 20);
       read_status();
     end
+  endtask
+
+  // a snapshot start that a bad tag abandons at once
+  task automatic abandoned_start();
+    push_beat(0, 0, DATA_RANDOM);
+    push_beat(5, 5, DATA_RANDOM);
+    wait_taken();
+    wait_cycles(30);
+  endtask
+
+  // Both resets leave no capture behind, and each round adds a commit and the snapshot start that captures it.
+  // The last set, from a COMMIT write or from a register reset, is still pending when the core reset comes.
+  task automatic pending_across_reset(int rounds, bit register_reset);
+    pulse_reset(3, RESET_CYCLES);
+    write_reg(ADDR_CTRL, CTRL_ENABLE);
+    abandoned_start();
+    repeat (rounds) begin
+      write_reg(ADDR_CTRL, CTRL_COMMIT);
+      abandoned_start();
+    end
+    read_status();
+
+    if (register_reset)
+      pulse_reset(2, RESET_CYCLES);
+    else
+      write_reg(ADDR_CTRL, CTRL_COMMIT);
+    wait_cycles(20);
+    read_status();
+    wait_cycles(40);
+    pulse_reset(1, RESET_CYCLES);
+    wait_cycles(30);
+    read_status();
+  endtask
+
+  // a COMMIT accepted on the given axi_clk edge after rst_n falls, with no capture before the release
+  task automatic commit_into_reset(int axi_edge);
+    longint present_edge;
+    longint commit_edge;
+    logic [1:0] resp;
+    bit done;
+    pulse_reset(3, RESET_CYCLES);
+    write_reg(ADDR_CTRL, CTRL_ENABLE);
+    write_reg(ADDR_CTRL, CTRL_COMMIT);
+    abandoned_start();
+    write_reg(ADDR_CTRL, CTRL_COMMIT);
+    abandoned_start();
+    abandoned_start();
+    read_status();
+
+    // rst_n falls just after the axi_clk edge 2 * axi_edge clk edges ahead of the commit
+    u_axi.to_setup();
+    present_edge = cycle + 5;
+    commit_edge = present_edge + write_latency;
+    fork
+      begin
+        while (cycle < commit_edge - 2 * axi_edge)
+          @(posedge clk);
+        pulse_reset(1, RESET_CYCLES);
+      end
+      begin
+        while (cycle < present_edge - 1)
+          @(posedge clk);
+        @(negedge clk);
+        u_axi.write_split(ADDR_CTRL, CTRL_COMMIT, 4'hF, 0, 1'b1, resp, done);
+      end
+    join
+    $display("cycle %0d: rst_n fell after edge %0d and the COMMIT was accepted on edge %0d", cycle,
+             u_model.core_reset_edge, last_write_edge);
+    if (last_write_edge != u_model.core_reset_edge + 2 * axi_edge)
+      u_model.fail(cycle, $sformatf("the COMMIT meant for axi_clk edge %0d after rst_n fell was accepted %0d clk edges after the fall",
+                                    axi_edge, last_write_edge - u_model.core_reset_edge));
+    wait_cycles(30);
+    read_status();
   endtask
 
   task automatic run_axi_reset();

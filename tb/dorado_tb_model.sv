@@ -73,9 +73,8 @@ module dorado_tb_model
   longint tag_edge;
   longint last_error_edge;
   longint last_clear_edge;
-  int pending;
+  bit pending;
   longint pending_edge;
-  bit pending_reset_mode;
   int status_stamp;
   int live;
   longint live_edge;
@@ -170,9 +169,8 @@ module dorado_tb_model
     tag_edge = 0;
     last_error_edge = NEVER;
     last_clear_edge = NEVER;
-    pending = 1;
+    pending = 1'b1;
     pending_edge = 0;
-    pending_reset_mode = 1'b0;
     status_stamp = 0;
     live = 0;
     live_edge = 0;
@@ -263,12 +261,7 @@ module dorado_tb_model
     last_commit_edge = at;
     if (last_start_edge > at - 8)
       commit_offsets.push_back(int'(last_start_edge - at));
-    if (pending_reset_mode) begin
-      if (pending >= 0)
-        pending = 1 - pending;
-    end else begin
-      pending = 1;
-    end
+    pending = 1'b1;
     pending_edge = at;
     status_stamp++;
   endfunction
@@ -343,20 +336,14 @@ module dorado_tb_model
       if (at > core_reset_edge + STATUS_WINDOW) begin
         value[3] = 1'b1;
         mask[6:1] = 6'b111111;
-        if (pending >= 0) begin
-          value[0] = pending[0];
-          mask[0] = at > pending_edge + STATUS_WINDOW;
-        end else begin
-          learn[0] = 1'b1;
-        end
+        value[0] = pending;
+        mask[0] = at > pending_edge + STATUS_WINDOW;
       end
     end else if (at > core_release_edge + RESET_WINDOW) begin
       mask[3] = 1'b1;
 
-      if (pending < 0) begin
-        learn[0] = at > pending_edge + STATUS_WINDOW;
-      end else if (at > pending_edge + STATUS_WINDOW) begin
-        value[0] = pending[0];
+      if (at > pending_edge + STATUS_WINDOW) begin
+        value[0] = pending;
         mask[0] = 1'b1;
       end
 
@@ -390,8 +377,6 @@ module dorado_tb_model
     if (stamp != status_stamp)
       return;
     status_learned++;
-    if (learn[0])
-      pending = int'(value[0]);
     if (learn[1])
       tag_error = int'(value[1]);
     if (learn[4]) begin
@@ -587,8 +572,7 @@ module dorado_tb_model
     // the core keeps its view of the committed set until the reset has been acknowledged
     commits.push_back('{at + RESET_WINDOW, default_set()});
     last_commit_edge = at + RESET_WINDOW;
-    pending = 1;
-    pending_reset_mode = 1'b0;
+    pending = 1'b1;
     pending_edge = at;
     if (last_clear_edge >= at - TOGGLE_WINDOW) begin
       tag_error = -1;
@@ -627,8 +611,7 @@ module dorado_tb_model
     restart_events.delete();
     tag_error = 0;
     tag_edge = at;
-    pending = -1;
-    pending_reset_mode = 1'b1;
+    pending = 1'b1;
     pending_edge = at;
     activity_edge = at;
     if (test_start_edge != NEVER && test_reset_edge == NEVER)
@@ -704,8 +687,7 @@ module dorado_tb_model
     if (last_commit_edge <= at && last_commit_edge > at - 8)
       commit_offsets.push_back(int'(at - last_commit_edge));
     last_start_edge = at;
-    pending = last_commit_edge >= at ? 1 : 0;
-    pending_reset_mode = 1'b0;
+    pending = last_commit_edge >= at;
     pending_edge = at;
     status_stamp++;
   endfunction

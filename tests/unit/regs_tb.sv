@@ -450,7 +450,7 @@ module regs_tb;
       begin
         repeat (9) @(posedge clk);
         read_status(word);
-        check(word == {25'd0, 3'd0, 1'b1, 2'b00, committed.seq != 2'd0}, $sformatf("STATUS in core reset %08h", word));
+        check(word == {25'd0, 3'd0, 1'b1, 2'b00, 1'b1}, $sformatf("STATUS in core reset %08h", word));
       end
     join
     repeat (2) @(posedge clk);
@@ -460,7 +460,7 @@ module regs_tb;
     check(u_cfg.restart_armed == 1, "restart armed by the core reset");
     expect_read(12'h010, 32'h0001_0003, OKAY);
     read_status(word);
-    check(word == {31'd0, committed.seq != 2'd0}, $sformatf("STATUS after core reset %08h", word));
+    check(word == 32'd1, $sformatf("STATUS after core reset %08h", word));
 
     // both resets together
     pulse_resets(1, 1, 3);
