@@ -64,6 +64,7 @@ export THREADS LAYOUT FLOW_DIR FLOW_HOME PDK_ROOT PYTHON_EXE
 
 include tools/tools.mk
 include grade/grade.mk
+include grade/clock_transition.mk
 
 .DEFAULT_GOAL := dplace
 .DELETE_ON_ERROR:
@@ -289,7 +290,7 @@ SHARED_CHECKS := design-grades config-pair check-gating xcheck lockstep \
   unit-ct-memtest unit-ct-memtest-1024x64 unit-ct-memtest-selftest unit-az unit-az-reset unit-az-selftest \
   bench-pending-selftest bench-commit-pending-selftest
 LAYOUT_CHECKS := check-floorplan scan-sim check-clocks clock-trunk clock-trunk-selftest check-spares model-check fill-margin \
-  ir-test ir-test-selftest lef-pins lef-pins-selftest
+  ir-test ir-test-selftest lef-pins lef-pins-selftest clock-transition clock-transition-selftest
 
 # a target of another layout, whose build folders follow from its name
 in_layout = env -u FLOW_DIR $(MAKE) --no-print-directory LAYOUT=$(1) $(2)

@@ -195,7 +195,8 @@ set_timing_derate -late -cell_delay [dict get {{{late_map}}} $grade_role]
 set_timing_derate -late -clock -cell_delay {eol_clock}
 
 # transition limits
-# OpenSTA drops -clock_path limits once clocks are propagated, so grade/clock_slew_report.tcl checks them too.
+# The timer may not hold -clock_path limits on propagated clocks, so make clock-transition checks every clock
+# network pin against the clock limit at each corner and mode.
 set ::grade_clock_transition {clock}
 set_max_transition {data} [current_design]
 set_max_transition -clock_path $::grade_clock_transition [all_clocks]
