@@ -496,10 +496,14 @@ Where a column would need more than 8 spines, its outermost leaf buffers go to
 the next column. The ``axi_clk`` tree passes the multiplexer, a chain of 8
 buffers and a root on a column of its own at the west end, with spines and
 leaves as for ``clk``. The SRAM clock pins hang on their own branch from the
-root: a driver with a Metal5 line along the channel and one tap under each
-column of two banks. The chain behind the ``clk`` root gives the SRAM clock its
-lead of about 1.0 ns at the slow corner (about 0.5 ns at the fast corner), and
-the chain behind the multiplexer balances ``axi_clk`` to ``clk`` within 150 ps.
+root: a driver near the root with a Metal5 line along the channel to a repeater
+between the second and third columns, whose own line reaches one tap under each
+column of two banks. A single line from the driver to every tap gave the last
+tap 0.62 ns of transition at the slow corner, above the grade's 0.4 ns, and
+the repeater gives every bank nearly the same clock. The chain behind the
+``clk`` root gives the SRAM clock its lead of about 0.85 ns at the slow corner
+(about 0.35 ns at the fast corner), and the chain behind the multiplexer
+balances ``axi_clk`` to ``clk`` within 150 ps.
 Both chains were set from the routed block, because the trunk's Metal5 lines add
 about 0.6 ns at the slow corner that the estimate before routing leaves out.
 Single clock gates of the kit's one size gave edges of 157 ps at the typical
@@ -1755,8 +1759,9 @@ Clock tree
 
 The tree is the 4:1 layout's on a single macro row. The trunk runs along a
 100 um strip of the south band below the macros' pins. The root at the clk pin
-feeds the SRAM branch, a line along the strip with one tap for each bank, and
-the registers' delay chain, which sets the SRAM clock lead. The centre driver
+feeds the SRAM branch, a line along the strip to a repeater whose own line has
+one tap for each bank, and the registers' delay chain, which sets the SRAM
+clock lead. The centre driver
 feeds branch columns at 150 um in the registers' strip and through the three
 gaps, each with Metal5 spines to its leaves. The axi_clk tree has its own chain
 and a column at 300 um in the registers' strip.
@@ -1773,10 +1778,14 @@ Registers' chain       Lead, slow,    Lead, slow,    Read slack of     ``axi_clk
 6 (13)                 1.11 to 1.12   1.46 to 1.62   0.016 in the flow +0.159
 8 (14)                 not kept       1.65 to 1.81   0.059 at sign-off +0.065
 9 (15)                 1.49 to 1.50   1.75 to 1.91   0.160 at sign-off +0.067
+9 (15), repeater       not recorded   1.60 to 1.63   not run           +0.090
+11 (15), repeater      1.58 to 1.62   1.80 to 1.83   0.332 at sign-off -0.103
 ====================== ============== ============== ================= ==============
 
-With nine stages the registers' mean insertion at the slow corner is 2.48 ns at
-sign-off, against 1.78 ns on the 4:1 layout. The port budgets count from the
+The last two rows have the SRAM branch's repeater (section Clock trees), which
+gives every bank nearly the same clock. With eleven stages the registers' mean
+insertion at the slow corner is 2.60 ns in the routed tree, against 1.71 ns on
+the 4:1 layout. The port budgets count from the
 mean register arrival of their clock (section Timing budgets), so the larger
 insertion moves each budget with its registers. The worst register clock edge
 is 152 ps at the tree stage (release 3.0 157.7 ps) and 142.05 ps on the routed

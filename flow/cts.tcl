@@ -231,20 +231,43 @@ if {$row_tree} {
   set sram_y [lindex $sram_out 2]
   dict lappend line_pins sram_clock_spine_net [lindex $sram_out 1]
 
+  # The spine feeds one repeater between the second and third columns, which drives a line of its own to
+  # every tap. One line from the west end to the last column gives the far taps a transition above the grade's
+  # clock limit at sign-off, and a repeater for the east taps alone leaves the west banks too early.
+  set repeat [new_cell sram_clock_repeat $trunk_master]
+  set repeat_net [new_net sram_clock_repeat_net]
+  [$repeat findITerm A] connect $sram_net
+  [$repeat findITerm X] connect $repeat_net
+  set repeat_x [expr {round(([lindex $sram_xs 1] + [lindex $sram_xs 2]) / 2)}]
+  set tap_x1 [expr {[tcl::mathfunc::min {*}$sram_xs] - 20000}]
+  set repeat_test [list apply {{sram_y spine_x x1 x2 inst} {
+    lassign [pin_stack [$inst findITerm A]] ax ay
+    lassign [pin_stack [$inst findITerm X]] x y
+    expr {abs($y - $sram_y) > 3000 && [stack_clear [$inst findITerm A] sram_clock_spine_net $sram_y] &&
+      [stack_clear [$inst findITerm X] sram_clock_repeat_net] && [line_clear $sram_y $spine_x $ax sram_clock_spine_net] &&
+      [line_clear $y $x1 $x2 sram_clock_repeat_net]}
+  }} $sram_y [lindex $sram_out 1] $tap_x1 $sram_x2]
+  place_free $repeat $repeat_x $channel_middle {*}$channel $repeat_test
+  set repeat_in [stack_keep [$repeat findITerm A] sram_clock_spine_net $sram_y]
+  set repeat_out [stack_keep [$repeat findITerm X] sram_clock_repeat_net]
+  set repeat_y [lindex $repeat_out 2]
+  dict lappend line_pins sram_clock_repeat_net [lindex $repeat_out 1]
+  finish_line $sram_net $sram_out [list $repeat_in]
+
   set sram_pins {}
   foreach column {0 1 2 3} x $sram_xs {
     set tap [new_cell sram_clock_tap_$column $sram_tap_cell]
     set tap_net [new_net sram_clock_$column]
-    [$tap findITerm A] connect $sram_net
+    [$tap findITerm A] connect $repeat_net
     [$tap findITerm X] connect $tap_net
     foreach bank [list $column [expr {$column + 4}]] {
       if {$bank < [llength $srams]} {
         [[lindex $srams $bank] findITerm A_CLK] connect $tap_net
       }
     }
-    lappend sram_pins [place_near $tap $x $channel_middle $sram_y sram_clock_spine_net]
+    lappend sram_pins [place_near $tap $x $channel_middle $repeat_y sram_clock_repeat_net]
   }
-  finish_line $sram_net $sram_out $sram_pins
+  finish_line $repeat_net $repeat_out $sram_pins
 } else {
   # The SRAM branch drives a column between the channels in the middle of the logic region, with a line
   # along each channel to one tap for each facing pair of banks. Both channels take the same stages.

@@ -41,24 +41,17 @@ if {$macro_arrangement eq "row"} {
 set free_strip 120.0
 
 # clock tree
-# Each bank's read needs 1.44 to 1.62 ns of SRAM clock lead at the slow corner for the fill goal, against 1.04
-# to 1.16 ns from the 4:1 layout's single stage, and the east banks lead least, since the SRAM branch's line
-# reaches them last. A stage adds about 95 ps. Eight stages left bank 2 with 1.65 ns of lead and 59 ps of read
-# slack at sign-off, and axi_clk 65 ps behind clk with 14 stages, so the registers' chain has nine stages
-# and the axi_clk chain 15.
-set trunk_delay_stages 9
+# Each bank's read needs 1.44 to 1.62 ns of SRAM clock lead at the slow corner for the fill goal, and make
+# check-clocks holds the lead to 1.72 ns or more. A stage adds about 95 ps. With the SRAM branch's repeater,
+# which gives every bank nearly the same clock, nine stages left 1.60 to 1.63 ns of lead, so the registers'
+# chain has eleven stages. The axi_clk chain keeps 15, which left it 90 ps behind clk with nine, since a
+# sixteenth stage's line meets the trunk.
+set trunk_delay_stages 11
 set axi_chain_stages 15
 # The axi_clk column stands east of its longer chain, and the registers' chain east of that column.
 set axi_column_x 300
 set trunk_delay_offset 360
 set west_column_x 150
-
-# timing repair
-# The chip's fill cost this layout 0.17 ns of setup at the slow corner with the 4:1 layout's margins of 0.30 ns,
-# mostly on lane multipliers whose operands are rebuffered through small inverters, so repair aims further
-# after the tree and on the routed wires.
-set setup_margin 0.40
-set eco_setup_margin 0.45
 
 # routing
 # A delay cell adds up to 0.25 ns at the fast corner, so one comes off a late path only where the routed hold

@@ -156,10 +156,11 @@ set gate_cluster_span 75
 set gate_sink_cap 2.94
 set gate_wire_cap 0.1
 
-# Timing repair after the tree. At 135 MHz the chip's metal fill takes up to about 0.1 ns of setup slack
-# (integration notes, Metal fill), and a margin of 0.05 ns left 0.064 ns at sign-off, 0.20 left 0.122 ns,
-# so setup is repaired to 0.30 ns after the tree and again after routing.
-set setup_margin 0.30
+# Timing repair after the tree. At 135 MHz the chip's metal fill takes up to about 0.17 ns of setup slack
+# (integration notes, Metal fill), mostly on lane multipliers whose operands are rebuffered through small
+# cells. Margins of 0.30 ns after the tree and after routing left 0.09 ns at sign-off on the 4:1 layout, of
+# which the fill took 86 ps, so setup is repaired to 0.40 ns after the tree and 0.45 ns after routing.
+set setup_margin 0.40
 # Hold margin on estimated wires. At 0.1, which IHP's SRAMs need, the channelizer inputs still missed hold
 # by 11 ps at sign-off (shift mode, fast corner), where routed hold came out up to 75 ps below the estimate.
 set hold_margin 0.15
@@ -176,9 +177,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_threads 6
 
-# ECO on the routed database, setup with the tree's margin. Sign-off read hold about 0.06 ns below the
-# flow's own extraction, so hold is repaired to 0.1 ns to keep some margin there.
-set eco_setup_margin 0.30
+# ECO on the routed database. Sign-off read hold about 0.06 ns below the flow's own extraction, so hold is
+# repaired to 0.1 ns to keep some margin there.
+set eco_setup_margin 0.45
 set eco_hold_margin 0.10
 # The sign-off extraction gave one routed load 1.009 ns of transition where the flow's estimate, with its
 # 10% margin, gave under 1 ns, so the routed repair keeps 20%.

@@ -13,8 +13,8 @@ to_ns = 1212115.480
 
 # The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 124 ps of
 # setup slack at the slow corner on release 5.0's layout, where it slowed the lane multipliers' operand
-# buffers, and at 12 ps on release 6.0's, whose worst paths are others. The block keeps the release's
-# 0.13 ns of setup slack at 135 MHz for it.
+# buffers, at 12 ps on release 6.0's, whose worst paths are others, and at 67 ps on the layout with the SRAM
+# branch's repeater. The block keeps release 5.0's 0.13 ns of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.13

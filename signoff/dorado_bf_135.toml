@@ -11,12 +11,13 @@ related_clocks = [["axi_clk", "clk"]]
 from_ns = 245178.872
 to_ns = 1212115.480
 
-# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 69 ps of
-# setup slack at the slow corner on release 6.0's layout (73 ps on release 3.0's, and release 2.0's took
-# 101 ps at 117.5 MHz), so the block keeps at least 0.08 ns of setup slack at 135 MHz for it.
+# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 106 ps of
+# setup slack at the slow corner on the layout with the SRAM branch's repeater (69 ps on release 6.0's,
+# 73 ps on release 3.0's, and release 2.0's took 101 ps at 117.5 MHz), so the block keeps at least 0.11 ns
+# of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.08
+min = 0.11
 
 [files]
 synth = "build/synth/dorado_bf.v"

@@ -11,12 +11,12 @@ related_clocks = [["axi_clk", "clk"]]
 from_ns = 245178.872
 to_ns = 1212115.480
 
-# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 94 ps of
-# setup slack at the slow corner on release 6.0's layout (77 ps on release 5.0's, 69 ps on the 4:1 layout),
-# so the block keeps at least 0.10 ns of setup slack at 135 MHz for it.
+# The chip fills its metal over the block after hand-off. make fill-margin measured that fill at 117 ps of
+# setup slack at the slow corner on the layout repaired to the 0.40 and 0.45 ns margins (94 ps on release
+# 6.0's, 77 ps on release 5.0's), so the block keeps at least 0.12 ns of setup slack at 135 MHz for it.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.10
+min = 0.12
 
 [files]
 synth = "build/synth/dorado_bf.v"
