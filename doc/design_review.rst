@@ -640,7 +640,7 @@ this section's own.
    * - AD1
      - The memory derivative's chip fill costs 124 ps of setup slack at the slow corner, against 73 and 77 ps on the other layouts, which leaves 36 ps of its 0.160 ns. The cause was named (lane multiplier operands rebuffered through small inverters), but the fix was a higher repair margin.
      - low
-     - Open in part. ``make fill-paths`` traces the worst paths with and without the fill and ranks the nets that carry its cost: single-strength gates, rebuffer inverters and register outputs driving 100 to 450 um of wire, in the AXI read multiplexer, the lane multipliers and, on the memory derivative, the register slave's committed set. The fill costs 69 ps on the 4:1 layout (release 5.0: 73), 94 ps on the compact layout (77) and 12 ps on the memory derivative (124), and every layout keeps at least its fill cost of setup slack. Raising the drivers of such nets of 100 um or more to drive 4 in the routed repair was tried on the 4:1 layout and gave 78 ps, so it was not kept.
+     - Open in part. ``make fill-paths`` traces the worst paths with and without the fill and ranks the nets that carry its cost: single-strength gates, rebuffer inverters and register outputs driving 100 to 450 um of wire, in the AXI read multiplexer, the lane multipliers and, on the memory derivative, the register slave's committed set. The fill costs 69 ps on the 4:1 layout (release 5.0: 73), 94 ps on the compact layout (77) and 12 ps on the memory derivative (124), and every layout keeps at least its fill cost of setup slack. Raising the drivers of such nets of 100 um or more to drive 4 in the routed repair was tried on the 4:1 layout and gave 78 ps, so it was not kept. With the 0.40 and 0.45 ns repair margins that followed release 6.0 the fill costs 106 ps on the 4:1 layout, 117 ps on the compact layout and 67 ps on the memory derivative, and each layout's setup goal is at least its cost.
      - each layout's ``make fill-margin`` run and the revision's run record
    * - AD2
      - Mutant 109 (``result_pending`` left out of the azimuth pass's core reset) survives the block testbench, which was locked, and only a unit test catches it.
@@ -757,3 +757,35 @@ this section's own.
      - low
      - The interface specification states both and shows that a START after a CTRL write that clears ENABLE sees the snapshot.
      - the interface specification, section Memory self-test
+
+Findings after release 6.0
+--------------------------
+
+These findings come from reviews of release 6.0 against the interface
+specification and the statement of work's long-life grade. The identifiers are
+this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AF1
+     - COMMIT_PENDING read 0 after a core reset for a set that no snapshot start had captured, after two or six rounds of a commit and a start, or with a COMMIT accepted on the first or second ``axi_clk`` edge after ``rst_n`` falls. The committed set's sequence number could take 0, the core's capture after a core reset.
+     - high
+     - No commit and no register reset's default set takes that number, and COMMIT_PENDING reads 1 while the core is in reset. The interface specification states the bit during and after a core reset in terms of what the driver has done.
+     - the testbench's core_reset run (seven cases) and ``make bench-commit-pending-selftest``, which must see that run fail on a register block whose sequence can take 0
+   * - AF2
+     - The grade's 0.4 ns limit on clock transitions was checked by no step. The SRAM branch's last tap on the 4:1 layout had 0.623 ns at the slow corner with the sign-off extraction.
+     - high
+     - ``make clock-transition`` holds every clock-network pin to the limit at each corner in both modes, and the SRAM branch drives its taps from a repeater in the middle of the channel on the 4:1 layout and the memory derivative.
+     - each layout's ``make clock-transition`` and its self-test in ``make signoff``
+   * - AF3
+     - The hand-off views' parasitics give the long Metal5 lines of the clock trunk less resistance than the sign-off extraction does (0.388 against 0.623 ns on the same pin), so a chip that times the block from the views' SPEF sees sharper clock edges than sign-off.
+     - medium
+     - Open. The clock transition check reads the sign-off command's extraction, and the views are unchanged.
+     - the revision's run record

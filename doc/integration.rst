@@ -938,3 +938,43 @@ which now returns ``OKAY``. For the chip it changes the following.
   the compact layout and 12 ps on the memory derivative, and each layout keeps
   more than that (section Metal fill).
 
+
+After release 6.0
+-----------------
+
+Two corrections follow release 6.0 on all three layouts. No release has been
+tagged for them. Every layout keeps release 6.0's outline, pins (``make
+lef-pins`` on each abstract), clocks, port budgets and scan chains. For the
+chip they change the following.
+
+* Registers: COMMIT_PENDING reads 1 while the core is in reset and after it,
+  until the next snapshot start (interface specification, section
+  Registers). A driver that polls the bit after a core reset waits for a
+  snapshot start, whatever it committed before the reset.
+* Clocks: every pin of both clock networks stays within the grade's 0.4 ns
+  at every corner in both modes (``make clock-transition``, worst 0.300 ns on
+  the 4:1 layout, 0.220 ns on the compact layout and 0.281 ns on the memory
+  derivative at the slow corner). On the 4:1 layout and the memory derivative
+  the SRAM branch now drives its taps from a repeater in the middle of its
+  line, so the SRAM clock arrives later and nearly at once at every bank. The
+  timing models' early ``clk`` insertion, which is that branch, is 0.895,
+  0.561 and 0.371 ns at the slow, typical and fast corners on the 4:1 layout
+  (release 3.0: 0.558, 0.348 and 0.234 ns) and 0.844, 0.532 and 0.354 ns on the memory
+  derivative, and the late insertion is 1.904, 1.179 and 0.758 ns on the 4:1
+  layout, 1.760, 1.077 and 0.685 ns on the compact layout and 2.751, 1.709 and 1.138 ns on
+  the memory derivative (``make model-check`` in a clean checkout of
+  5c198bf). The memory derivative's registers'
+  chain has eleven stages, which put the ``axi_clk`` registers 0.103 ns
+  ahead of the ``clk`` registers at the slow corner.
+* Views: the abstracts keep their pins, and the timing models, netlists, SPEF
+  and GDS are new and replace release 6.0's. The register block's change
+  alters the netlists, so scan patterns must be generated again.
+* Power: 43.28 mW at 135 MHz and 37.67 mW at 117.5 MHz in the running window
+  on the 4:1 layout, 43.90 mW on the compact layout and 41.66 mW on the
+  memory derivative (release 6.0: 43.19, 37.60, 42.34 and 42.12 mW), each
+  within its goal (44.67 mW at 135 MHz, 38.88 mW at 117.5 MHz). In the memory self-test the 4:1 layout draws 21.47 mW
+  (18.69 mW at 117.5 MHz), the compact layout 21.40 mW and the memory
+  derivative 24.13 mW (``make power-test``).
+* Fill: the chip's fill takes 106 ps of setup slack on the 4:1 layout, 117 ps
+  on the compact layout and 67 ps on the memory derivative, and each layout
+  keeps more than that.

@@ -662,10 +662,10 @@ nets. The long-life grade adds 4% on cell delays at the slow corner
 The SRAM's slow-corner access time, 6.3 to 6.7 ns, is 7.34 ns once derated,
 which is why the bank output register sits at the macro pins.
 
-After the tree, setup is repaired to a margin of 0.30 ns and hold to 0.15 ns
+After the tree, setup is repaired to a margin of 0.40 ns and hold to 0.15 ns
 on estimated wires, because routed hold came out up to 75 ps below the
 estimate. After routing the block is extracted and repaired again, setup to
-0.30 ns and hold to 0.10 ns, since sign-off read hold about 0.06 ns below the
+0.45 ns and hold to 0.10 ns, since sign-off read hold about 0.06 ns below the
 flow's own extraction. The setup margin covers the chip's metal fill at 135
 MHz (section Speed grades).
 
@@ -757,9 +757,11 @@ The chip fills its metal over the block after hand-off (integration notes,
 Metal fill). On the release 3.0 layout that fill takes 73 ps of setup slack at
 the slow corner at either grade (``make fill-margin``), and release 2.0's took
 101 ps. A margin of 0.05 ns left 0.064 ns at sign-off and 0.20 ns left 0.122
-ns, so the margin is 0.30 ns after the tree and after routing, which leaves
-0.252 ns. ``signoff/dorado_bf_135.toml`` holds a goal of at least 0.08 ns of
-setup slack, and ``make fill-margin``, one of the checks of ``make signoff``,
+ns, and 0.30 ns after the tree and after routing left 0.252 ns. With the SRAM
+branch's repeater, 0.30 ns left 0.091 ns, of which the fill took 86 ps, so the
+margins are 0.40 ns after the tree and 0.45 ns after routing, which leave
+0.241 ns against a fill cost of 106 ps. ``signoff/dorado_bf_135.toml`` holds a
+goal of at least 0.11 ns of setup slack, and ``make fill-margin``, one of the checks of ``make signoff``,
 fails when setup or hold with the chip's fill is negative at either grade.
 
 The SRAM's clock-to-output is 6.3 to 6.7 ns at the slow corner, 7.34 ns once

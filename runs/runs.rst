@@ -197,6 +197,27 @@ No  Commit  Stage reached              WNS (ns) TNS (ns) Hold     Overflow DRC  
 185 f740364 release, 1024x64           0.151    0.000    0.110    -        0     833,350
 186 e0beb40 CI, clean clone            -        -        -        -        -     -
 187 5f83e97 CI, clean clone            -        -        -        -        -     -
+188 c3def1d GDS, 4:1, as released       -        -        -        -        -     -
+189 tree    sign-off slack, 4:1        0.183    0.000    0.073    -        -     -
+190 tree    sign-off slack, compact    0.194    0.000    0.132    -        -     -
+191 tree    sign-off slack, 1024x64    0.164    0.000    0.124    -        -     -
+192 tree    place, 4:1 (stopped)       -        -        -        -        -     -
+193 tree    GDS, compact, 4 threads    -        -        -        -        -     -
+194 tree    sign-off slack, 4:1, east  0.142    0.000    0.097    -        -     -
+195 tree    GDS, 1024x64, mixed thr    -        -        -        -        -     -
+196 tree    sign-off slack, 4:1, all   0.091    0.000    0.099    -        -     -
+197 tree    GDS, 1024x64, 9 stages     -        -        -        -        -     -
+198 tree    GDS, compact               -        -        -        -        -     -
+199 tree    sign-off slack, 4:1, 0.40  0.241    0.000    0.100    44       0     -
+200 tree    tree, 1024x64 (stopped)    -        -        -        -        -     -
+201 tree    sign-off slack, compact    0.261    0.000    0.132    6        0     -
+202 tree    sign-off slack, 1024x64    0.193    0.000    0.124    9        0     -
+203 c3def1d groute, 4:1, release 6.0   -        -        -        153      -     -
+204 5c198bf function checks, two lists -        -        -        -        -     -
+205 5c198bf clean checkout, signoff    0.193    0.000    0.100    44       0     879,625
+206 5c198bf sign-off, record, compact  0.261    0.000    0.132    6        0     881,673
+207 5c198bf power in test, 3 layouts   -        -        -        -        -     -
+208 5c198bf CI, clean clone            -        -        -        -        -     -
 === ======= ========================== ======== ======== ======== ======== ===== ============
 
 Rows 1 to 3 use the flow's own timing. Row 5 gives the sign-off command's
@@ -357,6 +378,49 @@ Rows 186 and 187 are ``.ci/run`` on clean clones with an empty ``HOME``, of
 e0beb40 (``ci: 33 passed, 0 failed`` in 17 min 54 s) and of 5f83e97, after the
 release commit (the same in 16 min 1 s).
 
+Rows 188 to 208 are the revision after release 6.0 (record
+``014_commit_pending.rst``): COMMIT_PENDING after a core reset and the grade's
+0.4 ns clock transition limit. All ran at 8 threads unless stated. Row 188
+rebuilt the 4:1 layout from c3def1d to the DEF of row 182 (f73fd59e). Rows 189
+to 191 are the three layouts with the register block's change, timed with
+``signoff run --only slack,electrical``; on the 4:1 layout the sign-off
+extraction gave the SRAM branch's last tap 0.623 ns. Rows 192, 193 and 195 are
+layouts that a check target rebuilt with ``THREADS=4`` (the 4:1 one stopped in
+placement, the memory derivative's beside an 8-thread run of its own); none
+was kept. Row 194 drove the two east taps from a repeater: 0.297 ns worst
+clock pin, but SRAM leads of 0.940 to 1.229 ns, over the 1.2 ns bound. Row 196
+put every tap behind the repeater: leads of 0.835 to 0.871 ns, and the chip's
+fill left -0.018 ns of setup (``make fill-margin``). Row 197 is the memory
+derivative with that branch and nine stages, whose leads of 1.60 to 1.63 ns
+missed its 1.72 ns bound, and row 198 the compact layout after the grade's
+comment changed. Row 199 repaired setup to 0.40 and 0.45 ns: 0.0945 ns with
+the fill, 0.300 ns worst clock pin. Row 200 stopped in the tree, where a
+sixteenth ``axi_clk`` stage's line met the trunk. Rows 201 and 202 are the
+compact layout and the memory derivative (eleven stages) with those margins.
+Row 203 is release 6.0's 4:1 layout rebuilt to global routing from c3def1d,
+whose overflow (153) counts the same router message as the revision's rows.
+Row 204 is the sign-off command's function checks (lock, design, bench,
+coverage and mutants) of the 135 MHz configuration and of the memory
+derivative's, in the project's folder on 5c198bf: every check passed, the
+bench's twelve runs took 32.4 s and 33.9 s, and the survivors are
+``mutant_93`` and ``mutant_92``, the AXI handshake case of finding F4. Row 205
+is ``make signoff`` from a clean checkout of 5c198bf with an empty ``HOME``,
+at 8 threads, in 136 min 49 s: the 19 shared own checks and the 14 own checks
+of each layout passed, the three layouts were built to the project's DEF
+files byte for byte (4:1 8d2ba6c2, compact 4b39fc76, memory derivative
+543cedf9), ``dorado_bf_135``, ``dorado_bf`` and ``dorado_bf_1024x64`` gave
+``SIGNOFF PASS`` with 31 checks passed, and ``dorado_bf_compact`` failed only
+``record``, since its power and wire length had moved more than 2% from
+release 6.0's. Its slack and hold are the lowest of the four configurations
+(the memory derivative's setup, the 4:1 layout's hold), its overflow and area
+the 4:1 layout's. Row 206 is ``signoff run --record`` of the compact
+configuration in the project's folder on the same layout, with an empty
+``HOME``: ``SIGNOFF PASS`` with 30 checks passed and ``record`` not applicable
+while it records, in 26 min 16 s. Row 207 is ``make power-test`` on each layout in the clean
+checkout (21.47, 21.40 and 24.13 mW in test), and row 208 ``.ci/run`` on a
+clean clone of 5c198bf with an empty ``HOME``: ``ci: 33 passed, 0 failed`` in
+20 min 5 s, beside rows 206 and 207.
+
 Records: First synthesis and the lane count (``001_lane_count.rst``),
 Placement (``002_placement.rst``), Clock trees and routing
 (``003_route.rst``), First whole sign-off (``004_signoff.rst``), Clock
@@ -365,5 +429,6 @@ trunk on the grade's rule (``005_clock_trunk.rst``), Release 1.0
 (``008_fill_margin.rst``), Power recovery, release 2.0 (``009_power.rst``), The 135 MHz speed grade,
 release 3.0 (``010_speed_grade.rst``), The compact derivative, release 4.0
 (``011_compact.rst``), The memory derivative, release 5.0 (``012_memory.rst``), The memory self-test, release 6.0
-(``013_memtest.rst``).
+(``013_memtest.rst``), COMMIT_PENDING and the clock transition limit
+(``014_commit_pending.rst``).
 ``signoff.csv`` holds the recorded sign-off figures.

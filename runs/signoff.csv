@@ -42,16 +42,16 @@ dorado_bf_135,synth_cells,38906
 dorado_bf_135,timed_endpoints,34190
 dorado_bf_135,wire_length_um,3.31816e+06
 dorado_bf_compact,bench_snapshot_cycles,32768
-dorado_bf_compact,cell_area_um2,874348
+dorado_bf_compact,cell_area_um2,881673
 dorado_bf_compact,core_area_um2,3.0123e+06
 dorado_bf_compact,die_area_um2,3.09333e+06
 dorado_bf_compact,excepted_endpoints,16
 dorado_bf_compact,exceptions,6
-dorado_bf_compact,hold_slack_ns,0.096073
+dorado_bf_compact,hold_slack_ns,0.131767
 dorado_bf_compact,max_delays_ns,16.807
 dorado_bf_compact,period_ns,7.407
-dorado_bf_compact,power_mw,42.3376
-dorado_bf_compact,setup_slack_ns,0.187994
-dorado_bf_compact,synth_cells,38906
-dorado_bf_compact,timed_endpoints,34234
-dorado_bf_compact,wire_length_um,3.14821e+06
+dorado_bf_compact,power_mw,43.8965
+dorado_bf_compact,setup_slack_ns,0.260905
+dorado_bf_compact,synth_cells,38863
+dorado_bf_compact,timed_endpoints,34246
+dorado_bf_compact,wire_length_um,3.26244e+06
